@@ -1,0 +1,435 @@
+Piedmont-CFAR interface
+=======================
+
+Piedmont-CFAR decides, for every pixel of a SAR intensity image, whether it
+stands out from its surroundings. Each pixel (the cell under test, CUT) is
+compared with a threshold formed from the mean and spread of a hollow square
+window around it. The block takes 512-pixel range lines on one AXI4-Stream,
+returns one decision per pixel on another, and is configured over AHB-Lite.
+This document gives what is seen at the ports and registers. Every number that
+verification needs is given here once.
+
+The block is built with ``LANES = 2``, so each stream beat carries two pixels
+and the block takes one beat per core cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 
+     - core clock, 1.41 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 
+     - fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``ahb_hresetn``
+     - in
+     - ``hclk``
+     - fabric reset, active low, released on an ``hclk`` edge
+   * - ``s_axis_tdata[31:0]``
+     - in
+     - ``clk``
+     - two pixels, even column in bits 15:0, odd column in bits 31:16
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - ``clk``
+     - input handshake
+   * - ``s_axis_tlast``
+     - in
+     - ``clk``
+     - last beat of a line (checked only)
+   * - ``s_axis_tuser``
+     - in
+     - ``clk``
+     - first beat of a frame
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - ``clk``
+     - two decision words, even column in bits 31:0, odd in bits 63:32
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - ``clk``
+     - output handshake
+   * - ``m_axis_tlast``
+     - out
+     - ``clk``
+     - beat that holds columns 510 and 511
+   * - ``m_axis_tuser``
+     - out
+     - ``clk``
+     - beat that holds row 0, columns 0 and 1, of a frame
+   * - ``ahb_*``
+     - 
+     - ``hclk``
+     - AHB-Lite slave: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in;
+       ``hreadyout``, ``hrdata[31:0]``, ``hresp`` out
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - 
+     - scan shift; ``scan_en`` is held low in functional use
+
+Both streams follow AXI4-Stream: a beat transfers on a rising ``clk`` edge at
+which ``tvalid`` and ``tready`` are both high. ``m_axis_tvalid`` and the output
+payload do not change while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
+low. ``s_axis_tready`` may fall and rise in any cycle. The stream budgets
+(320 ps on ``s_axis_*``, 250 ps on ``m_axis_*``) apply in both directions.
+
+Scan chains 0 to 6 hold ``clk`` registers and chain 7 holds ``hclk``
+registers. The chains invert (the scan flip-flops have only an inverted
+output). The two reset synchronizer flip-flops of ``rst_n`` are on no chain.
+
+Image format
+------------
+
+A line holds 512 pixels, columns 0 to 511, as 256 beats. Pixels are unsigned
+16-bit intensities. A frame is a take of contiguous lines that starts with a
+beat whose ``s_axis_tuser`` is high. Its lines are rows 0, 1, 2 and so on.
+The host starts a new frame only after a reset, after a flush, after a break
+in the data, or to apply a new configuration, because the background sums are
+rebuilt from zero at each frame start and the first and last ten rows of every
+frame are edge rows.
+
+Decision word
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - threshold T, unsigned 16.8
+   * - 24
+     - detection flag
+   * - 31:25
+     - zero
+
+Normal operation
+----------------
+
+For the CUT at row r and column c the background window is rows r-10 to r+10
+and columns c-10 to c+10, 441 pixels, less the G x G guard square centred on
+the CUT (G = 3, 5, 7, 9 or 11). The ring holds N = 441 - G² pixels (432 down
+to 320). All arithmetic is on unsigned integer codes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Quantity
+     - Definition
+     - Code
+   * - S1, S2
+     - sums of p and p² over the ring
+     - u25, u41
+   * - mean
+     - ``(S1 * RECIP) >> 10``
+     - u17.8, 25 bits
+   * - m2
+     - ``(S2 * RECIP) >> 10``
+     - u33.8, 41 bits
+   * - var
+     - ``m2 - ((mean * mean) >> 8)``, or 0 where that is negative
+     - u33.8, 41 bits
+   * - sigma
+     - ``isqrt(var)``, the floor of the square root of the code
+     - u17.4, 21 bits
+   * - index
+     - ``clamp(L(sigma) - L(mean) + 96, 0, 63)``; 0 if sigma or mean is 0
+     - 0 to 63
+   * - scale
+     - ``TABLE[index]``
+     - u4.12
+   * - T
+     - ``min(mean + ((scale * sigma) >> 8), 0xFFFFFF)``
+     - u16.8, 24 bits
+   * - flag
+     - ``p * 256 > T`` and ``p > FLOOR``
+     - 1 bit
+
+RECIP is the host's reciprocal of N in unsigned 0.18 (``round(2^18 / N)``, 607
+to 819 for the legal guards); the block accepts any value up to 1023 and uses
+what it is given. L(v) for v > 0 is ``16 * k + f``, where k is the position of
+the leading one of v and f is the four bits below it (bits k-1 to k-4, with
+missing bits read as zero). Index 32 is a coefficient of variation of one,
+because the sigma and mean codes differ by four fraction bits.
+
+Edge pixels never detect and carry T = 0xFFFFFF. A pixel is an edge pixel when
+its column is below 10 or above 501, or its row is among the first 10 or the
+last 10 rows of its frame. A frame of fewer than 21 rows has only edge pixels.
+The ring sums of an interior pixel therefore never reach outside its frame.
+
+Order and latency
+-----------------
+
+Every pixel of every line that enters a frame gets exactly one decision, in
+input order. Row r is decided once row r+10 has arrived, so the output runs
+ten lines behind the input. The decisions for columns 502 to 511 of row r
+leave right after columns 500 and 501, without waiting for more input. The
+last ten rows of a frame leave while the next frame's first ten lines arrive,
+or during a flush.
+
+Latency is counted from the ``clk`` edge at which the beat holding pixel
+(r+10, min(c+10, 511)) is transferred on ``s_axis`` to the edge after which the
+beat holding the decision for (r, c) is first presented on ``m_axis``, less the
+cycles in which the block is stalled by the output. It is at most 40 cycles.
+Columns 502 to 511 leave five beats after columns 500 and 501, so the pipeline
+must bring columns 500 and 501 to the output within 35 cycles.
+
+With ``m_axis_tready`` high, the block takes one beat a cycle from a stream
+without gaps and presents one beat a cycle from the first decision of a take
+to the last. Backpressure on ``m_axis`` stalls the whole pipeline: once two
+output beats wait, ``s_axis_tready`` falls in the next cycle. No beat is
+dropped and no gap is added between stalls.
+
+Lines that precede the first frame start after a reset or a flush emit
+nothing.
+
+Frames, framing errors and flush
+--------------------------------
+
+The block keeps its own column and row counts, and ``s_axis_tlast`` is only
+checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Outcome
+   * - beat with ``tuser`` at column 0
+     - new frame, row 0; a committed configuration applies from this beat
+   * - beat with ``tuser`` in mid-line
+     - the block first completes the current line with zero pixels, holding
+       ``s_axis_tready`` low for those beats, then takes the beat as row 0 of
+       a new frame; STATUS.FRAME_ERROR is set
+   * - ``tlast`` high on a beat other than the 256th of a line, or low on the
+       256th
+     - STATUS.LINE_ERROR is set; counts and data are unchanged
+   * - beats before the first ``tuser`` after a core reset or a flush
+     - taken (``s_axis_tready`` high) and discarded without a check
+   * - CTRL.FLUSH
+     - ``s_axis_tready`` falls, the current partial line (if any) is
+       completed with zero pixels, and ten lines of zero pixels follow; the
+       block then waits for a new frame start
+
+A padded line is a real line. Its 512 decisions are emitted (zero pixels never
+detect). The ten flush lines are not emitted, but they release the last ten
+rows of the take, so every row of a take leaves once the flush has ended.
+STATUS.FLUSH_BUSY stays high until the flush lines have entered the pipeline;
+the last decisions leave within 40 cycles after it falls. A frame start
+that follows a flush emits nothing for rows before it. Pad and flush beats
+stall with the pipeline and need no input.
+
+Registers
+---------
+
+The registers are 32 bits wide, on word addresses. Only word transfers
+(``hsize`` = 2) are accepted; any other size gets an ERROR response and
+changes nothing. An unmapped address reads as zero and ignores writes, with an
+OKAY response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 62
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - CTRL
+     - RW
+     - bit 0 ENABLE; bit 1 COMMIT, bit 2 SNAPSHOT, bit 3 FLUSH (write 1 to
+       request, read as 0)
+   * - 0x004
+     - STATUS
+     - RO, W1C
+     - bit 0 COMMIT_PENDING, bit 1 SNAPSHOT_READY, bit 2 FLUSH_BUSY,
+       bit 3 SNAPSHOT_BUSY (read only); bit 8 LINE_ERROR, bit 9
+       FRAME_ERROR (sticky, write 1 to clear)
+   * - 0x008
+     - GUARD
+     - RW
+     - bits 3:0, guard size G, odd 3 to 11
+   * - 0x00C
+     - RECIP
+     - RW
+     - bits 17:0, reciprocal of the ring count, unsigned 0.18, at most 1023
+   * - 0x010
+     - FLOOR
+     - RW
+     - bits 15:0, intensity floor
+   * - 0x014
+     - PIXELS
+     - RO
+     - pixels taken into frames, from the last snapshot
+   * - 0x018
+     - DETECTIONS
+     - RO
+     - detection flags transferred on ``m_axis``, from the last snapshot
+   * - 0x01C
+     - STALLS
+     - RO
+     - core cycles with the output stall set, from the last snapshot
+   * - 0x020
+     - ID
+     - RO
+     - bits 7:0 LANES (2), bits 15:8 guard maximum (11), bits 31:16 0x0CFA
+   * - 0x100 to 0x1FC
+     - TABLE[0..63]
+     - RW
+     - bits 15:0, threshold scale, unsigned 4.12; TABLE[i] at 0x100 + 4i
+
+Unused bits read as zero and ignore writes. GUARD, RECIP, FLOOR and TABLE are
+not cleared by either reset, so the host writes all of them before its first
+commit. CTRL and STATUS clear on ``ahb_hresetn``. PIXELS, DETECTIONS and
+STALLS clear on ``ahb_hresetn``; the core counters behind them clear on
+``rst_n`` and wrap at 2^32.
+
+Transfers
+~~~~~~~~~
+
+- A read has no wait state and returns the value at its address phase's end.
+- Every write has exactly one wait state (``hreadyout`` low in the first
+  data-phase cycle). The block registers ``hwdata`` in that cycle and decides
+  from the registered copy. A write that is taken then ends with OKAY, and the
+  register holds the new value from the next cycle on.
+- A refused write gets the two-cycle ERROR response after its wait state and
+  changes nothing. Writes are refused when GUARD is not 3, 5, 7, 9 or 11, when
+  RECIP is above 1023, when any of GUARD, RECIP, FLOOR or TABLE is written
+  while COMMIT_PENDING is set, and for any transfer size other than a word.
+- ``hreadyout`` is high during and after ``ahb_hresetn``, and a transfer in
+  the first cycle after its release is served normally.
+- IDLE and BUSY transfers, and transfers with ``hsel`` low, get a zero-wait
+  OKAY.
+
+Commit
+~~~~~~
+
+Writing CTRL.COMMIT hands GUARD, RECIP, FLOOR and TABLE to the core. The core
+copies them once the request reaches it, and applies them at the next frame
+start that it takes. COMMIT_PENDING is set from the write until the applied
+configuration has reached every stage, which is at most 40 core cycles after
+that frame start plus four ``hclk`` cycles for the acknowledge. Each stage
+switches to the new configuration with the frame-start beat, so decisions
+in flight finish with the configuration they started with, and every pixel of
+a frame sees one configuration.
+
+- A COMMIT written while COMMIT_PENDING is set is ignored (OKAY).
+- A frame start taken before the request has reached the core starts with the
+  old configuration. A request reaches the core within three ``hclk`` and
+  three ``clk`` cycles of the write's end, so the host commits while the
+  stream is stopped or ENABLE is low and waits 10 ns before it starts the
+  frame.
+- When one CTRL write sets ENABLE (from 0) and COMMIT together, the block
+  raises ENABLE towards the core two ``hclk`` cycles after the commit request,
+  so the request reaches the core first and the first frame start taken after
+  that write applies the commit.
+- After a core reset the core's configuration detects nothing (FLOOR reads as
+  0xFFFF inside the core, the table as zeros, G = 3, RECIP = 0) until the
+  host commits again. A commit that is pending when the core reset starts, or
+  that is written during it, completes after the reset.
+
+Snapshot
+~~~~~~~~
+
+Writing CTRL.SNAPSHOT copies the three core counters, all from the same core
+cycle, into PIXELS, DETECTIONS and STALLS. SNAPSHOT_BUSY is set from the write
+until the copy is in the registers, and SNAPSHOT_READY is set then and cleared
+by the next SNAPSHOT write. A SNAPSHOT written while SNAPSHOT_BUSY is set is
+ignored. Counting goes on during a snapshot. A snapshot requested while the
+core is in reset completes after it, with the counts since the reset.
+
+Enable
+~~~~~~
+
+CTRL.ENABLE reaches the core through a synchronizer. While it is low the core
+takes no beat and generates no pad or flush beat, and all state is held (row
+and column counts, the line buffer, counters, configuration). Decisions
+already in the pipeline still leave. Setting ENABLE again resumes the stream
+where it stopped.
+
+Errors
+~~~~~~
+
+LINE_ERROR and FRAME_ERROR are sticky and set on every such event. Each error
+kind crosses from the core by a four-phase handshake, so events in
+consecutive cycles are recorded, and events during a handshake are recorded
+by a second one. A write of 1 clears a bit. When a clear and a new event meet
+in one cycle, the bit stays set. A reset of either domain alone never sets an
+error bit.
+
+Resets
+------
+
+Each reset must be held low for at least 16 ns (eight ``hclk`` cycles, 23
+``clk`` cycles), with both clocks running, whether it is asserted alone or
+with the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - Asserts at once, releases two ``clk`` edges after it rises.
+       ``s_axis_tready`` and ``m_axis_tvalid`` are low from the moment it is
+       asserted until the release. Decisions in flight, the output buffer,
+       the core counters, the core configuration and the row and column
+       counts are lost; the block then discards beats until a frame start.
+       Fabric registers, CTRL.ENABLE and the error bits are unchanged, and a
+       pending commit, snapshot or flush completes after the release.
+   * - ``ahb_hresetn`` alone
+     - Clears CTRL (so ENABLE falls, and the core stops taking beats after
+       the synchronizer, holding its state), STATUS, the snapshot registers
+       and any pending commit, snapshot or flush request (a flush that the core
+       has started runs to its end). A commit that the
+       core had already applied at a frame start stays applied; one it had
+       not yet applied is dropped, so the host commits again after a fabric
+       reset. GUARD, RECIP, FLOOR and TABLE keep their values.
+   * - both
+     - the union of the two
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - commit request reaches the core in the cycle of a frame-start beat
+     - the commit applies at the following frame start
+   * - GUARD, RECIP, FLOOR or TABLE write while COMMIT_PENDING
+     - ERROR, value unchanged
+   * - snapshot while the counters count
+     - all three counts from one core cycle; that cycle's events are in them
+   * - write-1-to-clear and a new error event in one cycle
+     - the bit stays set
+   * - COMMIT, SNAPSHOT and FLUSH in one CTRL write
+     - each proceeds on its own; a commit applies at the first frame start
+       after the flush
+   * - FLUSH while a mid-line frame start waits to be taken
+     - the pad completes the line, the flush follows, and the waiting beat is
+       then taken as the new frame start
+   * - a write followed at once by a read of the same register
+     - the read returns the written value
+   * - right-edge decisions and decisions of the next line at the output
+     - never meet: the first five beats of every line decide no pixel
