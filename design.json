@@ -29,7 +29,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=guards", "+test=extremes", "+test=gaps",
+                 "+test=framing", "+test=errors", "+test=resets", "+test=sweep",
+                 "+test=registers"]
   },
   "spec": "doc/interface.rst",
   "model": "model/cfar_model.py",
