@@ -1,0 +1,61 @@
+set build $::env(CFAR_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set liberty $platform/lib/NLDM
+
+# LIBRARIES
+# LVT is read first, so it gives the units and is preferred. SLVT adds combinational cells only, which keeps every
+# flop and clock gate in LVT for the scan swap and for hold.
+foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [lsort [glob $liberty/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]] 0]
+}
+foreach group {INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [lsort [glob $liberty/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib*]] 0]
+}
+read_liberty $liberty/fakeram_256x128.lib
+read_liberty $liberty/fakeram7_128x64.lib
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+source $platform/setRC.tcl
+
+# Every flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4 and the negative-edge and multi-bit flops are barred.
+# DFFASRHQNx1 stays for the two flops of cfar_reset_sync, which need an asynchronous clear and stay off the chains.
+# Scan flops and clock gates are placed by the scan step and the RTL's own gate wrapper only.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# DESIGN
+set_thread_count $::env(CFAR_THREADS)
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs {rst_n ahb_hresetn}
+read_rtl -top cfar {*}$argv
+read_sdc -read_dir /opt/signoff $::env(CFAR_SDC)
+
+# SYNTHESIS
+file mkdir $build/reports
+synthesize -stages $build/stages
+
+# REPORTS
+report_results > $build/reports/synth_results.rpt
+report_cell_usage -flat > $build/reports/synth_cells.rpt
+report_checks -path_count 20 > $build/reports/synth_timing.rpt
+report_estimate > $build/reports/synth_estimate.rpt
+report_check_types > $build/reports/synth_electrical.rpt
+
+set total 0
+set slvt 0
+foreach cell [get_cells *] {
+    incr total
+    if {[string match *_SL [get_property $cell ref_name]]} { incr slvt }
+}
+set summary [open $build/reports/synth_vt.rpt w]
+puts $summary "cells $total"
+puts $summary "slvt_cells $slvt"
+puts $summary [format "slvt_share %.3f" [expr {$total ? double($slvt) / $total : 0}]]
+close $summary
+
+write_netlist $build/synth.v
