@@ -1,0 +1,119 @@
+BUILD ?= build/cfar
+THREADS ?= 4
+
+export CFAR_BUILD := $(BUILD)
+export CFAR_NETLIST := $(BUILD)/synth.v
+export CFAR_SDC := constraints/cfar_func.sdc
+export CFAR_SHIFT_SDC := constraints/cfar_shift.sdc
+export CFAR_THREADS := $(THREADS)
+export TMPDIR := /tmp
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := constraints/cfar_func.sdc constraints/cfar_shift.sdc constraints/cfar_ports.tcl
+STAMPS := $(BUILD)/stamps
+SIGNOFF_OUT := build/signoff
+
+include tools/tools.mk
+
+
+.PHONY: tools all synth floorplan place cts route final views picture signoff early equiv ci model cases clean FORCE
+.DEFAULT_GOAL := final
+
+all: final views
+
+# STAGE INPUTS
+INPUTS_synth := design.json $(RTL) tools/synth.tcl $(CONSTRAINTS)
+INPUTS_floorplan := $(BUILD)/synth.v flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(CONSTRAINTS)
+INPUTS_place := $(BUILD)/1_floorplan.odb flow/settings.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
+INPUTS_cts := $(BUILD)/2_place.odb flow/settings.tcl flow/cts.tcl $(CONSTRAINTS)
+INPUTS_route := $(BUILD)/3_cts.odb flow/settings.tcl flow/route.tcl $(CONSTRAINTS)
+INPUTS_final := $(BUILD)/4_route.odb flow/settings.tcl flow/final.tcl $(CONSTRAINTS)
+INPUTS_views := $(BUILD)/5_final.gds flow/settings.tcl flow/views.tcl $(CONSTRAINTS)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sums of its stage's inputs change, so a file that is touched or rebuilt to
+# the same bytes redoes nothing downstream.
+.SECONDEXPANSION:
+$(STAMPS)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
+	$(synth_rule)
+
+# LAYOUT
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/4_route.odb
+final: $(BUILD)/5_final.gds
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call pnr_rule,floorplan)
+
+$(BUILD)/2_place.odb: $(STAMPS)/place.sum
+	$(call pnr_rule,place)
+
+$(BUILD)/3_cts.odb: $(STAMPS)/cts.sum
+	$(call pnr_rule,cts)
+
+$(BUILD)/4_route.odb: $(STAMPS)/route.sum
+	$(call pnr_rule,route)
+
+$(BUILD)/5_final.gds: $(STAMPS)/final.sum
+	$(call pnr_rule,final)
+
+# HAND-OFF VIEWS
+views: $(BUILD)/views/cfar.lef
+
+$(BUILD)/views/cfar.lef: $(STAMPS)/views.sum
+	$(views_rule)
+
+# PICTURE
+picture: final
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+
+# EQUIVALENCE
+# The last database that the flow reached is proved against the RTL, or the synthesized netlist before any.
+LAST_DESIGN = $(lastword $(BUILD)/synth.v $(wildcard $(BUILD)/1_floorplan.odb $(BUILD)/2_place.odb \
+              $(BUILD)/3_cts.odb $(BUILD)/4_route.odb $(BUILD)/5_final.odb))
+EQUIV_DIR = $(BUILD)/equiv
+
+equiv: $(BUILD)/synth.v
+	$(call equiv_rule,$(LAST_DESIGN))
+
+# SIGN-OFF
+signoff: final
+	signoff run signoff/cfar.toml -D build=$(BUILD)
+	$(PNR) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/cfar.toml --early $(BUILD)/2_place.def -D build=$(BUILD)
+
+# MODEL
+model:
+	@if [ -d model ] && ls model/test_*.py > /dev/null 2>&1; then python3 -m pytest -q model; \
+	else echo "model: no self-test yet"; exit 1; fi
+
+cases:
+	@if [ -f model/make_cases.py ]; then python3 model/make_cases.py --check; \
+	else echo "cases: no case generator yet"; exit 1; fi
+
+# CONTINUOUS INTEGRATION
+ci: tools
+	$(MAKE) model cases
+	signoff run signoff/cfar.toml --only lock,design,bench --out $(SIGNOFF_OUT)-ci
+	$(MAKE) place
+	$(MAKE) early
+
+# Until the block first routes, the flow goes as far as it can and the proof takes the last database.
+	-$(MAKE) final
+	$(MAKE) equiv
+	$(PNR) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
