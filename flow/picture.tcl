@@ -1,0 +1,9 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set stage [expr {[info exists ::env(CFAR_PICTURE_STAGE)] ? $::env(CFAR_PICTURE_STAGE) : "5_final"}]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/$stage.def
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/$stage.png

@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set_thread_count $threads
+
+# DESIGN
+read_libraries
+read_db $build_dir/1_floorplan.odb
+read_sdc $::env(CFAR_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+stitch_scan_chains
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage 2_place
+report_stage_timing 2_place
+report_design_area

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# DESIGN
+read_libraries
+read_db $build_dir/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(CFAR_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTING
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $report_dir/4_route_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# DETAILED ROUTING
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $report_dir/4_route_drc.rpt
+
+estimate_parasitics -global_routing
+write_stage 4_route
+report_stage_timing 4_route

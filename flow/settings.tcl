@@ -1,0 +1,137 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram7_128x64.lef]
+set macro_libs [list \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram7_128x64.lib]
+
+set corner_names {ss ff}
+foreach corner {ss ff} {
+  set code [string toupper $corner]
+  set corner_libs($corner) {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      lappend corner_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $code]
+    }
+  }
+  lappend corner_libs($corner) {*}$macro_libs
+}
+
+set top_module cfar
+set build_dir $::env(CFAR_BUILD)
+set report_dir $build_dir/reports
+set threads $::env(CFAR_THREADS)
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
+
+# FLOORPLAN
+set core_utilization 0.62
+set core_aspect 1.0                    ;# core height over width
+set core_margin 2.16                   ;# eight rows
+set notch_width_share 0.40
+set notch_height_share 0.45
+set site_name asap7sc7p5t
+
+set line_buffer_master fakeram_256x128
+set column_master fakeram7_128x64
+set line_buffer_channel 8.0            ;# between the pin edges of a pair
+set column_channel 8.0
+set hub_height 20.0                    ;# column update logic below the line buffer
+set macro_halo 1.0
+set min_row_width 14.0                 ;# shorter rows beside a macro get no taps
+set placed_utilization_max 0.72         ;# scan flops, taps, buffers and the tree on top of the start
+
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pins {s_axis_*}
+set inner_pins {m_axis_*}
+set south_pins {clk hclk rst_n ahb_* scan_*}
+set inner_pin_offset 1.0               ;# from the inner corner
+set inner_pin_pitch 0.24
+
+# POWER GRID
+set supply_pin_layer M9
+set rail_width 0.018
+set rail_pitch 0.54
+set strap(M5) {0.12 5.4 1.5}              ;# width pitch offset
+set strap(M6) {0.288 10.8 2.0}
+set strap(M7) {0.544 21.6 4.0}
+set strap(M8) {1.6 21.6 6.0}
+set strap(M9) {1.6 21.6 12.0}
+set macro_strap_M5 {0.12 2.16 1.0}
+set cut_pitch_M6_M7 0.078
+set cut_pitch_M8_M9 0.114
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}  ;# ohm per square, from the extraction rules
+
+# SCAN
+set scan_flop_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_core_clock clk
+set scan_core_chains 7
+set scan_fabric_clock hclk
+set reset_sync_pattern *reset_sync*
+
+# PLACEMENT
+set place_density 0.70
+set setup_margin 0.0
+set hold_margin 0.01
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set sram_clock_lead 40.0               ;# ps ahead of the registers that drive the SRAM
+set sram_tap_ps_per_um 1.0
+set sram_tap_rounds 1
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# FINAL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# SHARED STEPS
+proc read_libraries {} {
+  define_corners {*}$::corner_names
+  foreach corner $::corner_names {
+    foreach lib $::corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc report_stage_timing {stage} {
+  file mkdir $::report_dir
+  set report $::report_dir/${stage}_timing.rpt
+  report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+  report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+  foreach corner $::corner_names {
+    report_check_types -corner $corner -max_delay -min_delay >> $report
+  }
+  report_wns -max >> $report
+  report_tns -max >> $report
+  report_wns -min >> $report
+  report_tns -min >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+proc write_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
