@@ -214,9 +214,10 @@ checked.
    * - beat with ``tuser`` at column 0
      - new frame, row 0; a committed configuration applies from this beat
    * - beat with ``tuser`` in mid-line
-     - the block first completes the current line with zero pixels, holding
-       ``s_axis_tready`` low for those beats, then takes the beat as row 0 of
-       a new frame; STATUS.FRAME_ERROR is set
+     - the beat is taken and held; the block completes the current line with
+       zero pixels, holding ``s_axis_tready`` low for those beats, and the
+       held beat then enters as row 0 of a new frame; STATUS.FRAME_ERROR is
+       set
    * - ``tlast`` high on a beat other than the 256th of a line, or low on the
        256th
      - STATUS.LINE_ERROR is set; counts and data are unchanged
@@ -277,7 +278,8 @@ OKAY response.
    * - 0x014
      - PIXELS
      - RO
-     - pixels taken into frames, from the last snapshot
+     - pixels taken from ``s_axis`` into frames (pad, flush and discarded
+       beats are not counted), from the last snapshot
    * - 0x018
      - DETECTIONS
      - RO
@@ -310,7 +312,8 @@ Transfers
   from the registered copy. A write that is taken then ends with OKAY, and the
   register holds the new value from the next cycle on.
 - A refused write gets the two-cycle ERROR response after its wait state and
-  changes nothing. Writes are refused when GUARD is not 3, 5, 7, 9 or 11, when
+  changes nothing. A refused read (any size other than a word) gets the
+  two-cycle ERROR response with no wait state. Writes are refused when GUARD is not 3, 5, 7, 9 or 11, when
   RECIP is above 1023, when any of GUARD, RECIP, FLOOR or TABLE is written
   while COMMIT_PENDING is set, and for any transfer size other than a word.
 - ``hreadyout`` is high during and after ``ahb_hresetn``, and a transfer in
@@ -372,7 +375,8 @@ kind crosses from the core by a four-phase handshake, so events in
 consecutive cycles are recorded, and events during a handshake are recorded
 by a second one. A write of 1 clears a bit. When a clear and a new event meet
 in one cycle, the bit stays set. A reset of either domain alone never sets an
-error bit.
+error bit. An event that is still crossing when either reset starts may or
+may not be recorded.
 
 Resets
 ------
@@ -426,9 +430,9 @@ Requests that meet
    * - COMMIT, SNAPSHOT and FLUSH in one CTRL write
      - each proceeds on its own; a commit applies at the first frame start
        after the flush
-   * - FLUSH while a mid-line frame start waits to be taken
-     - the pad completes the line, the flush follows, and the waiting beat is
-       then taken as the new frame start
+   * - FLUSH while a held mid-line frame start waits to enter
+     - the pad completes the line, the flush follows, and the held beat then
+       enters as the new frame start
    * - a write followed at once by a read of the same register
      - the read returns the written value
    * - right-edge decisions and decisions of the next line at the output

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written,
+by working concrete cases through it. Each row below gives the failing case,
+its severity, the fix that the design carries, and the test or run that
+covers it. The second group came from a later reading of the plan. A row's
+last column says whether that test has run; "planned" means it has not.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 26 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - critical
+     - Running range sums with no rebuild: a random start or a guard change
+       from 3 to 11 over uniform column sums of 3000 left every later hollow
+       S1 off by 24,000.
+     - Both sliding sums and their column history restart from zero at the
+       first beat of each line.
+     - Gate simulation from random starts (sign-off ``gatesim``); bench run
+       ``guards`` with a guard change between frames.
+   * - DR-2
+     - major
+     - A commit applied at the frame-start beat reached decisions of row
+       H-11 (columns 444 to 501) still in the pipeline.
+     - A frame-start flag travels with each beat; every stage switches its
+       configuration copy when the flag reaches it.
+     - Bench run ``guards``: back-to-back frames with a new guard,
+       reciprocal, floor and table committed between them, bit-exact.
+   * - DR-3
+     - major
+     - Zeroing rows before a frame at the SRAM read fails, because words for
+       a frame's first beats are prefetched in the previous frame.
+     - Zeros are applied where the data meets its beat, by that beat's row
+       count.
+     - Bench run ``extremes``: a bright frame followed by a dark one.
+   * - DR-4
+     - major
+     - Right-edge decisions waited for the next line, so a gap between lines
+       broke the latency bound and the last ten rows of a take never left.
+     - The output stage emits columns 502 to 511 right after 500 and 501;
+       CTRL.FLUSH feeds ten zero lines at the end of a take.
+     - Bench run ``gaps`` (latency of every decision, gaps between lines) and
+       the flush at the end of ``workload``.
+   * - DR-5
+     - major
+     - Ports took transfers while their logic was in reset, and a
+       synchronized AHB reset lost a write in the first cycle after release.
+     - ``s_axis_tready`` is gated by the asynchronously asserted core reset;
+       clock gates are open in reset; ``ahb_hresetn`` is used directly as an
+       AMBA synchronous reset; each reset has a minimum length of 16 ns.
+     - Bench run ``resets``: each reset alone and both together, mid-traffic,
+       at minimum length, from a random start, with an access in the first
+       cycle after each.
+   * - DR-6
+     - major
+     - A core reset in mid-line, or a wrong ``s_axis_tlast``, shifted every
+       later line.
+     - The block's own counts rule; after a core reset it discards beats
+       until a frame start; a mid-line frame start completes the line with
+       zeros; sticky error bits record both.
+     - Bench run ``framing``: early and missing TLAST, mid-line TUSER,
+       ``rst_n`` in mid-line.
+   * - DR-7
+     - major
+     - A one-cycle error pulse into a 2 ns synchronizer is missed about 65%
+       of the time.
+     - A level request and acknowledge for each error kind, with the sticky
+       bit kept on the fabric side.
+     - Bench run ``errors`` at random phases.
+   * - DR-8
+     - major
+     - Three square-root bits a cycle need about 800 ps at SS against about
+       560 ps of logic a stage.
+     - Two root bits a stage.
+     - Placed timing of the threshold chain at SS (runs/); latency figure.
+   * - DR-9
+     - major
+     - The bench figures as first defined would fail a correct design.
+     - Throughput counts pixels over LANES times cycles with
+       ``m_axis_tready`` high; latency excludes stalled cycles.
+     - ``bench_pixels_per_lane_cycle`` and ``bench_max_latency_cycles``,
+       each seen to fail on a planted fault.
+   * - DR-10
+     - minor
+     - The phase-3 line-buffer read returned a cycle late.
+     - Reads are prefetched a whole word ahead.
+     - Bench latency figure.
+   * - DR-11
+     - minor
+     - SRAM inputs need 50 ps of hold at every corner, more than a flop's
+       clock-to-output at FF.
+     - SRAM clock pins are clocked about 40 ps ahead of their drivers, and
+       hold buffers cover the rest.
+     - FF hold report after the clock tree (runs/).
+   * - DR-12
+     - minor
+     - A combinational check of ``hwdata`` misses the 2.0 ns period with
+       1.0 ns budgets on both sides.
+     - Writes are decided from a registered copy of ``hwdata`` after one wait
+       state.
+     - Bench run ``registers``: refused GUARD and RECIP values, writes while
+       a commit is pending.
+   * - DR-13
+     - minor
+     - Frames used as coordinate marks would blind 20 rows at every frame
+       boundary.
+     - A frame is a take of contiguous lines; the interface document says
+       when the host starts one.
+     - Specification; bench run ``guards`` across frame boundaries.
+   * - DR-14
+     - not adopted
+     - The size limit of 170,000 cells allows 255,000 synthesized cells, more
+       than one sign-off level fits on the machine.
+     - No change; the lane count is set from the first synthesis.
+     - Cell count of the first synthesis in runs/.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 26 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-15
+     - major
+     - Columns 510 and 511 leave five cycles after 500 and 501, so a
+       33-cycle chain gives 38 cycles of latency, not 33, and a longer root
+       would pass the plan's table while breaking the bound.
+     - The chain to the output register is held to 35 cycles (7 front end,
+       25 threshold, 1 output); planned latency 38.
+     - Bench latency figure on columns 510 and 511.
+   * - DR-16
+     - major
+     - Error toggles: two errors in consecutive cycles toggle the flag back
+       within 709 ps and are missed; a reset of either side alone makes a
+       false edge.
+     - Level request held until the fabric acknowledges; events during a
+       handshake are sent again; neither reset alone creates an error.
+     - Bench run ``errors``: paired events and each reset alone after a
+       recorded error.
+   * - DR-17
+     - major
+     - ENABLE and COMMIT in one write cross by separate synchronizers; the
+       core can take the frame start before it sees the commit, and the whole
+       take detects nothing.
+     - ENABLE rises towards the core two ``hclk`` cycles after the commit
+       request; both crossings are bounded by ``set_max_delay``.
+     - Bench run ``registers``: one write of ENABLE and COMMIT while a frame
+       start waits.
+   * - DR-18
+     - major
+     - A flush after a partial line left the row's last columns inside and
+       caused a false framing error at the next frame start.
+     - A flush first completes a partial line with zeros, then feeds ten
+       lines, and leaves the column count at zero.
+     - Bench run ``gaps``: flush after 100 beats of a line.

@@ -1,0 +1,231 @@
+Piedmont-CFAR plan
+==================
+
+Piedmont-CFAR is the two-parameter CFAR ship detector of a SAR processing
+SoC. The SoC places four copies, one per range strip. Each copy takes focused,
+detected intensity as 512-pixel range lines on a 32-bit AXI4-Stream and
+returns, for every pixel, a detection flag and its threshold on a 64-bit
+AXI4-Stream to the ship-clustering block. It is closed as one ASAP7 hard
+macro at 1.41 GHz at SS, 0.63 V, 100 C, with 14 SRAM macros.
+
+This document is the specification of the implementation: units, memories,
+pipeline, clocks and resets, floorplan and power. What is seen at the ports
+and registers is in the interface document, which owns every number that
+verification needs.
+
+Size and level
+--------------
+
+We build the block flat, as one sign-off level named ``cfar`` with
+``LANES = 2``. The two nets that matter most for timing, the stall and the
+configuration broadcast, reach every lane, so a partition boundary would put
+port budgets on exactly those paths. Since the design is one level, no flat
+timing script across levels is needed: sign-off times the whole block flat.
+
+The lane count was fixed from the first synthesis (runs/). At about 110,000
+synthesized cells one level would no longer fit a sign-off run on the
+machine, and the specification accepts one or two lanes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Function
+   * - ``cfar_input``
+     - input register, frame, row and column counts, framing checks, pad
+       and flush beats, decision tags
+   * - ``cfar_line_buffer``
+     - six 256x128 macros holding the last 24 lines; one write and four
+       reads each four-beat word period
+   * - ``cfar_column_accum``
+     - squares, and per-column background and guard sums of p and p² in
+       eight 128x64 macros
+   * - ``cfar_range_sums``
+     - 21-column and G-column sliding sums, hollow sums
+   * - ``cfar_threshold``
+     - mean, second moment, variance, square root, table index, scale,
+       threshold and compare, one instance a lane
+   * - ``cfar_output``
+     - output register, skid buffer, stall register, right-edge decisions
+   * - ``cfar_config``
+     - core side of the commit, snapshot, flush, enable and error
+       handshakes; staged configuration, shared table, counters
+   * - ``cfar_regs``
+     - AHB-Lite slave on ``hclk``
+   * - ``cfar_sram_256x128``, ``cfar_sram_128x64``, ``cfar_clock_gate``,
+       ``cfar_sync``, ``cfar_reset_sync``
+     - wrappers for the macros, the clock-gate cell and the synchronizers
+
+Data flow
+---------
+
+The CUT at row r and column c uses rows r-10 to r+10 and columns c-10 to
+c+10 less the guard square. Its decision is ready once pixel
+(r+10, min(c+10, 511)) has been taken. With R the row being taken, each beat
+does the work for its two columns:
+
+- The line buffer writes row R and reads rows R-21 (leaving the background),
+  R-10+g (entering the guard), R-11-g (leaving the guard) and R-10 (the CUT
+  row).
+- The column accumulators square the entering and leaving pixels and update
+  the background sums over rows R-20 to R and the guard sums over rows
+  R-10-g to R-10+g.
+- The range unit keeps the 21-column and G-column sliding sums of those
+  column sums and subtracts them into the hollow sums. Both restart from zero
+  at the first beat of every line, so no error, random start or guard change
+  outlives a line.
+- Each threshold lane forms the decision, and the output stage adds the ten
+  right-edge decisions of each row after columns 500 and 501.
+
+The SRAMs have no reset. Rows before a frame's first row, and the old column
+sums on a frame's first row, count as zero. These zeros are applied where the
+data meets its beat, by that beat's row count, because words for a frame's
+first beats are prefetched during the previous frame.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - line buffer
+     - ``fakeram_256x128``
+     - 6
+     - 24 line slots of 64 words of eight pixels
+   * - column background sums
+     - ``fakeram7_128x64``
+     - 4
+     - column c in macro c mod 4, word c div 4; {S2 u37, S1 u21}
+   * - column guard sums
+     - ``fakeram7_128x64``
+     - 4
+     - same mapping; {S2 u36, S1 u20}
+
+Row L of the free-running line count lives in slot L mod 24, in macro
+(slot mod 6) at word (slot div 6) x 64 + column div 8. The 22 live rows
+(R-21 to R) never share a slot. Each row stream needs one 128-bit word every
+four beats. The write and the four reads fall on macros at offsets 0, 3, 4,
+10-g and 11+g (mod 6) from row R's, so a fixed phase schedule serves every
+guard: phase 0 carries the write and the CUT read, phases 1 to 3 one read
+each. Reads are prefetched a word ahead, and read data is captured in the
+cycle after the read whatever the stall.
+
+The column macros see one read and one write per column and row. At two
+lanes, even beats use macros 0 and 1 and odd beats macros 2 and 3. Reads are
+issued on the same pair's earlier beat, and writes go back while that pair is
+not being read. The schedule is kept by beat count, so input gaps and stalls
+never make a read and a write meet on one macro.
+
+Pipeline and latency
+--------------------
+
+Latency counts from the input register that takes the last pixel a window
+needs to the output register that holds the decision, less stalled cycles.
+The specification's bound is 40 cycles. Columns 502 to 511 leave five cycles
+after columns 500 and 501, so the chain to the output register is held to
+35 cycles: at most 7 in the front end, 25 in a threshold lane and 1 in the
+output stage.
+
+A stage has about 560 ps of logic at SS, once the scan flip-flop's
+clock-to-output (74 ps), setup, 21 ps of uncertainty and the 5% derate are
+taken from 709 ps. One radix-2 square-root step is about 280 ps at SS in
+LVT, so two steps fit a stage and three do not.
+
+Stall and configuration broadcast
+---------------------------------
+
+One registered stall freezes every pipeline register and SRAM enable in both
+lanes. It is set exactly when both entries of the output skid buffer are
+full, and it drops ``s_axis_tready`` in the same cycle. Pipeline registers are
+frozen by clock gates, one for each stage and lane region of up to about 64
+flip-flops, so the stall drives a few hundred gate enables and 14 SRAM
+enables. Its copies share one D input and are placed near their loads. The
+stall and broadcast paths are ordinary single-cycle paths with no exception.
+
+A committed configuration is staged in core registers when the request
+arrives. The frame-start beat that applies it carries a flag, and each
+consumer switches its own copy when the flag reaches it: the guard at the
+front end, the reciprocal per lane at its multipliers, the shared 64-entry
+table at the table read, and the floor per lane at the compare. Decisions
+already in flight finish with the configuration they started with.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 709.2 ps (1.41 GHz)
+     - 5.0 ns
+     - streams, pipeline, every SRAM
+   * - ``hclk``
+     - ``hclk``
+     - 2.0 ns (500 MHz)
+     - 5.0 ns
+     - AHB-Lite registers
+
+- The clocks are asynchronous. Setup uncertainty is 3% of the period on
+  ``clk``, hold uncertainty 8 ps, derates 5% early and late, and 10% on the
+  SRAMs, whose Liberty is typical only. Figures that rest on the SRAM models
+  are estimates.
+- Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
+  clocks at 200 MHz). There is no capture mode.
+- ``rst_n`` is asserted asynchronously and released through a two-flop
+  synchronizer whose output asserts at once. That output gates
+  ``s_axis_tready`` and opens every clock gate, so the gated control flops
+  see their synchronous reset.
+- ``ahb_hresetn`` is released on an ``hclk`` edge and is used directly as a
+  synchronous reset of the fabric registers.
+- Datapath flip-flops carry no reset. Control flip-flops use the reset
+  synchronously, because ASAP7 scan flip-flops have no asynchronous reset.
+  Only the two core reset synchronizer flip-flops stay off the scan chains.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - commit, snapshot and flush requests
+     - fabric to core
+     - two-flop synchronizer, four-phase handshake
+   * - their acknowledges
+     - core to fabric
+     - two-flop synchronizer
+   * - ENABLE
+     - fabric to core
+     - two-flop synchronizer
+   * - line and framing error requests and acknowledges
+     - both
+     - two-flop synchronizers, four-phase handshake
+   * - GUARD, RECIP, FLOOR, TABLE
+     - fabric to core
+     - qualified by the commit request (held while it is high)
+   * - counter snapshot words
+     - core to fabric
+     - qualified by the snapshot acknowledge
+   * - ``rst_n``
+     - into the core
+     - reset synchronizer
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
+with its hold check removed. There is no clock group and no blanket false
+path.
