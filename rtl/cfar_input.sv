@@ -76,67 +76,36 @@ module cfar_input #(
 
   // BEAT SOURCES
   logic move;
-  logic take;
   logic line_open;
   logic filling;
-  logic frame_start_taken;
-  logic midline_start;
-  logic stream_beat;
   logic zero_beat;
   logic held_beat;
-  logic frame_start;
-  logic enter;
   logic flush_start;
   logic flush_begin;
-  logic line_done;
 
   assign s_axis_tready = ready_q & advance & core_enable & ~core_rst;
 
   assign move = advance & core_enable;
-  assign take = s_axis_tvalid & s_axis_tready;
   assign line_open = column_q != '0;
   assign filling = pad_q | (flush_left_q != '0);
-  assign frame_start_taken = take & s_axis_tuser & ~line_open;
-  assign midline_start = take & s_axis_tuser & line_open;
-  assign stream_beat = take & ~s_axis_tuser & in_frame_q;
   assign zero_beat = move & filling;
   assign held_beat = move & held_q & ~filling & ~flush_pending_q;
-  assign frame_start = frame_start_taken | held_beat;
-  assign enter = stream_beat | frame_start | zero_beat;
   assign flush_start = move & flush_pending_q;
   assign flush_begin = flush_start & (flush_left_q == '0);
-  assign line_done = enter & (column_q == LAST_BEAT);
 
-  // POSITION OF THE ENTERING BEAT
-  logic [7:0] column_d;
-  logic [4:0] slot_next;
-  logic [4:0] row_next;
-  logic [4:0] entry_slot;
-  logic [4:0] entry_row;
-  logic       entry_frame;
-  logic [2:0] entry_guard;
-  logic       load_config;
-
-  assign column_d = enter ? column_q + 8'd1 : column_q;
-  assign slot_next = (slot_q == LAST_SLOT) ? '0 : slot_q + 5'd1;
-  assign row_next = (row_q == LAST_ROW) ? LAST_ROW : row_q + 5'd1;
-  assign entry_slot = line_open ? slot_q : slot_next;
-  assign entry_row = frame_start ? '0 : (line_open ? row_q : row_next);
-
-  // A line opened by a generated beat is a flush line, because a pad beat
-  // never opens a line.
-  assign entry_frame = line_open ? line_frame_q : ~zero_beat;
-
-  assign load_config = frame_start & commit_ready;
-  assign entry_guard = load_config ? staged_guard[3:1] : guard_half_q;
-
-  // DECISION TAG
+  // POSITION AND DECISION TAG
+  logic [4:0]       slot_next;
+  logic [4:0]       row_next;
   logic             cut_frame;
   logic             cut_start;
   logic             decide;
   logic             first;
   logic             line_end;
   logic [LANES-1:0] edge_lane;
+  logic             flush_pending_d;
+
+  assign slot_next = (slot_q == LAST_SLOT) ? '0 : slot_q + 5'd1;
+  assign row_next = (row_q == LAST_ROW) ? LAST_ROW : row_q + 5'd1;
 
   assign cut_frame = line_open ? history_frame_q[HISTORY-1] : history_frame_q[HISTORY-2];
   assign cut_start = line_open ? history_start_q[HISTORY-1] : history_start_q[HISTORY-2];
@@ -150,37 +119,127 @@ module cfar_input #(
     assign edge_lane[l] = ~(line_frame_q & (row_q >= FIRST_INTERIOR_ROW) & (LANES * column_q + l >= 20));
   end
 
-  // NEXT CONTROL STATE
-  logic       pad_d;
-  logic [3:0] flush_left_d;
-  logic       held_d;
-  logic       flush_pending_d;
-
-  always_comb begin
-    pad_d = pad_q;
-    if (zero_beat && pad_q && line_done) begin
-      pad_d = 1'b0;
-    end
-    if (midline_start) begin
-      pad_d = 1'b1;
-    end
-    if (flush_begin && column_d != '0) begin
-      pad_d = 1'b1;
-    end
-  end
-
-  always_comb begin
-    flush_left_d = flush_left_q;
-    if (zero_beat && !pad_q && line_done) begin
-      flush_left_d = flush_left_q - 4'd1;
-    end
-    if (flush_begin) begin
-      flush_left_d = FLUSH_LINES;
-    end
-  end
-
-  assign held_d = midline_start | (held_q & ~held_beat);
   assign flush_pending_d = flush_go | (flush_pending_q & ~flush_start);
+
+  // NEXT STATE
+  typedef struct packed {
+    logic [7:0]         column;
+    logic [4:0]         slot;
+    logic [4:0]         row;
+    logic               line_frame;
+    logic               line_start;
+    logic [HISTORY-1:0] history_frame;
+    logic [HISTORY-1:0] history_start;
+    logic               in_frame;
+    logic               pad;
+    logic [3:0]         flush_left;
+    logic               held;
+    logic [2:0]         guard_half;
+    logic               hold_beat;       // keep the frame-start beat of a mid-line start
+    logic               ready;
+    logic               line_error;
+    logic               frame_error;
+    logic               counted;
+    logic               load_config;
+    logic               flush_finished;
+    logic               enter;
+    logic [4:0]         entry_row;
+    logic [2:0]         entry_guard;
+  } step_t;
+
+  step_t step_case [2];
+  step_t step;
+
+  // s_axis_tvalid arrives late in the cycle, so the next state is formed for
+  // both of its values and the port only selects between the two at the flops.
+  for (genvar v = 0; v < 2; v++) begin : g_case
+    logic       take;
+    logic       frame_start_taken;
+    logic       midline_start;
+    logic       stream_beat;
+    logic       frame_start;
+    logic       enter;
+    logic       line_done;
+    logic       load_config;
+    logic       new_line;
+    logic [7:0] column_d;
+    logic [4:0] entry_row;
+    logic       entry_frame;
+    logic       pad_d;
+    logic [3:0] flush_left_d;
+    logic       held_d;
+    logic       expect_last;
+
+    assign take = (v == 1) & s_axis_tready;
+    assign frame_start_taken = take & s_axis_tuser & ~line_open;
+    assign midline_start = take & s_axis_tuser & line_open;
+    assign stream_beat = take & ~s_axis_tuser & in_frame_q;
+    assign frame_start = frame_start_taken | held_beat;
+    assign enter = stream_beat | frame_start | zero_beat;
+    assign line_done = enter & (column_q == LAST_BEAT);
+    assign load_config = frame_start & commit_ready;
+    assign new_line = enter & ~line_open;
+
+    assign column_d = enter ? column_q + 8'd1 : column_q;
+    assign entry_row = frame_start ? '0 : (line_open ? row_q : row_next);
+
+    // A line opened by a generated beat is a flush line, because a pad beat
+    // never opens a line.
+    assign entry_frame = line_open ? line_frame_q : ~zero_beat;
+
+    always_comb begin
+      pad_d = pad_q;
+      if (zero_beat && pad_q && line_done) begin
+        pad_d = 1'b0;
+      end
+      if (midline_start) begin
+        pad_d = 1'b1;
+      end
+      if (flush_begin && column_d != '0) begin
+        pad_d = 1'b1;
+      end
+    end
+
+    always_comb begin
+      flush_left_d = flush_left_q;
+      if (zero_beat && !pad_q && line_done) begin
+        flush_left_d = flush_left_q - 4'd1;
+      end
+      if (flush_begin) begin
+        flush_left_d = FLUSH_LINES;
+      end
+    end
+
+    assign held_d = midline_start | (held_q & ~held_beat);
+    assign expect_last = (column_q == LAST_BEAT) & ~s_axis_tuser;
+
+    assign step_case[v] = '{
+      column:         column_d,
+      slot:           new_line ? slot_next : slot_q,
+      row:            new_line ? entry_row : row_q,
+      line_frame:     new_line ? entry_frame : line_frame_q,
+      line_start:     new_line ? frame_start : line_start_q,
+      history_frame:  new_line ? {history_frame_q[HISTORY-2:0], line_frame_q} : history_frame_q,
+      history_start:  new_line ? {history_start_q[HISTORY-2:0], line_start_q} : history_start_q,
+      in_frame:       ~flush_start & (frame_start | in_frame_q),
+      pad:            pad_d,
+      flush_left:     flush_left_d,
+      held:           held_d,
+      guard_half:     load_config ? staged_guard[3:1] : guard_half_q,
+      hold_beat:      midline_start,
+      ready:          ~(pad_d | (flush_left_d != '0) | held_d | flush_pending_d),
+      line_error:     take & (in_frame_q | s_axis_tuser) & (s_axis_tlast != expect_last),
+      frame_error:    midline_start,
+      counted:        stream_beat | frame_start,
+      load_config:    load_config,
+      flush_finished: zero_beat & ~pad_q & line_done & (flush_left_q == 4'd1),
+      enter:          enter,
+      entry_row:      entry_row,
+      entry_guard:    load_config ? staged_guard[3:1] : guard_half_q
+    };
+  end
+
+  assign step = s_axis_tvalid ? step_case[1] : step_case[0];
 
   // FRAMING STATE
   always_ff @(posedge clk_state) begin
@@ -198,33 +257,24 @@ module cfar_input #(
       held_q <= 1'b0;
       guard_half_q <= 3'd1;
     end else begin
-      column_q <= column_d;
-      pad_q <= pad_d;
-      flush_left_q <= flush_left_d;
-      held_q <= held_d;
-      if (enter && !line_open) begin
-        slot_q <= slot_next;
-        row_q <= entry_row;
-        line_frame_q <= entry_frame;
-        line_start_q <= frame_start;
-        history_frame_q <= {history_frame_q[HISTORY-2:0], line_frame_q};
-        history_start_q <= {history_start_q[HISTORY-2:0], line_start_q};
-      end
-      if (frame_start) begin
-        in_frame_q <= 1'b1;
-      end
-      if (flush_start) begin
-        in_frame_q <= 1'b0;
-      end
-      if (load_config) begin
-        guard_half_q <= staged_guard[3:1];
-      end
+      column_q <= step.column;
+      slot_q <= step.slot;
+      row_q <= step.row;
+      line_frame_q <= step.line_frame;
+      line_start_q <= step.line_start;
+      history_frame_q <= step.history_frame;
+      history_start_q <= step.history_start;
+      in_frame_q <= step.in_frame;
+      pad_q <= step.pad;
+      flush_left_q <= step.flush_left;
+      held_q <= step.held;
+      guard_half_q <= step.guard_half;
     end
   end
 
   // HELD FRAME START
   always_ff @(posedge clk_held) begin
-    if (midline_start) begin
+    if (step.hold_beat) begin
       held_pixels_q <= s_axis_tdata;
     end
   end
@@ -237,16 +287,12 @@ module cfar_input #(
       ready_q <= 1'b0;
       flush_pending_q <= 1'b0;
     end else begin
-      ready_q <= ~(pad_d | (flush_left_d != '0) | held_d | flush_pending_d);
+      ready_q <= step.ready;
       flush_pending_q <= flush_pending_d;
     end
   end
 
   // EVENT PULSES
-  logic expect_last;
-
-  assign expect_last = (column_q == LAST_BEAT) & ~s_axis_tuser;
-
   always_ff @(posedge clk) begin
     if (core_rst) begin
       line_error_event <= 1'b0;
@@ -255,11 +301,11 @@ module cfar_input #(
       commit_taken <= 1'b0;
       flush_done <= 1'b0;
     end else begin
-      line_error_event <= take & (in_frame_q | s_axis_tuser) & (s_axis_tlast != expect_last);
-      frame_error_event <= midline_start;
-      pixels_counted <= stream_beat | frame_start;
-      commit_taken <= load_config;
-      flush_done <= zero_beat & ~pad_q & line_done & (flush_left_q == 4'd1);
+      line_error_event <= step.line_error;
+      frame_error_event <= step.frame_error;
+      pixels_counted <= step.counted;
+      commit_taken <= step.load_config;
+      flush_done <= step.flush_finished;
     end
   end
 
@@ -268,7 +314,7 @@ module cfar_input #(
     if (core_rst) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= enter;
+      beat_valid <= step.enter;
     end
   end
 
@@ -281,10 +327,10 @@ module cfar_input #(
       beat_pixels <= s_axis_tdata;
     end
     beat_index <= column_q;
-    beat_slot <= entry_slot;
-    beat_row <= entry_row;
-    beat_guard_half <= entry_guard;
-    beat_tag <= {edge_lane, line_end, first, load_config, decide};
+    beat_slot <= line_open ? slot_q : slot_next;
+    beat_row <= step.entry_row;
+    beat_guard_half <= step.entry_guard;
+    beat_tag <= {edge_lane, line_end, first, step.load_config, decide};
   end
 
 endmodule
