@@ -167,8 +167,9 @@ module cfar_output #(
   // STREAM PORTS
   assign m_axis_tvalid = output_valid && !core_rst;
   assign m_axis_tdata  = output_beat[LANES*32-1:0];
-  assign m_axis_tuser  = output_beat[LANES*32];
-  assign m_axis_tlast  = output_beat[LANES*32+1];
+  // The flags sit in the unreset beat register, so they are held low while no beat is valid.
+  assign m_axis_tuser  = output_valid && output_beat[LANES*32];
+  assign m_axis_tlast  = output_valid && output_beat[LANES*32+1];
 
   // DETECTIONS
   logic [1:0] flags_in_beat;
