@@ -115,5 +115,23 @@ ci: tools
 	$(MAKE) equiv
 	$(PNR) scripts/check_floorplan.tcl
 
+# OWN CHECKS
+# xcheck takes the RTL, or NETLIST=path for a synthesized or final netlist. vt-share takes DB=path and
+# scan-shift NETLIST=path, each a database, DEF or netlist.
+.PHONY: xcheck vt-share scan-shift
+
+xcheck:
+	$(xcheck_rule)
+
+vt-share:
+	@test -n "$(DB)" || { echo "vt-share: give DB=path"; exit 1; }
+	@mkdir -p $(BUILD)
+	CFAR_DB=$(DB) $(PNR) scripts/vt_share.tcl > $(BUILD)/vt_share.log 2>&1; \
+	    status=$$?; sed -n '/^flavour/,$$p' $(BUILD)/vt_share.log; exit $$status
+
+scan-shift:
+	@test -n "$(NETLIST)" || { echo "scan-shift: give NETLIST=path"; exit 1; }
+	$(scan_shift_rule)
+
 clean:
 	rm -rf $(BUILD)

@@ -113,7 +113,7 @@ foreach {master channel region} [list $line_buffer_master $line_buffer_channel a
   foreach inst $macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    if {$orient ni {R0 MY}} {
+    if {$orient ni {R0 MY MX R180}} {
       incr bad_orientation
     }
     if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
@@ -125,12 +125,12 @@ foreach {master channel region} [list $line_buffer_master $line_buffer_channel a
     if {$region eq "hub" && ([$box yMax] > $notch_y || [$box xMax] > $notch_x)} {
       incr misplaced
     }
-    if {$orient eq "MY"} {
+    if {$orient in {MY R180}} {
       set partner 0
       foreach other $macros {
         set other_box [$other getBBox]
         set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
-        if {[$other getOrient] eq "R0" && [$other_box yMin] == [$box yMin] && abs($gap - $channel) < 0.1} {
+        if {[$other getOrient] in {R0 MX} && [$other_box yMin] == [$box yMin] && abs($gap - $channel) < 0.1} {
           set partner 1
         }
       }

@@ -95,3 +95,25 @@ reason = "snapshot words are stable while the snapshot acknowledge is high, and 
 scheme = "reset"
 from = ["rst_n"]
 reason = "outside pin, asserted asynchronously and released through cfar_reset_sync"
+
+# FAULTS
+[[fault]]
+name = "xcheck_output_valid_reset"
+patch = "tests/faults/xcheck_output_valid_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+# The build damages the copy's final DEF in place, so that the same command passes on a clean copy.
+[[fault]]
+name = "vt_share_all_slvt"
+build = "tclsh tests/faults/slvt_everywhere.tcl build/cfar/5_final.def build/cfar/5_final.def"
+command = "make vt-share DB=build/cfar/5_final.def"
+says = "VT SHARE FAIL"
+needs = ["build/cfar/5_final.def"]
+
+[[fault]]
+name = "scan_shift_swapped_inputs"
+build = "tclsh tests/faults/scan_swap.tcl build/cfar/5_final.def build/cfar/5_final.def"
+command = "make scan-shift NETLIST=build/cfar/5_final.def"
+says = "SCAN SHIFT FAIL"
+needs = ["build/cfar/5_final.def"]
