@@ -63,3 +63,37 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# FOUR-STATE RESET CHECK
+# A netlist runs on the kit's cell models without timing. The RTL uses the project's own clock gate model.
+XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_LOG = $(XCHECK_DIR)/$(if $(NETLIST),netlist,rtl).log
+SEED ?= 1
+
+define xcheck_rule
+	@mkdir -p $(XCHECK_DIR)
+	$(if $(NETLIST),tclsh scripts/xcheck_cells.tcl $(XCHECK_DIR)/cells.v)
+	$(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --top xcheck_tb +seed=$(SEED) \
+	    $(if $(NETLIST),-nospecify $(NETLIST) $(XCHECK_DIR)/cells.v,$(RTL) sim/ICGx2_ASAP7_75t_L.sv) \
+	    sim/fakeram_256x128.sv sim/fakeram7_128x64.sv tests/xcheck_tb.sv > $(XCHECK_LOG) 2>&1; \
+	    status=$$?; grep -h "^XCHECK\|^ERROR\|error:" $(XCHECK_LOG) | tail -25; \
+	    [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(XCHECK_LOG)
+endef
+
+# SCAN SHIFT SIMULATION
+# The chains are traced in the router, which also writes a database or DEF out as the netlist to simulate.
+SCAN_SHIFT_DIR = $(BUILD)/scan_shift
+SCAN_SHIFT_NETLIST = $(if $(filter %.v,$(NETLIST)),$(NETLIST),$(SCAN_SHIFT_DIR)/netlist.v)
+
+define scan_shift_rule
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	CFAR_NETLIST=$(NETLIST) CFAR_CHAINS=$(SCAN_SHIFT_DIR)/chains.f CFAR_SIM_NETLIST=$(SCAN_SHIFT_DIR)/netlist.v \
+	    $(PNR) scripts/scan_shift_chains.tcl > $(SCAN_SHIFT_DIR)/chains.log 2>&1; \
+	    status=$$?; grep -h "^scan \|^SCAN\|ERROR" $(SCAN_SHIFT_DIR)/chains.log; exit $$status
+	tclsh scripts/xcheck_cells.tcl $(SCAN_SHIFT_DIR)/cells.v
+	$(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --top scan_shift_tb -nospecify +seed=$(SEED) \
+	    -f $(SCAN_SHIFT_DIR)/chains.f $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/cells.v \
+	    sim/fakeram_256x128.sv sim/fakeram7_128x64.sv tests/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
+	    status=$$?; grep -h "^SCAN SHIFT\|^ERROR\|error:" $(SCAN_SHIFT_DIR)/shift.log | tail -25; \
+	    [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT_DIR)/shift.log
+endef
