@@ -47,11 +47,13 @@ module cfar #(
 
   // CORE RESET
   logic core_rst;
+  logic stream_rst;
 
   cfar_reset_sync u_reset_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .core_rst (core_rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .core_rst   (core_rst),
+    .stream_rst (stream_rst)
   );
 
   // STALL
@@ -93,6 +95,7 @@ module cfar #(
   ) u_input (
     .clk               (clk),
     .core_rst          (core_rst),
+    .stream_rst        (stream_rst),
     .advance           (advance_front),
     .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),

@@ -65,6 +65,47 @@ module cfar_column_accum #(
     return sum_second + carry_second;
   endfunction
 
+  function automatic logic [11:0] byte_times_nibble(input logic [7:0] byte_value, input logic [3:0] nibble);
+    logic [11:0] rows [4];
+
+    for (int i = 0; i < 4; i++) begin
+      rows[i] = {4'd0, byte_value & {8{nibble[i]}}} << i;
+    end
+    return rows[0] + rows[1] + rows[2] + rows[3];
+  endfunction
+
+  // PART STAGE CONTROL
+  logic                clk_part_control;
+  logic                part_valid;
+  logic [7:0]          part_beat;
+  logic [2:0]          part_guard_half;
+  logic                part_clear_bg;
+  logic                part_clear_gd;
+  logic [LANES*16-1:0] part_cut;
+  logic [TAG_W-1:0]    part_tag;
+
+  cfar_clock_gate u_gate_part_control (
+    .clk         (clk),
+    .enable      (advance | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_part_control)
+  );
+
+  always_ff @(posedge clk_part_control) begin
+    if (core_rst) begin
+      part_valid <= 1'b0;
+      part_tag <= '0;
+    end else begin
+      part_valid <= lb_valid;
+      part_tag <= lb_tag;
+    end
+    part_beat <= lb_beat;
+    part_guard_half <= lb_guard_half;
+    part_clear_bg <= lb_clear_bg;
+    part_clear_gd <= lb_clear_gd;
+    part_cut <= lb_cut;
+  end
+
   // SQUARE STAGE CONTROL
   logic                clk_square_control;
   logic                square_valid;
@@ -87,14 +128,14 @@ module cfar_column_accum #(
       square_valid <= 1'b0;
       square_tag <= '0;
     end else begin
-      square_valid <= lb_valid;
-      square_tag <= lb_tag;
+      square_valid <= part_valid;
+      square_tag <= part_tag;
     end
-    square_beat <= lb_beat;
-    square_guard_half <= lb_guard_half;
-    square_clear_bg <= lb_clear_bg;
-    square_clear_gd <= lb_clear_gd;
-    square_cut <= lb_cut;
+    square_beat <= part_beat;
+    square_guard_half <= part_guard_half;
+    square_clear_bg <= part_clear_bg;
+    square_clear_gd <= part_clear_gd;
+    square_cut <= part_cut;
   end
 
   // DIFFERENCE STAGE CONTROL
@@ -158,6 +199,8 @@ module cfar_column_accum #(
   // beat leaving the update stage writes its own word back. The update stage
   // holds the slot just ahead of the difference stage, which is a beat of the
   // other parity or empty, so a read and a write never meet on one macro.
+  // The part stage sits ahead of the square stage, so the two stages that
+  // touch the macros are still adjacent and the argument is unchanged.
   logic [1:0] read_request;
   logic [1:0] write_request;
   logic [1:0] read_done;
@@ -245,11 +288,37 @@ module cfar_column_accum #(
     assign pixel[LEAVE_GD] = lb_leave_gd[lane*16 +: 16];
 
     // BYTE PRODUCTS
+    // Each byte product is formed from two byte-by-nibble parts a stage
+    // earlier, because a whole 8 x 8 multiplier behind the line buffer
+    // registers did not fit one stage.
     for (genvar k = 0; k < 4; k++) begin : g_pixel
+      logic        clk_part;
       logic        clk_square;
+      logic [11:0] high_square_low;
+      logic [11:0] high_square_high;
+      logic [11:0] cross_product_low;
+      logic [11:0] cross_product_high;
+      logic [11:0] low_square_low;
+      logic [11:0] low_square_high;
       logic [15:0] high_square;
       logic [15:0] cross_product;
       logic [15:0] low_square;
+
+      cfar_clock_gate u_gate_part (
+        .clk         (clk),
+        .enable      (advance | core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_part)
+      );
+
+      always_ff @(posedge clk_part) begin
+        high_square_low <= byte_times_nibble(pixel[k][15:8], pixel[k][11:8]);
+        high_square_high <= byte_times_nibble(pixel[k][15:8], pixel[k][15:12]);
+        cross_product_low <= byte_times_nibble(pixel[k][15:8], pixel[k][3:0]);
+        cross_product_high <= byte_times_nibble(pixel[k][15:8], pixel[k][7:4]);
+        low_square_low <= byte_times_nibble(pixel[k][7:0], pixel[k][3:0]);
+        low_square_high <= byte_times_nibble(pixel[k][7:0], pixel[k][7:4]);
+      end
 
       cfar_clock_gate u_gate_square (
         .clk         (clk),
@@ -259,9 +328,9 @@ module cfar_column_accum #(
       );
 
       always_ff @(posedge clk_square) begin
-        high_square <= {8'd0, pixel[k][15:8]} * {8'd0, pixel[k][15:8]};
-        cross_product <= {8'd0, pixel[k][15:8]} * {8'd0, pixel[k][7:0]};
-        low_square <= {8'd0, pixel[k][7:0]} * {8'd0, pixel[k][7:0]};
+        high_square <= {4'd0, high_square_low} + {high_square_high, 4'd0};
+        cross_product <= {4'd0, cross_product_low} + {cross_product_high, 4'd0};
+        low_square <= {4'd0, low_square_low} + {low_square_high, 4'd0};
       end
 
       assign split_square[k] = {high_square, low_square, cross_product};
@@ -269,8 +338,11 @@ module cfar_column_accum #(
 
     // PIXEL DIFFERENCES
     logic        clk_linear;
+    logic        clk_linear_square;
     logic [16:0] bg_linear;
     logic [16:0] gd_linear;
+    logic [16:0] bg_linear_square;
+    logic [16:0] gd_linear_square;
 
     cfar_clock_gate u_gate_linear (
       .clk         (clk),
@@ -282,6 +354,18 @@ module cfar_column_accum #(
     always_ff @(posedge clk_linear) begin
       bg_linear <= {1'b0, pixel[ENTER_BG]} - {1'b0, pixel[LEAVE_BG]};
       gd_linear <= {1'b0, pixel[ENTER_GD]} - {1'b0, pixel[LEAVE_GD]};
+    end
+
+    cfar_clock_gate u_gate_linear_square (
+      .clk         (clk),
+      .enable      (advance | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (clk_linear_square)
+    );
+
+    always_ff @(posedge clk_linear_square) begin
+      bg_linear_square <= bg_linear;
+      gd_linear_square <= gd_linear;
     end
 
     // SQUARE DIFFERENCES
@@ -308,12 +392,12 @@ module cfar_column_accum #(
 
     always_ff @(posedge clk_bg_difference) begin
       bg_square_difference <= square_difference(split_square[ENTER_BG], split_square[LEAVE_BG]);
-      bg_linear_difference <= bg_linear;
+      bg_linear_difference <= bg_linear_square;
     end
 
     always_ff @(posedge clk_gd_difference) begin
       gd_square_difference <= 36'(square_difference(split_square[ENTER_GD], split_square[LEAVE_GD]));
-      gd_linear_difference <= gd_linear;
+      gd_linear_difference <= gd_linear_square;
     end
 
     // COLUMN UPDATE

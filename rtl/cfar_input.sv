@@ -5,6 +5,7 @@ module cfar_input #(
 ) (
   input  logic             clk,
   input  logic             core_rst,
+  input  logic             stream_rst,
   input  logic             advance,
   input  logic             scan_en,
 
@@ -71,7 +72,7 @@ module cfar_input #(
   logic               held_q;           // a frame-start beat waits for the pad
   logic [31:0]        held_pixels_q;
   logic [2:0]         guard_half_q;
-  logic               ready_q;
+  logic               busy_q;           // inverse of the ready flag
   logic               flush_pending_q;
 
   // BEAT SOURCES
@@ -83,7 +84,9 @@ module cfar_input #(
   logic flush_start;
   logic flush_begin;
 
-  assign s_axis_tready = ready_q & advance & core_enable & ~core_rst;
+  // The ready flag and the stream reset copy are held inverted, so that with the stall copy every term but
+  // core_enable is an inverting flop output and the port sees one gate after the clock edge.
+  assign s_axis_tready = ~busy_q & advance & core_enable & ~stream_rst;
 
   assign move = advance & core_enable;
   assign line_open = column_q != '0;
@@ -284,10 +287,10 @@ module cfar_input #(
   // may arrive in any cycle and the ready flag must follow at once.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      ready_q <= 1'b0;
+      busy_q <= 1'b1;
       flush_pending_q <= 1'b0;
     end else begin
-      ready_q <= step.ready;
+      busy_q <= !step.ready;
       flush_pending_q <= flush_pending_d;
     end
   end
