@@ -14,6 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree builder would give the SRAMs a macro tree of their own and clock
 # them far from their registers, so they wait off the tree until it is built.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in [list $line_buffer_master $column_master]} {
@@ -24,74 +25,170 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM CLOCK TAPS
-# Each SRAM takes the tree net whose arrival lies closest to the SRAM lead
-# ahead of the mean arrival at the registers that drive its inputs. Distance
-# counts against a tap because the extra wire arrives late.
-set dbu [$block getDbUnitsPerMicron]
-set tree_taps {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        lappend tree_taps [list [$iterm getNet] $arrival {*}[$iterm getAvgXY]]
-      }
-    }
+# SRAM CLOCK BRANCHES
+# Each SRAM gets a buffer of its own, placed at a tap of the register tree
+# and wired to the macro, so the tree nets see one small input pin and keep
+# their arrivals. The tap is chosen so that the SRAM leads the registers that
+# drive its inputs.
+proc arrival {pin {type ""}} {
+  if {$type eq ""} {
+    set type $::sram_lead_arrival
   }
+  get_property [get_pins $pin] arrival_${type}_rise
 }
 
-proc driver_clock_arrival {inst_name} {
+proc mean_driver_arrival {sram {type ""}} {
+  if {$type eq ""} {
+    set type $::sram_lead_arrival
+  }
   set total 0.0
   set count 0
-  foreach register [get_fanin -to [get_pins $inst_name/*_in*] -startpoints_only -only_cells] {
+  foreach register [get_fanin -to [get_pins $sram/*_in*] -startpoints_only -only_cells] {
     set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
     if {[llength $clock_pin] == 1} {
-      set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+      set total [expr {$total + [get_property $clock_pin arrival_${type}_rise]}]
       incr count
     }
   }
   expr {$count ? $total / $count : 0.0}
 }
 
-# The wire from a tap to its SRAM adds delay that the tap's own arrival does
-# not show, so each round moves the target by the lead still missing.
-set correction [dict create]
-foreach iterm $sram_clock_pins {
-  dict set correction [[$iterm getInst] getName] 0.0
+proc center {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
+
+# Taps are the nets of the clk tree down to the last buffer before the
+# registers. Nets behind clock gates are left out, because their clock stops.
+set clock_net [[$block findBTerm clk] getNet]
+set taps {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set tap_arrival 0.0
+    set driver [lindex [$net getITerms] 0]
+  } else {
+    set tap_arrival [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  }
+  lappend taps [list $net $tap_arrival {*}[center $driver]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "SRAM clock: [llength $taps] taps on the register tree"
+
+proc nearest_tap {x y} {
+  set best ""
+  foreach tap $::taps {
+    lassign $tap net tap_arrival tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set index 0
+set branches {}
+foreach iterm $sram_clock_pins {
+  set sram [[$iterm getInst] getName]
+  lassign [nearest_tap {*}[center $iterm]] net tap_arrival tap_x tap_y
+  $iterm connect $net
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $sram/clk] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index -location [list $tap_x $tap_y]]
+  lappend branches [list $sram [sta::sta_to_db_inst $buffer]]
+  incr index
+}
+estimate_parasitics -placement
+
+# The branch delay is measured at the tap in use and scaled by distance to
+# the others. A branch moves only while its lead is off by more than the
+# tolerance, and only to taps within reach, because long branch wires load
+# the tree and stretch more than the tree does between corners.
+proc move_branch {sram buffer} {
+  set input [$buffer findITerm A]
+  lassign [center [[$::block findInst $sram] findITerm clk]] x y
+  lassign [center $input] buffer_x buffer_y
+  set driver_arrival [mean_driver_arrival $sram]
+  set sram_arrival [arrival $sram/clk]
+  if {abs($driver_arrival - $sram_arrival - $::sram_clock_lead) <= $::sram_lead_tolerance} {
+    return
+  }
+  set delay [expr {$sram_arrival - [arrival [$buffer getName]/A]}]
+  set delay [expr {$delay - $::sram_branch_ps_per_um * (abs($buffer_x - $x) + abs($buffer_y - $y))}]
+  set target [expr {$driver_arrival - $::sram_clock_lead - $delay}]
+  set best ""
+  foreach tap $::taps {
+    lassign $tap net tap_arrival tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $::sram_branch_reach} {
+      continue
+    }
+    set cost [expr {abs($tap_arrival + $::sram_branch_ps_per_um * $distance - $target)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    return
+  }
+  lassign $best net tap_arrival tap_x tap_y
+  $input disconnect
+  $input connect $net
+  $buffer setLocation [expr {round($tap_x * $::dbu)}] [expr {round($tap_y * $::dbu)}]
+}
+
 for {set round 0} {$round < $sram_tap_rounds} {incr round} {
-  foreach iterm $sram_clock_pins {
-    set name [[$iterm getInst] getName]
-    set target [expr {[driver_clock_arrival $name] - $sram_clock_lead - [dict get $correction $name]}]
-    lassign [$iterm getAvgXY] ok x y
-    set best ""
-    foreach tap $tree_taps {
-      lassign $tap net arrival has_xy tap_x tap_y
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-      set cost [expr {abs($arrival - $target) + $sram_tap_ps_per_um * $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $best
+  foreach branch $branches {
+    move_branch {*}$branch
   }
   estimate_parasitics -placement
-
-  foreach iterm $sram_clock_pins {
-    set name [[$iterm getInst] getName]
-    set lead [expr {[driver_clock_arrival $name] - [get_property [get_pins $name/clk] arrival_max_rise]}]
-    dict set correction $name [expr {[dict get $correction $name] + $sram_clock_lead - $lead}]
-    puts [format "SRAM clock: round %d, %s leads its registers by %.1f ps" $round $name $lead]
+  foreach branch $branches {
+    lassign $branch sram buffer
+    puts [format "SRAM clock: round %d, %s leads its registers by %.1f ps" $round $sram \
+      [expr {[mean_driver_arrival $sram] - [arrival $sram/clk]}]]
   }
+}
+
+# The buffer size then trims what the taps leave. A size whose edge at the
+# SRAM is slower than the clock slew limit is taken only if no size meets it.
+foreach branch $branches {
+  lassign $branch sram buffer
+  set best ""
+  foreach size $sram_clock_sizes {
+    replace_cell [$buffer getName] [get_lib_cells */$size]
+    set miss [expr {abs([mean_driver_arrival $sram] - [arrival $sram/clk] - $sram_clock_lead)}]
+    set slew [get_property [get_pins $sram/clk] slew_max]
+    if {$slew > $sram_clock_slew_max} {
+      set miss [expr {$miss + 1000.0 + $slew}]
+    }
+    if {$best eq "" || $miss < $best_miss} {
+      set best $size
+      set best_miss $miss
+    }
+  }
+  replace_cell [$buffer getName] [get_lib_cells */$best]
+}
+estimate_parasitics -placement
+
+foreach branch $branches {
+  lassign $branch sram buffer
+  set_dont_touch [$buffer getName]
+  set_dont_touch [get_nets -of_objects [get_pins $sram/clk]]
 }
 
 # TIMING REPAIR
@@ -109,3 +206,48 @@ write_stage 3_cts
 report_stage_timing 3_cts
 report_clock_latency -clock clk > $report_dir/3_cts_latency.rpt
 report_clock_skew >> $report_dir/3_cts_latency.rpt
+
+# CLOCK REPORT
+# Leads are taken from the late arrivals (SS) and the early ones (FF).
+set report [open $report_dir/3_cts_clock.rpt w]
+puts $report [format "%-48s %9s %9s %9s" sram lead_ss_ps lead_ff_ps hold_ps]
+foreach branch $branches {
+  lassign $branch sram buffer
+  set lead_late [expr {[mean_driver_arrival $sram max] - [arrival $sram/clk max]}]
+  set lead_early [expr {[mean_driver_arrival $sram min] - [arrival $sram/clk min]}]
+  set hold [tcl::mathfunc::min {*}[lmap pin [get_pins $sram/*_in*] {get_property $pin slack_min}]]
+  puts $report [format "%-48s %9.1f %9.1f %9.1f" $sram $lead_late $lead_early $hold]
+}
+
+set register_pins [all_registers -clock clk -clock_pins]
+set total 0.0
+foreach pin $register_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set mean [expr {$total / [llength $register_pins]}]
+set port_registers [concat \
+  [get_fanout -from [get_ports {s_axis_* m_axis_tready}] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports {m_axis_* s_axis_tready}] -startpoints_only -only_cells]]
+set worst 0.0
+set worst_name ""
+foreach register $port_registers {
+  set pin [get_pins -quiet [get_full_name $register]/CLK]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+    set worst_name [get_full_name $register]
+  }
+}
+puts $report [format "\nmean clk arrival at %d registers %.1f ps" [llength $register_pins] $mean]
+puts $report [format "%d port registers, farthest from the mean by %.1f ps (%s)" \
+  [llength $port_registers] $worst $worst_name]
+
+set slowest 0.0
+foreach pin $register_pins {
+  set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+}
+puts $report [format "largest clock slew at a register %.1f ps" $slowest]
+close $report

@@ -27,6 +27,15 @@ proc snap {value step} {
   expr {round(ceil($value / $step - 1e-6)) * $step}
 }
 
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan.tcl]
+swap_scan_flops
+
+proc macro_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+
 # CORE SIZE
 # The notch is cut from the core rectangle, so the L keeps
 # (1 - notch width share x notch height share) of the core.
@@ -36,9 +45,21 @@ foreach inst [$block getInsts] {
   set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set core_width [expr {sqrt($netlist_area / $core_utilization / $l_share / $core_aspect)}]
+set core_area [expr {$netlist_area / $core_utilization / $l_share}]
+set core_width [expr {sqrt($core_area / $core_aspect)}]
+
+# A small netlist at this utilization leaves the arm too narrow for the
+# three line-buffer pairs. The arm then sets the width and the area sets the
+# height, which keeps the utilization and makes the core wider than tall.
+lassign [macro_size $line_buffer_master] line_width line_height
+set arm_width [expr {3 * [snap [expr {$line_width + $line_buffer_channel}] $site_width] \
+  + 2 * [snap [expr {$line_width + $macro_back_gap}] $site_width] + $line_width}]
+set arm_core_width [expr {$arm_width / (1.0 - $notch_width_share)}]
+if {$core_width < $arm_core_width} {
+  set core_width $arm_core_width
+}
 set core_width [snap $core_width $site_width]
-set core_height [snap [expr {$core_width * $core_aspect}] $row_height]
+set core_height [snap [expr {$core_area / $core_width}] $row_height]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -59,23 +80,18 @@ puts [format "Floorplan: netlist %.0f um2, core %.2f x %.2f um, notch from (%.2f
 
 set notch_box [lmap value [list $notch_x $notch_y $die_x1 $die_y1] {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$notch_box
-# The rail on the last row below the notch lies half inside it: keep the
-# M1 and M2 blockage a rail spacing clear of that edge, or pdngen drops the rail.
-set rail_clearance [expr {round(0.036 * $dbu)}]
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} {
-    continue
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch_box
   }
-  lassign $notch_box x0 y0 x1 y1
-  if {[$layer getName] in {M1 M2}} {
-    incr y0 $rail_clearance
-  }
-  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
 }
 
+# The rail on the notch's lower edge would lie half inside the notch, out of
+# reach of the straps, so the last row below the notch also stops at its west
+# edge and the rail there runs only along the arm.
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
-  if {$row_y >= [lindex $notch_box 1]} {
+  if {$row_y + [$site getHeight] >= [lindex $notch_box 1]} {
     set name [$row getName]
     set orient [$row getOrient]
     set sites [expr {int(round(($notch_x - $core_x0) / $site_width))}]
@@ -86,7 +102,9 @@ foreach row [$block getRows] {
 
 # LINE BUFFER MACROS
 # The pins are on the west edge, so the western macro of each pair is
-# mirrored to face its partner across the channel.
+# mirrored to face its partner across the channel. The line buffers are also
+# flipped top to bottom: their clock pin sits at the top of the pin edge, and
+# flipped it lies at the hub beside the registers that drive the macro.
 proc find_macros {master_name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -97,15 +115,8 @@ proc find_macros {master_name} {
   lsort -dictionary $found
 }
 
-proc macro_size {master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
-}
-
 set line_buffers [find_macros $line_buffer_master]
-lassign [macro_size $line_buffer_master] line_width line_height
-set arm_needed [expr {3 * (2 * $line_width + $line_buffer_channel)}]
-if {[llength $line_buffers] != 6 || $arm_needed > $notch_x - $core_x0 || $line_height > $core_y1 - $notch_y} {
+if {[llength $line_buffers] != 6 || $arm_width > $notch_x - $core_x0} {
   error "Floorplan: the north arm cannot hold [llength $line_buffers] line-buffer macros"
 }
 
@@ -126,13 +137,13 @@ proc place_on_grid {name x y orient} {
 }
 
 set line_y [expr {$core_y0 + floor(($core_y1 - $line_height - $core_y0) / $row_height) * $row_height}]
-set line_y [place_on_grid [lindex $line_buffers 0] $core_x0 $line_y MY]
+set line_y [place_on_grid [lindex $line_buffers 0] $core_x0 $line_y R180]
 set x $core_x0
 foreach {west east} $line_buffers {
-  place_on_grid $west $x $line_y MY
+  place_on_grid $west $x $line_y R180
   set x [expr {$core_x0 + [snap [expr {$x + $line_width + $line_buffer_channel - $core_x0}] $site_width]}]
-  place_on_grid $east $x $line_y R0
-  set x [expr {$core_x0 + [snap [expr {$x + $line_width - $core_x0}] $site_width]}]
+  place_on_grid $east $x $line_y MX
+  set x [expr {$core_x0 + [snap [expr {$x + $line_width + $macro_back_gap - $core_x0}] $site_width]}]
 }
 
 # COLUMN MACROS
@@ -148,9 +159,9 @@ foreach row_macros $column_rows {
     place_on_grid $west $x $y MY
     set x [expr {$core_x0 + [snap [expr {$x + $column_width + $column_channel - $core_x0}] $site_width]}]
     place_on_grid $east $x $y R0
-    set x [expr {$core_x0 + [snap [expr {$x + $column_width - $core_x0}] $site_width]}]
+    set x [expr {$core_x0 + [snap [expr {$x + $column_width + $macro_back_gap - $core_x0}] $site_width]}]
   }
-  set y [expr {$y - [snap $column_height $row_height]}]
+  set y [expr {$y - [snap [expr {$column_height + $column_row_gap}] $row_height]}]
 }
 
 foreach name [concat $line_buffers $columns] {
@@ -165,13 +176,52 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 source [file join [file dirname [info script]] pdn.tcl]
 
 # PINS
-# The output pins stop just short of the notch, whose routing blockage
-# would otherwise touch them.
+# The output pins stand on the inner edge, which no edge rule of the pin
+# placer covers. Each goes on an M5 track clear of the straps, including
+# those that end just below it, and stops short of the notch, whose routing
+# blockage would otherwise touch it.
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set pin_top [expr {round(($notch_y - $inner_pin_clearance) * $dbu)}]
+set pin_bottom [expr {$pin_top - round($inner_pin_length * $dbu)}]
+set clearance [expr {round($inner_pin_pitch * $dbu)}]
+set strap_spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $pin_layer && [$box yMin] <= $pin_top && [$box yMax] >= $pin_bottom - $clearance} {
+        lappend strap_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
 set inner_ports [lsort -dictionary [lmap port [get_ports $inner_pins] {get_full_name $port}]]
-set x [expr {$notch_x + $inner_pin_offset}]
-foreach port $inner_ports {
-  place_pin -pin_name $port -layer $pin_layer_vertical -location "$x [expr {$notch_y - 0.25}]" -pin_size {0.024 0.4}
-  set x [expr {$x + $inner_pin_pitch}]
+set next_x [expr {round(($notch_x + $inner_pin_offset) * $dbu)}]
+foreach track_x [[$block findTrackGrid $pin_layer] getGridX] {
+  if {![llength $inner_ports]} {
+    break
+  }
+  if {$track_x < $next_x} {
+    continue
+  }
+  set blocked 0
+  foreach span $strap_spans {
+    lassign $span x0 x1
+    if {$track_x > $x0 - $clearance && $track_x < $x1 + $clearance} {
+      set blocked 1
+    }
+  }
+  if {$blocked} {
+    continue
+  }
+  set port [lindex $inner_ports 0]
+  set inner_ports [lrange $inner_ports 1 end]
+  place_pin -pin_name $port -layer $pin_layer_vertical -pin_size [list 0.024 $inner_pin_length] \
+    -location [list [expr {$track_x / double($dbu)}] [expr {($pin_top + $pin_bottom) / 2.0 / $dbu}]]
+  set next_x [expr {$track_x + $clearance}]
 }
 
 set_io_pin_constraint -pin_names [lmap port [get_ports $west_pins] {get_full_name $port}] \
@@ -180,10 +230,6 @@ set_io_pin_constraint -pin_names [lmap port [get_ports $south_pins] {get_full_na
   -region bottom:[expr {$core_x0}]-[expr {$notch_x}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude top:* -exclude right:*
-
-# SCAN FLOPS
-source [file join [file dirname [info script]] scan.tcl]
-swap_scan_flops
 
 write_stage 1_floorplan
 report_stage_timing 1_floorplan

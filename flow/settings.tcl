@@ -43,6 +43,8 @@ set line_buffer_master fakeram_256x128
 set column_master fakeram7_128x64
 set line_buffer_channel 8.0            ;# between the pin edges of a pair
 set column_channel 8.0
+set macro_back_gap 0.05                ;# um, keeps the M4 obstructions of back-to-back macros apart
+set column_row_gap 1.08                ;# um, pins at the top corner of a column macro reach past its edge
 set hub_height 20.0                    ;# column update logic below the line buffer
 set macro_halo 1.0
 set min_row_width 14.0                 ;# shorter rows beside a macro get no taps
@@ -59,6 +61,8 @@ set inner_pins {m_axis_*}
 set south_pins {clk hclk rst_n ahb_* scan_*}
 set inner_pin_offset 1.0               ;# from the inner corner
 set inner_pin_pitch 0.24
+set inner_pin_length 0.4
+set inner_pin_clearance 0.1            ;# from the notch blockage
 
 # POWER GRID
 set supply_pin_layer M9
@@ -93,9 +97,17 @@ set hold_margin 0.01
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+set clock_max_skew 30.0                ;# ps, port registers stay within it of the mean
 set sram_clock_lead 40.0               ;# ps ahead of the registers that drive the SRAM
-set sram_tap_ps_per_um 1.0
-set sram_tap_rounds 1
+set sram_lead_arrival max              ;# late arrivals, at SS
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_slew_max 50.0           ;# ps at SS, under the 60 ps that sign-off allows at typical
+set sram_branch_ps_per_um 0.6          ;# branch wire from the tap to the SRAM, at SS
+set sram_branch_reach 80.0             ;# um, longest branch wire
+set sram_lead_tolerance 10.0           ;# ps
+set sram_tap_rounds 3
 
 # ROUTING
 set signal_layers M2-M7

@@ -1,2 +1,11 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 synth-1,a0079b4-dirty,synth,-112.8,-11258.7,,,,18393.7,47245
+place-1,a0057f3-dirty,place,-173.8,-745.3,-5.1,,,19983,
+cts-1,a0057f3-dirty,cts,0.0,0.0,0.0,0,,20343.8,53315
+cts-2,a0057f3-dirty,cts,0.0,0.0,0.0,,,21712.9,61162
+place-2,dafc1b8-dirty,place,-86.2,-1114.8,-5.2,,,21822,
+route-1,dafc1b8-dirty,route,0.0,0.0,0.0,0,154,,
+place-3,d9290d7-dirty,place,-26.3,-499.7,-4.0,,,,
+route-2,d9290d7-dirty,route,0.0,0.0,0.0,0,7,,
+route-3,d9290d7-dirty,route,0.0,0.0,0.0,0,0,22305.6,64461
+route-4,d9290d7-dirty,route,0.0,0.0,0.0,0,0,22297.6,64298
