@@ -104,10 +104,14 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_slew_max 50.0           ;# ps at SS, under the 60 ps that sign-off allows at typical
+set sram_clock_end_buffer BUFx4_ASAP7_75t_L
+set sram_end_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_end_buffer_offset 0.5         ;# um outside the halo
 set sram_branch_ps_per_um 0.6          ;# branch wire from the tap to the SRAM, at SS
 set sram_branch_reach 80.0             ;# um, longest branch wire
 set sram_lead_tolerance 10.0           ;# ps
 set sram_tap_rounds 3
+set scan_link_um_per_ps 5.0            ;# a later leaf cluster counts this much farther for each ps
 
 # ROUTING
 set signal_layers M2-M7
@@ -115,8 +119,13 @@ set clock_layers M4-M7
 set routing_adjustment 0.25
 
 # FINAL
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each flavour needs its own fill, because a gap beside an SLVT cell takes the SLVT implant.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${master}_ASAP7_75t_$flavour
+  }
+}
 
 # SHARED STEPS
 proc read_libraries {} {
