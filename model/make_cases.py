@@ -78,21 +78,34 @@ class Scenario:
             gap = gaps(row) if gaps else 0
             self.line(pixels, first=first and row == 0, gap=gap)
 
-    def take(self, images, configs):
-        """Back-to-back frames; each next configuration is written during the frame before."""
+    def take(self, images, configs, fabric_reset_frame=None):
+        """Back-to-back frames; each next configuration is written during the frame before.
+
+        In frame fabric_reset_frame, ahb_hresetn is pulsed five beats after the frame
+        start, while the commit applied there is still travelling down the pipeline.
+        """
         self.config(configs[0])
         self.commit(configs[0], together=True)
         for number, image in enumerate(images):
-            self.frame(image[:2], first=True)
+            if number == fabric_reset_frame:
+                self.line(image[0], first=True, stop=5)
+                self.fabric_reset()
+                self.line(image[0], start=5)
+                self.frame(image[1:2], first=False)
+            else:
+                self.frame(image[:2], first=True)
             if number + 1 < len(configs):
                 self.config(configs[number + 1])
             self.frame(image[2:], first=False)
             if number + 1 < len(configs):
                 self.commit(configs[number + 1])
 
-    def flush(self):
+    def flush(self, fabric_reset=False):
+        """With fabric_reset, ahb_hresetn is pulsed once the core has started the flush."""
         self.model.flush()
-        self.op(FLUSH)
+        if fabric_reset:
+            self.model.fabric_reset()
+        self.op(FLUSH, int(fabric_reset))
 
     def core_reset(self):
         self.model.core_reset()
@@ -106,6 +119,12 @@ class Scenario:
         self.model.core_reset()
         self.model.fabric_reset()
         self.op(BOTH_RESET)
+
+    def stray_beats(self, count):
+        """Beats without a frame start, taken and discarded after a core reset."""
+        for _ in range(count):
+            pixels = [self.random.randrange(1 << 16) for _ in range(2)]
+            self.beat(pixels[0], pixels[1], False, False)
 
     def clear(self, bits):
         self.model.clear_status(bits)
@@ -204,7 +223,7 @@ def guards():
     configs = [run.detector(guard, floors[number], *tables[number])
                for number, guard in enumerate((3, 5, 7, 9, 11))]
     images = [run.speckle(22, 500 + 150 * number, targets=40) for number in range(5)]
-    run.take(images, configs)
+    run.take(images, configs, fabric_reset_frame=2)
     run.flush()
     run.check_status()
     return run
@@ -244,7 +263,7 @@ def gaps():
     run.frame(image[:22], gaps=lambda row: lengths[row % len(lengths)])
     run.line(image[22], stop=100)
     run.op(IDLE, 40)
-    run.flush()
+    run.flush(fabric_reset=True)
     run.check_status()
     for _ in range(3):
         run.beat(7, 7, False, False)
@@ -342,11 +361,12 @@ def resets():
     run.line(image[12], stop=77)
     run.fabric_reset()
     run.line(image[12], start=77)
+    third = run.config(run.detector(3, 300))
     run.frame(image[13:], first=False)
 
     run.line(run.speckle(1, 400)[0], stop=200)
     run.both_reset()
-    third = run.config(run.detector(3, 300))
+    run.stray_beats(6)
     run.commit(third)
     run.frame(run.speckle(21, 400, targets=15))
     run.flush()
@@ -356,8 +376,11 @@ def resets():
 
 def sweep():
     run = Scenario("sweep", 8)
+    # the sweep itself writes configuration 0 before its first case
+    config = run.detector(11, 120)
+    run.configs.append(config)
     run.both_reset()
-    config = run.config(run.detector(11, 120))
+    run.stray_beats(4)
     run.commit(config, together=True)
     run.frame(run.speckle(21, 500, targets=15))
     run.flush()

@@ -216,6 +216,38 @@ module cfar_range_sums #(
     delta_cut <= pick_cut;
   end
 
+  // CUT DELAY
+  // The line buffer gives the CUT row at the entering columns 2b and 2b+1,
+  // while this beat decides columns 2b-10 and 2b-9, so the CUT pair waits
+  // five beats. It shifts by beat, not by cycle, so gaps do not move it.
+  localparam int CUT_DELAY = 5;
+
+  logic cut_shift;
+
+  assign cut_shift = advance & delta_valid;
+
+  for (genvar step = 0; step < CUT_DELAY; step++) begin : g_cut_delay
+    logic                clk_cut;
+    logic [LANES*16-1:0] cut_word;
+
+    cfar_clock_gate u_gate_cut (
+      .clk         (clk),
+      .enable      (cut_shift),
+      .test_enable (scan_en),
+      .gated_clk   (clk_cut)
+    );
+
+    if (step == 0) begin : g_first
+      always_ff @(posedge clk_cut) begin
+        cut_word <= delta_cut;
+      end
+    end else begin : g_next
+      always_ff @(posedge clk_cut) begin
+        cut_word <= g_cut_delay[step-1].cut_word;
+      end
+    end
+  end
+
   // WINDOW STAGE CONTROL
   logic clk_window_control;
   logic window_enable;
@@ -237,7 +269,7 @@ module cfar_range_sums #(
       win_valid <= delta_valid;
       win_tag <= delta_tag;
     end
-    win_pixel <= delta_cut;
+    win_pixel <= g_cut_delay[CUT_DELAY-1].cut_word;
   end
 
   // LANES
