@@ -90,7 +90,7 @@ low. ``s_axis_tready`` may fall and rise in any cycle. The stream budgets
 
 Scan chains 0 to 6 hold ``clk`` registers and chain 7 holds ``hclk``
 registers. The chains invert (the scan flip-flops have only an inverted
-output). The two reset synchronizer flip-flops of ``rst_n`` are on no chain.
+output). The reset synchronizer flip-flops of ``rst_n`` are on no chain.
 
 Image format
 ------------

@@ -50,10 +50,17 @@ module cfar #(
   logic stream_rst;
 
   cfar_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .core_rst   (core_rst),
-    .stream_rst (stream_rst)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .core_rst (core_rst)
+  );
+
+  // A second synchronizer releases on the same edge and serves s_axis_tready
+  // alone, so it can be placed at the input stream pins.
+  cfar_reset_sync u_stream_reset_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .core_rst (stream_rst)
   );
 
   // STALL

@@ -2,8 +2,7 @@
 module cfar_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic core_rst,
-  output logic stream_rst   // own copy for s_axis_tready
+  output logic core_rst
 );
 
   logic first_stage;
@@ -20,17 +19,5 @@ module cfar_reset_sync (
   end
 
   assign core_rst = !second_stage;
-
-  // STREAM COPY
-  // A copy of the second stage for the s_axis_tready gate alone, so that it can be placed at the input stream
-  // pins. It is set rather than cleared by rst_n, because the flop has only an inverting output and the gate
-  // wants the active-low sense.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stream_rst <= 1'b1;
-    end else begin
-      stream_rst <= !first_stage;
-    end
-  end
 
 endmodule
