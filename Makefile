@@ -25,7 +25,7 @@ all: final views
 INPUTS_synth := design.json $(RTL) tools/synth.tcl $(CONSTRAINTS)
 INPUTS_floorplan := $(BUILD)/synth.v flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(CONSTRAINTS)
 INPUTS_place := $(BUILD)/1_floorplan.odb flow/settings.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
-INPUTS_cts := $(BUILD)/2_place.odb flow/settings.tcl flow/cts.tcl $(CONSTRAINTS)
+INPUTS_cts := $(BUILD)/2_place.odb flow/settings.tcl flow/cts.tcl flow/scan.tcl $(CONSTRAINTS)
 INPUTS_route := $(BUILD)/3_cts.odb flow/settings.tcl flow/route.tcl $(CONSTRAINTS)
 INPUTS_final := $(BUILD)/4_route.odb flow/settings.tcl flow/final.tcl $(CONSTRAINTS)
 INPUTS_views := $(BUILD)/5_final.gds flow/settings.tcl flow/views.tcl $(CONSTRAINTS)
@@ -76,6 +76,11 @@ $(BUILD)/views/cfar.lef: $(STAMPS)/views.sum
 # PICTURE
 picture: final
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+
+# The README's picture is committed; this target makes it again from the final layout.
+doc/images/cfar_layout.png: final
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen CFAR_PICTURE=$@ CFAR_PICTURE_WIDTH=480 openroad -exit -no_splash flow/picture.tcl
 
 # EQUIVALENCE
 # The last database that the flow reached is proved against the RTL, or the synthesized netlist before any.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 set_thread_count $threads
 
 # DESIGN
@@ -31,10 +32,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCK BRANCHES
-# Each SRAM gets a buffer of its own, placed at a tap of the register tree
-# and wired to the macro, so the tree nets see one small input pin and keep
-# their arrivals. The tap is chosen so that the SRAM leads the registers that
-# drive its inputs.
+# Each SRAM gets two buffers of its own: one at a tap of the register tree
+# and one beside the macro's clock pin. The tree nets see one small input pin
+# and keep their arrivals, and the long wire between the two ends at a buffer
+# input, so the 25 fF clock pin of the macro sees a short wire and a sharp
+# edge. The tap is chosen so that the SRAM leads the registers that drive its
+# inputs.
 proc arrival {pin {type ""}} {
   if {$type eq ""} {
     set type $::sram_lead_arrival
@@ -61,6 +64,22 @@ proc mean_driver_arrival {sram {type ""}} {
 proc center {iterm} {
   lassign [$iterm getAvgXY] ok x y
   list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+# The end buffer goes into the channel outside the halo, straight out from
+# the pin edge. The clock pin sits at a corner, and the edge across that
+# corner faces the next macro row, where the buffer would be legalized far
+# away.
+proc beside_pin {iterm} {
+  lassign [center $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set offset [expr {$::macro_halo + $::sram_end_buffer_offset}]
+  set west [expr {[$box xMin] / double($::dbu)}]
+  set east [expr {[$box xMax] / double($::dbu)}]
+  if {$x - $west < $east - $x} {
+    return [list [expr {$west - $offset}] $y]
+  }
+  list [expr {$east + $offset}] $y
 }
 
 # Taps are the nets of the clk tree down to the last buffer before the
@@ -107,20 +126,24 @@ foreach iterm $sram_clock_pins {
   set sram [[$iterm getInst] getName]
   lassign [nearest_tap {*}[center $iterm]] net tap_arrival tap_x tap_y
   $iterm connect $net
-  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $sram/clk] \
+  set end_buffer [insert_buffer -buffer_cell $sram_clock_end_buffer -load_pins [get_pins $sram/clk] \
+    -buffer_name sram_clock_end_buffer_$index -net_name sram_clock_end_$index -location [beside_pin $iterm]]
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
+    -load_pins [get_pins [get_full_name $end_buffer]/A] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index -location [list $tap_x $tap_y]]
-  lappend branches [list $sram [sta::sta_to_db_inst $buffer]]
+  lappend branches [list $sram [sta::sta_to_db_inst $buffer] [sta::sta_to_db_inst $end_buffer]]
   incr index
 }
+detailed_placement
 estimate_parasitics -placement
 
-# The branch delay is measured at the tap in use and scaled by distance to
-# the others. A branch moves only while its lead is off by more than the
+# The branch delay is measured at the tap in use and scaled by the distance
+# from the other taps to the end buffer. A branch moves only while its lead is off by more than the
 # tolerance, and only to taps within reach, because long branch wires load
 # the tree and stretch more than the tree does between corners.
-proc move_branch {sram buffer} {
+proc move_branch {sram buffer end_buffer} {
   set input [$buffer findITerm A]
-  lassign [center [[$::block findInst $sram] findITerm clk]] x y
+  lassign [center [$end_buffer findITerm A]] x y
   lassign [center $input] buffer_x buffer_y
   set driver_arrival [mean_driver_arrival $sram]
   set sram_arrival [arrival $sram/clk]
@@ -158,16 +181,27 @@ for {set round 0} {$round < $sram_tap_rounds} {incr round} {
   }
   estimate_parasitics -placement
   foreach branch $branches {
-    lassign $branch sram buffer
+    lassign $branch sram buffer end_buffer
     puts [format "SRAM clock: round %d, %s leads its registers by %.1f ps" $round $sram \
       [expr {[mean_driver_arrival $sram] - [arrival $sram/clk]}]]
   }
 }
 
-# The buffer size then trims what the taps leave. A size whose edge at the
-# SRAM is slower than the clock slew limit is taken only if no size meets it.
+# The end buffer takes the smallest size whose edge at the macro meets the
+# clock slew limit. The tap buffer size then trims what the taps leave.
 foreach branch $branches {
-  lassign $branch sram buffer
+  lassign $branch sram buffer end_buffer
+  foreach size $sram_end_buffer_sizes {
+    replace_cell [$end_buffer getName] [get_lib_cells */$size]
+    if {[get_property [get_pins $sram/clk] slew_max] <= $sram_clock_slew_max} {
+      break
+    }
+  }
+}
+estimate_parasitics -placement
+
+foreach branch $branches {
+  lassign $branch sram buffer end_buffer
   set best ""
   foreach size $sram_clock_sizes {
     replace_cell [$buffer getName] [get_lib_cells */$size]
@@ -186,10 +220,18 @@ foreach branch $branches {
 estimate_parasitics -placement
 
 foreach branch $branches {
-  lassign $branch sram buffer
+  lassign $branch sram buffer end_buffer
   set_dont_touch [$buffer getName]
+  set_dont_touch [$end_buffer getName]
   set_dont_touch [get_nets -of_objects [get_pins $sram/clk]]
+  set_dont_touch [get_nets -of_objects [get_pins [$end_buffer getName]/A]]
 }
+
+# SCAN RE-ORDER
+restitch_scan_chains
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
 
 # TIMING REPAIR
 set ::clock_tree_built 1
@@ -197,7 +239,9 @@ read_sdc $::env(CFAR_SDC)
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+puts "Hold repair: [expr {[llength [$block getInsts]] - $cells_before_hold}] buffers inserted"
 detailed_placement
 check_placement -verbose
 
@@ -210,13 +254,17 @@ report_clock_skew >> $report_dir/3_cts_latency.rpt
 # CLOCK REPORT
 # Leads are taken from the late arrivals (SS) and the early ones (FF).
 set report [open $report_dir/3_cts_clock.rpt w]
-puts $report [format "%-48s %9s %9s %9s" sram lead_ss_ps lead_ff_ps hold_ps]
+puts $report [format "%-48s %9s %9s %9s %9s %9s" sram lead_ss_ps lead_ff_ps hold_ps slew_ss_ps branch_um]
 foreach branch $branches {
-  lassign $branch sram buffer
+  lassign $branch sram buffer end_buffer
   set lead_late [expr {[mean_driver_arrival $sram max] - [arrival $sram/clk max]}]
   set lead_early [expr {[mean_driver_arrival $sram min] - [arrival $sram/clk min]}]
   set hold [tcl::mathfunc::min {*}[lmap pin [get_pins $sram/*_in*] {get_property $pin slack_min}]]
-  puts $report [format "%-48s %9.1f %9.1f %9.1f" $sram $lead_late $lead_early $hold]
+  set slew [get_property [get_pins $sram/clk] slew_max]
+  lassign [center [$buffer findITerm Y]] buffer_x buffer_y
+  lassign [center [$end_buffer findITerm A]] end_x end_y
+  set length [expr {abs($buffer_x - $end_x) + abs($buffer_y - $end_y)}]
+  puts $report [format "%-48s %9.1f %9.1f %9.1f %9.1f %9.1f" $sram $lead_late $lead_early $hold $slew $length]
 }
 
 set register_pins [all_registers -clock clk -clock_pins]

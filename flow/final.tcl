@@ -21,7 +21,7 @@ foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
 }
 write_stage 5_final
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage_timing 5_final
 
 # GDS

@@ -6,4 +6,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_def $build_dir/$stage.def
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/$stage.png
+set width [expr {[info exists ::env(CFAR_PICTURE_WIDTH)] ? $::env(CFAR_PICTURE_WIDTH) : 1200}]
+set picture [expr {[info exists ::env(CFAR_PICTURE)] ? $::env(CFAR_PICTURE) : "$build_dir/$stage.png"}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

@@ -26,7 +26,27 @@ set ::clock_tree_built 1
 set ::cfar_views 1
 read_sdc $::env(CFAR_SDC)
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# CLOCK PIN SLEW
+# Sign-off holds every register and macro clock pin to the limit at typical,
+# so each corner's session reports the SRAM pins by name and the worst of the
+# registers.
+file mkdir $report_dir
+set report [open $report_dir/views_${corner}_clock_slew.rpt w]
+set worst 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[string match fakeram* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+    puts $report [format "%-52s %7.1f ps" [get_full_name $pin] $slew]
+  } elseif {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts $report [format "worst register clock pin %s %.1f ps" $worst_pin $worst]
+close $report
 
 # VIEWS
 write_timing_model $views_dir/cfar_$corner.lib

@@ -9,3 +9,5 @@ place-3,d9290d7-dirty,place,-26.3,-499.7,-4.0,,,,
 route-2,d9290d7-dirty,route,0.0,0.0,0.0,0,7,,
 route-3,d9290d7-dirty,route,0.0,0.0,0.0,0,0,22305.6,64461
 route-4,d9290d7-dirty,route,0.0,0.0,0.0,0,0,22297.6,64298
+route-5,d394ff0-dirty,route,0.0,0.0,0.0,0,0,,66556
+route-6,d394ff0-dirty,route,0.0,0.0,0.0,0,0,,64849
