@@ -16,6 +16,11 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 stitch_scan_chains
 
+# PORT BUFFERS
+# Each switching port gets its own buffer, so the neighbour sees one known pin
+# and the block's logic sees one known driver.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

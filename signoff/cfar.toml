@@ -50,6 +50,13 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# The scan ports are idle in functional mode; the SDC gives them zero budgets there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # MEMORIES
 [[macro]]
 name = "fakeram_256x128"
@@ -62,6 +69,12 @@ name = "fakeram7_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
 model = ["sim/fakeram7_128x64.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word-addressed and at most 18 bits wide, and a NONSEQ transfer is served like a SEQ one"
 
 # SCAN
 [[inserted]]
@@ -78,7 +91,7 @@ reason = "fabric requests and error acknowledges enter the core through cfar_syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.commit_state", "u_config.snapshot_acknowledge", "u_config.flush_state", "u_config.error_request"]
+from = ["u_config.commit_acknowledge", "u_config.snapshot_acknowledge", "u_config.flush_acknowledge", "u_config.error_request"]
 reason = "core acknowledges and error requests enter the fabric through cfar_sync"
 
 [[crossing]]
