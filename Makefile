@@ -117,8 +117,16 @@ ci: tools
 
 # Until the block first routes, the flow goes as far as it can and the proof takes the last database.
 	-$(MAKE) final
+	$(MAKE) check-flow
 	$(MAKE) equiv
 	$(PNR) scripts/check_floorplan.tcl
+
+# FLOW CHECK
+# Macros, supplies, routed nets, router violations and slack of the last stage, against signoff/pending.
+.PHONY: check-flow
+check-flow:
+	$(PNR) scripts/check_flow.tcl > $(BUILD)/logs/check_flow.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|OPEN|FLOW)" $(BUILD)/logs/check_flow.log; exit $$status
 
 # OWN CHECKS
 # xcheck takes the RTL, or NETLIST=path for a synthesized or final netlist. vt-share takes DB=path and

@@ -130,3 +130,10 @@ build = "tclsh tests/faults/scan_swap.tcl build/cfar/5_final.def build/cfar/5_fi
 command = "make scan-shift NETLIST=build/cfar/5_final.def"
 says = "SCAN SHIFT FAIL"
 needs = ["build/cfar/5_final.def"]
+
+[[fault]]
+name = "flow_router_marker"
+build = "tclsh tests/faults/router_marker.tcl build/cfar/reports/4_route_drc.rpt"
+command = "make check-flow"
+says = "FLOW CHECK FAIL"
+needs = ["build/cfar/5_final.odb", "build/cfar/reports/4_route_drc.rpt"]

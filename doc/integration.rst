@@ -1,0 +1,91 @@
+Integration notes
+=================
+
+These notes are for the SoC team that places the four copies of the block.
+The ports and registers are specified in the interface document.
+
+Views
+-----
+
+``make views`` writes the hand-off set under ``build/cfar/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cfar.lef``
+     - abstract: outline, signal pins on M4 and M5, supply pins on M9,
+       obstructions
+   * - ``cfar_ss.lib``, ``cfar_tt.lib``, ``cfar_ff.lib``
+     - timing models, each written in a session with one corner loaded
+   * - ``cfar.v``
+     - routed netlist, with scan
+   * - ``cfar.spef``
+     - parasitics of the routed block (ASAP7 has one set of extraction rules)
+   * - ``cfar.sdc``
+     - the functional constraints as the router read them
+   * - ``5_final.gds`` (one level up)
+     - the merged layout; the SRAM macros are black boxes without layout
+
+The SRAM Liberty is typical only, and the SRAM models are behavioural. Every
+figure that rests on them (macro timing, power, IR drop) is an estimate.
+
+The Liberty views leave out path exceptions that name ``-through`` or ``-to``
+points, so they can be tighter than the block itself at the crossings.
+The timing views are written from an SDC without ``set_driving_cell``,
+because the top times its own drivers.
+
+Outline and pins
+----------------
+
+The block is an L inside a rectangular die: the northeast corner is notched
+out for the clustering block, and the notch carries a full placement and
+routing blockage. The kit's technology LEF defines no OVERLAP layer, so the
+abstract cannot mark the L with OVERLAP shapes. The top must treat the notch
+as free area by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west, beside the column-sum macros
+     - ``s_axis_*``
+   * - inner edge below the notch, from its inner corner eastwards
+     - ``m_axis_*``
+   * - south
+     - ``clk``, ``hclk``, ``rst_n``, ``ahb_*``, ``scan_*``
+
+Signal pins are on M4 (west edge) and M5 (south and inner edges). Signals
+route on M2 to M7. M8 and M9 carry the block's power mesh, and its supply
+pins lie on M9.
+
+Clocks and resets
+-----------------
+
+- ``clk`` (1.41 GHz) and ``hclk`` (500 MHz) are asynchronous. Each enters on
+  the south edge and drives one tree inside the block.
+- The port budgets of the specification (320 ps on ``s_axis_*``, 250 ps on
+  ``m_axis_*``, 1.0 ns on ``ahb_*``) count from the mean clock arrival at the
+  block's port registers, which the Liberty views carry as the clock
+  latency.
+- ``rst_n`` is asynchronous and synchronized inside. ``ahb_hresetn`` must be
+  released on an ``hclk`` edge, as AMBA requires.
+- Each reset must be held for at least 16 ns with both clocks running.
+
+Scan
+----
+
+Chains 0 to 6 hold ``clk`` flip-flops and chain 7 holds ``hclk``
+flip-flops. They are stitched by location and invert, because the kit's scan
+flip-flop has only an inverted output. Shift mode runs both clocks at 200 MHz
+with ``scan_en`` high. There is no capture mode.
+
+Power
+-----
+
+The block's static IR drop is held within 2.5% of the supply at the
+typical corner, with 4 mW for each 256x128 macro and 1.5 mW for each 128x64
+macro. The SoC's own drop adds to this, so the SoC budget must leave the
+block its share.
