@@ -128,6 +128,13 @@ check-flow:
 	$(PNR) scripts/check_flow.tcl > $(BUILD)/logs/check_flow.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL|OPEN|FLOW)" $(BUILD)/logs/check_flow.log; exit $$status
 
+# CLOSURE EVIDENCE
+# The stall-enable and broadcast paths at SS, each group's worst path with its slack.
+.PHONY: closure
+closure:
+	$(PNR) scripts/report_closure.tcl > $(BUILD)/logs/closure.log 2>&1; \
+	    status=$$?; sed -n '/^STALL/,$$p' $(BUILD)/logs/closure.log; exit $$status
+
 # OWN CHECKS
 # xcheck takes the RTL, or NETLIST=path for a synthesized or final netlist. vt-share takes DB=path and
 # scan-shift NETLIST=path, each a database, DEF or netlist.

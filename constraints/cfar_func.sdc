@@ -16,11 +16,15 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/cfar_ports.tcl
 
 # SCAN PORTS
-# The chains are idle in functional use. Zero budgets keep their end registers timed without asking anything of the
-# neighbours.
+# The chains are idle in functional use. A 100 ps budget keeps their end registers timed while asking almost
+# nothing of the neighbours.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock 0 $core_scan
-set_output_delay {*}$core_clock 0 $core_scan_out
-set_input_delay {*}$fabric_clock 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric_clock 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_clock -max 100 $core_scan
+set_input_delay {*}$core_clock -min 0 $core_scan
+set_output_delay {*}$core_clock -max 100 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$fabric_clock -max 100 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_clock -max 100 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]

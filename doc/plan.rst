@@ -131,8 +131,42 @@ Latency counts from the input register that takes the last pixel a window
 needs to the output register that holds the decision, less stalled cycles.
 The specification's bound is 40 cycles. Columns 502 to 511 leave five cycles
 after columns 500 and 501, so the chain to the output register is held to
-35 cycles: at most 7 in the front end, 25 in a threshold lane and 1 in the
-output stage.
+35 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Ends at
+   * - line-buffer data for the beat
+     - 1
+     - 1
+   * - byte products, squares, column sum update
+     - 4
+     - 5
+   * - window picks, window deltas, hollow sums
+     - 3
+     - 8
+   * - operands, S x reciprocal (three stages), mean squared (three),
+       variance
+     - 8
+     - 16
+   * - square root, two bits a stage (three in the first)
+     - 10
+     - 26
+   * - leading ones and index, table read
+     - 3
+     - 29
+   * - scale x sigma with the add and saturation (three stages), compare
+     - 4
+     - 33
+   * - output register
+     - 1
+     - 34
+
+Columns 500 and 501 reach the output register in 34 cycles, and columns 510
+and 511 in 39, one cycle inside the bound. The testbench measures 39.
 
 A stage has about 560 ps of logic at SS, once the scan flip-flop's
 clock-to-output (74 ps), setup, 21 ps of uncertainty and the 5% derate are
@@ -229,3 +263,66 @@ Crossings
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
 with its hold check removed. There is no clock group and no blanket false
 path.
+
+Floorplan
+---------
+
+The outline is sized from the netlist at 62% utilization, counting cells
+(after the scan swap) and macros over the L's own core area. The die is a
+rectangle whose northeast corner (40% of the width by 45% of the height) is
+notched out for the clustering block. The notch carries a full placement and
+routing blockage and lies outside the L's core area.
+
+- The core must also be wide enough for the north arm to hold the three
+  line-buffer pairs with their channels: three pairs of 16.72 um macros with
+  8 um channels and halos need 124.3 um, and the arm is 60% of the core
+  width, so the core is at least 207.2 um wide. At 57,400 cells this and the
+  area give a core of 207.5 x 205.2 um with the notch from (126.7, 115.0),
+  an L core area of 34,919 um² and 62.0% utilization at the start (runs/).
+- The north arm holds the six line-buffer macros upright in three pairs, each
+  pair facing a shared 8 um channel with its pins. They are flipped top to
+  bottom, so the clock pin at the top of each pin edge lies at the hub.
+- The eight column macros sit below the arm in two rows of four, facing in
+  pairs, with the column update logic (the hub) between them and the line
+  buffer. The input stream pins are on the west edge beside the hub.
+- The lanes run east along the south band. The output stream pins are on the
+  inner edge below the notch, from the inner corner eastwards, so the stall
+  register sits at the corner of the L nearest the SRAM arm.
+- The AHB-Lite, clock, reset and scan pins are on the south edge.
+
+Clock tree
+----------
+
+One tree from ``clk`` drives every register. The SRAM clock pins are not on
+the macro tree that the tree builder would make: each SRAM gets its own
+branch from an early tap of the register tree, with a buffer at the tap and a
+second buffer beside the macro's clock pin. The SRAM inputs need 50 ps of
+hold at every corner, more than a flip-flop's clock-to-output at FF, so the
+branches clock each SRAM ahead of the registers that drive it (34 to 78 ps at
+SS, 16 to 38 ps at FF), and hold repair covers the rest. The chains are
+re-ordered by leaf cluster after the tree, which cut the hold buffers on scan
+inputs from 3,011 to 427.
+
+Power
+-----
+
+The grid has rails on M1 and M2, straps up to a mesh on M8 and M9, and the
+block's supply pins on M9. No signal or clock goes above M7. Static IR drop is
+held to 2.5% of each rail, 17.5 mV at TT, with the SRAMs counted at 4 mW for
+each 256x128 macro and 1.5 mW for each 128x64 macro (36 mW in all).
+
+Verification
+------------
+
+- A bit-exact reference model of the ports, written from the interface
+  document, checks its hollow sums against a brute-force window sum.
+- The top-level testbench plays cases written by the model and checks every
+  output beat in order, the AHB responses, the reset rules and the
+  counters. It has nine runs: ``workload``, ``guards``, ``extremes``,
+  ``gaps``, ``framing``, ``errors``, ``resets``, ``sweep`` and
+  ``registers``.
+- Sign-off runs the testbench on the RTL and on the synthesized and final
+  netlists from random starts, measures coverage, and draws mutants.
+- The project's own scripts add a four-state reset check, the SLVT share, a
+  scan shift through every chain, the floorplan and scan targets, and the
+  flow check that CI applies after routing.

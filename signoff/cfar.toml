@@ -50,12 +50,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# The scan ports are idle in functional mode; the SDC gives them zero budgets there.
+# The scan ports are idle in functional mode; the SDC gives them 100 ps budgets there.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # MEMORIES
 [[macro]]
