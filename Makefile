@@ -92,9 +92,19 @@ equiv: $(BUILD)/synth.v
 	$(call equiv_rule,$(LAST_DESIGN))
 
 # SIGN-OFF
-signoff: final
-	signoff run signoff/cfar.toml -D build=$(BUILD)
-	$(PNR) scripts/check_floorplan.tcl
+# The whole sign-off, then the project's own checks on the same layout. Every step runs even when an earlier
+# one fails, and the target fails if any did.
+signoff: final views
+	status=0; \
+	signoff run signoff/cfar.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) xcheck NETLIST=$(BUILD)/synth.v || status=1; \
+	$(MAKE) scan-shift NETLIST=$(BUILD)/5_final.def || status=1; \
+	$(MAKE) vt-share DB=$(BUILD)/5_final.odb || status=1; \
+	$(MAKE) check-flow || status=1; \
+	$(MAKE) closure || status=1; \
+	CFAR_CHECK_DB=$(BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 early: place
 	signoff run signoff/cfar.toml --early $(BUILD)/2_place.def -D build=$(BUILD)
@@ -111,12 +121,10 @@ cases:
 # CONTINUOUS INTEGRATION
 ci: tools
 	$(MAKE) model cases
-	signoff run signoff/cfar.toml --only lock,design,bench --out $(SIGNOFF_OUT)-ci
+	signoff run signoff/cfar.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-ci
 	$(MAKE) place
 	$(MAKE) early
-
-# Until the block first routes, the flow goes as far as it can and the proof takes the last database.
-	-$(MAKE) final
+	$(MAKE) final
 	$(MAKE) check-flow
 	$(MAKE) equiv
 	$(PNR) scripts/check_floorplan.tcl
