@@ -11,3 +11,5 @@ route-3,d9290d7-dirty,route,0.0,0.0,0.0,0,0,22305.6,64461
 route-4,d9290d7-dirty,route,0.0,0.0,0.0,0,0,22297.6,64298
 route-5,d394ff0-dirty,route,0.0,0.0,0.0,0,0,,66556
 route-6,d394ff0-dirty,route,0.0,0.0,0.0,0,0,,64849
+signoff-full1,04289f7,signoff,20.3,0.0,4.5,0,0,10854,57371
+signoff-full2,55b717d,signoff,16.6,0.0,5.6,0,0,10911,57835
