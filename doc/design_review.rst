@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any RTL was written,
 by working concrete cases through it. Each row below gives the failing case,
 its severity, the fix that the design carries, and the test or run that
-covers it. The second group came from a later reading of the plan. A row's
-last column says whether that test has run; "planned" means it has not.
+covers it. The second group came from a later reading of the plan. Every
+bench run named below passes on the RTL and on the synthesized and final
+netlists, and the layout runs are recorded in runs/.
 
 First review
 ------------
@@ -82,7 +83,8 @@ First review
      - Three square-root bits a cycle need about 800 ps at SS against about
        560 ps of logic a stage.
      - Two root bits a stage.
-     - Placed timing of the threshold chain at SS (runs/); latency figure.
+     - Routed timing at SS meets with the lane's 10 root stages (runs/);
+       latency figure.
    * - DR-9
      - major
      - The bench figures as first defined would fail a correct design.
@@ -93,15 +95,18 @@ First review
    * - DR-10
      - minor
      - The phase-3 line-buffer read returned a cycle late.
-     - Reads are prefetched a whole word ahead.
-     - Bench latency figure.
+     - The beat right after the phase-3 read takes its first quarter straight
+       from the macro output; later quarters wait in a held register.
+     - Every bench run (the leaving guard row would slip by a beat without
+       it) and the latency figure.
    * - DR-11
      - minor
      - SRAM inputs need 50 ps of hold at every corner, more than a flop's
        clock-to-output at FF.
      - SRAM clock pins are clocked about 40 ps ahead of their drivers, and
        hold buffers cover the rest.
-     - FF hold report after the clock tree (runs/).
+     - Clock-tree report of each SRAM's lead at SS and FF and its hold
+       (runs/sram-clock-branches.rst, runs/sram-clock-slew.rst).
    * - DR-12
      - minor
      - A combinational check of ``hwdata`` misses the 2.0 ns period with
@@ -141,9 +146,10 @@ Second review
      - Columns 510 and 511 leave five cycles after 500 and 501, so a
        33-cycle chain gives 38 cycles of latency, not 33, and a longer root
        would pass the plan's table while breaking the bound.
-     - The chain to the output register is held to 35 cycles (7 front end,
-       25 threshold, 1 output); planned latency 38.
-     - Bench latency figure on columns 510 and 511.
+     - The chain to the output register is held to 35 cycles; it takes 34
+       (8 front end, 25 threshold, 1 output), so columns 510 and 511 leave
+       at 39.
+     - Bench latency figure: 39 cycles.
    * - DR-16
      - major
      - Error toggles: two errors in consecutive cycles toggle the flag back
