@@ -10,7 +10,11 @@ This document gives what is seen at the ports and registers. Every number that
 verification needs is given here once.
 
 The block is built with ``LANES = 2``, so each stream beat carries two pixels
-and the block takes one beat per core cycle.
+and the block takes one beat per core cycle. A one-lane build would keep the
+port widths and take a beat every other cycle, with the same order, latency
+in beats and registers. The RTL supports two lanes only: the line-buffer and
+column-sum schedules assume two pixels a cycle, so ``LANES = 1`` would need
+its own memory schedule.
 
 Ports
 -----
