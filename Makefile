@@ -1,5 +1,5 @@
 BUILD ?= build/cfar
-THREADS ?= 4
+THREADS ?= 8
 
 export CFAR_BUILD := $(BUILD)
 export CFAR_NETLIST := $(BUILD)/synth.v
@@ -16,7 +16,7 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 
 
-.PHONY: tools all synth floorplan place cts route final views picture signoff early equiv ci model cases clean FORCE
+.PHONY: tools all synth floorplan place cts route eco final views picture signoff early equiv ci model cases clean FORCE
 .DEFAULT_GOAL := final
 
 all: final views
@@ -27,7 +27,8 @@ INPUTS_floorplan := $(BUILD)/synth.v flow/settings.tcl flow/floorplan.tcl flow/p
 INPUTS_place := $(BUILD)/1_floorplan.odb flow/settings.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
 INPUTS_cts := $(BUILD)/2_place.odb flow/settings.tcl flow/cts.tcl flow/scan.tcl $(CONSTRAINTS)
 INPUTS_route := $(BUILD)/3_cts.odb flow/settings.tcl flow/route.tcl $(CONSTRAINTS)
-INPUTS_final := $(BUILD)/4_route.odb flow/settings.tcl flow/final.tcl $(CONSTRAINTS)
+INPUTS_eco := $(BUILD)/4_route.odb flow/settings.tcl flow/eco.tcl $(CONSTRAINTS)
+INPUTS_final := $(BUILD)/4_eco.odb flow/settings.tcl flow/final.tcl $(CONSTRAINTS)
 INPUTS_views := $(BUILD)/5_final.gds flow/settings.tcl flow/views.tcl $(CONSTRAINTS)
 
 # CONTENT STAMPS
@@ -50,6 +51,7 @@ floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
 cts: $(BUILD)/3_cts.odb
 route: $(BUILD)/4_route.odb
+eco: $(BUILD)/4_eco.odb
 final: $(BUILD)/5_final.gds
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sum
@@ -63,6 +65,9 @@ $(BUILD)/3_cts.odb: $(STAMPS)/cts.sum
 
 $(BUILD)/4_route.odb: $(STAMPS)/route.sum
 	$(call pnr_rule,route)
+
+$(BUILD)/4_eco.odb: $(STAMPS)/eco.sum
+	$(call pnr_rule,eco)
 
 $(BUILD)/5_final.gds: $(STAMPS)/final.sum
 	$(call pnr_rule,final)
@@ -85,7 +90,7 @@ doc/images/cfar_layout.png: final
 # EQUIVALENCE
 # The last database that the flow reached is proved against the RTL, or the synthesized netlist before any.
 LAST_DESIGN = $(lastword $(BUILD)/synth.v $(wildcard $(BUILD)/1_floorplan.odb $(BUILD)/2_place.odb \
-              $(BUILD)/3_cts.odb $(BUILD)/4_route.odb $(BUILD)/5_final.odb))
+              $(BUILD)/3_cts.odb $(BUILD)/4_route.odb $(BUILD)/4_eco.odb $(BUILD)/5_final.odb))
 EQUIV_DIR = $(BUILD)/equiv
 
 equiv: $(BUILD)/synth.v

@@ -3,7 +3,7 @@ set_thread_count $threads
 
 # DESIGN
 read_libraries
-read_db $build_dir/4_route.odb
+read_db $build_dir/4_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(CFAR_SDC)
 set_propagated_clock [all_clocks]

@@ -91,7 +91,11 @@ set reset_sync_pattern *reset_sync*
 # PLACEMENT
 set place_density 0.70
 set setup_margin 0.0
-set hold_margin 0.01
+set hold_margin 5.0                   ;# ps, on global-route estimates
+
+# ECO
+set eco_setup_margin 2.0               ;# ps, on extracted parasitics
+set eco_hold_margin 3.0
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

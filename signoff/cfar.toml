@@ -133,7 +133,19 @@ needs = ["build/cfar/5_final.def"]
 
 [[fault]]
 name = "flow_router_marker"
-build = "tclsh tests/faults/router_marker.tcl build/cfar/reports/4_route_drc.rpt"
+build = "tclsh tests/faults/router_marker.tcl build/cfar/reports/4_eco_drc.rpt"
 command = "make check-flow"
 says = "FLOW CHECK FAIL"
-needs = ["build/cfar/5_final.odb", "build/cfar/reports/4_route_drc.rpt"]
+needs = ["build/cfar/5_final.odb", "build/cfar/reports/4_eco_drc.rpt"]
+
+# The bench ends a run with BENCH FAIL when a figure misses its bound, and a failed run reports
+# no figure, so these name the bench run that fails rather than the goal.
+[[fault]]
+name = "bench_latency_two_output_stages"
+patch = "tests/faults/bench_latency.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+name = "bench_throughput_gap_after_right_edge"
+patch = "tests/faults/bench_throughput.patch"
+fails = "bench:run/test=workload"

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# DESIGN
+read_libraries
+read_db $build_dir/4_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(CFAR_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# REPAIR ON EXTRACTED PARASITICS
+# The route stage repairs on global-route estimates, which read hold a few ps
+# better than extraction at the input ports and scan links. Each round here
+# extracts, repairs, reroutes only what changed and extracts again.
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+lassign [split $signal_layers -] bottom_layer top_layer
+set routing [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args $extraction -route_args $routing
+
+# ROUTER CHECK
+# The report counts what the router's own checker finds on the repaired wires.
+drt::check_drc -output_file $report_dir/4_eco_drc.rpt
+
+extract_parasitics {*}$extraction -for_timing
+write_stage 4_eco
+report_stage_timing 4_eco
