@@ -124,15 +124,27 @@ cases:
 	else echo "cases: no case generator yet"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
+# Each step runs in turn and is counted; a layout step that fails stops the steps that need its database.
+CI_STEPS := model cases ci-signoff place early final check-flow equiv check-floorplan
+
 ci: tools
-	$(MAKE) model cases
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step failed"; \
+	        case $$step in place|final) break;; esac; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: ci-signoff check-floorplan
+ci-signoff:
 	signoff run signoff/cfar.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-ci
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) final
-	$(MAKE) check-flow
-	$(MAKE) equiv
-	$(PNR) scripts/check_floorplan.tcl
+
+check-floorplan:
+	CFAR_CHECK_DB=$(BUILD)/2_place.odb $(PNR) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/logs/check_floorplan.log; exit $$status
 
 # FLOW CHECK
 # Macros, supplies, routed nets, router violations and slack of the last stage, against signoff/pending.
