@@ -156,6 +156,19 @@ class Scenario:
                         image[row + dr][column + dc] = value
         return image
 
+    def band_pixel(self, band):
+        """Bands 0 to 2 are nearly flat and 3 and 4 hold sparse ones on zero. Bands 5 to 19 hold
+        uniform noise below 4, 8 and so on up to 65536, and the rest mix zero and full scale."""
+        if band < 2:
+            return 100 + int(self.random.random() < (0.01, 0.2)[band])
+        if band == 2:
+            return 1000 + self.random.randrange(64)
+        if band < 5:
+            return int(self.random.random() < (0.2, 0.5)[band - 3])
+        if band < 20:
+            return self.random.randrange(1 << (band - 3))
+        return 0xFFFF if self.random.random() < 0.35 else 0
+
     def table(self, low, high):
         return [int(4096 * (low + (high - low) * index / 63)) for index in range(64)]
 
@@ -248,7 +261,31 @@ def extremes():
         mixed_image.append(left + right)
     mixed_image[10][100] = 0xFFFF
 
-    run.take([uniform(21, 0xFFFF), dark_image, mixed_image], [bright, dark, mixed])
+    # Column bands from nearly flat to full-scale speckle, with a small table so that T does
+    # not saturate. Sigma and the mean take most leading-one positions with the index inside
+    # its range, the variance passes 2^36 and the index clamps at both ends.
+    contrast = Config(guard=3, recip=reciprocal(3), floor=0, table=run.table(0.0625, 0.875))
+    contrast_image = [[run.band_pixel(column // 24) for column in range(LINE_PIXELS)]
+                      for _ in range(24)]
+
+    # RECIP = 1 leaves the mean at zero around isolated pixels while sigma is not, so
+    # the index must take its zero case.
+    faint = Config(guard=7, recip=1, floor=0, table=run.table(0.5, 3.0))
+    faint_image = uniform(22, 0)
+    for _ in range(160):
+        row = run.random.randrange(22)
+        column = run.random.randrange(LINE_PIXELS)
+        faint_image[row][column] = run.random.randrange(1, 1024)
+
+    run.take([uniform(21, 0xFFFF), dark_image, mixed_image], [bright, dark, mixed, contrast])
+
+    # The next configuration is committed while the contrast frame still has interior rows
+    # to decide. Those must keep the configuration their frame started with.
+    run.frame(contrast_image[:21])
+    run.config(faint)
+    run.commit(faint)
+    run.frame(contrast_image[21:], first=False)
+    run.frame(faint_image)
     run.flush()
     run.check_status()
     return run
@@ -288,14 +325,17 @@ def framing():
     run.clear(STATUS_LINE_ERROR)
     run.check_status()
 
-    image = run.speckle(21, 300, targets=20)
+    # Both frames around the mid-line start have interior rows, so the padded line and the
+    # held beat each reach a decision.
+    run.frame(run.speckle(16, 300, targets=10), first=False)
+    image = run.speckle(23, 300, targets=20)
     run.line(run.speckle(1, 300)[0], stop=77)
-    run.frame(image[:13])
+    run.frame(image[:22])
     run.check_status()
     run.clear(STATUS_FRAME_ERROR)
-    run.line(image[13], stop=150)
+    run.line(image[22], stop=150)
     run.core_reset()
-    run.line(image[13], start=150)
+    run.line(image[22], start=150)
     config = run.config(run.detector(5, 200))
     run.commit(config)
     run.frame(run.speckle(21, 300, targets=20))

@@ -1,4 +1,5 @@
 import random
+from math import isqrt
 
 import pytest
 
@@ -84,6 +85,18 @@ def test_saturation():
     words = frame_decisions(stripes, config(floor=0, table=[0] * 64))
     assert words[10][105] >> 24 == 1
     assert words[10][105] & 0xFFFFFF < 0xFFFFFF
+
+
+def test_sigma_stays_below_two_to_nineteen():
+    # For a given S1, S2 is largest when every pixel is 0 or 0xFFFF, so these rings bound the
+    # variance of any 16-bit image. Sigma bits 19 and 20 are therefore never set.
+    largest = 0
+    for recip in (607, 819, 1023):
+        for count in range(433):
+            mean = (count * 0xFFFF * recip) >> 10
+            moment = (count * 0xFFFF ** 2 * recip) >> 10
+            largest = max(largest, isqrt(max(moment - ((mean * mean) >> 8), 0)))
+    assert (1 << 18) < largest < (1 << 19)
 
 
 def test_floor_blocks_detection():
