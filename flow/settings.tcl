@@ -70,9 +70,12 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap(M5) {0.12 5.4 1.5}              ;# width pitch offset
 set strap(M6) {0.288 10.8 2.0}
-set strap(M7) {0.544 21.6 4.0}
-set strap(M8) {1.6 21.6 6.0}
-set strap(M9) {1.6 21.6 12.0}
+# The drop analysis gives M8 and M9 the same 0.4 ohm per square as M7, so
+# the top mesh is dense and starts at the core edge. M7 straps every 10.8 um
+# keep the M6 runs into the column macros short.
+set strap(M7) {0.544 10.8 4.0}
+set strap(M8) {1.6 5.4 1.0}
+set strap(M9) {1.6 5.4 1.0}
 set macro_strap_M5 {0.12 2.16 1.0}
 set cut_pitch_M6_M7 0.078
 set cut_pitch_M8_M9 0.114
