@@ -95,7 +95,8 @@ Figures
 -------
 
 Before is the second whole sign-off. After is the layout built again with
-the new grid on four threads, checked with ``--only timing,layout``.
+the new grid on four threads, checked with ``--only timing,layout`` and then
+``--only drc``, which passed on the 93 windows that it drew.
 
 .. list-table::
    :header-rows: 1
@@ -142,5 +143,6 @@ Open
   nothing left to cover and must be removed.
 - The figures come from a four-thread build. The Makefile now defaults to
   eight threads, whose layout has not been analysed for drop.
+- LVS and the rest of the sign-off were not run on this layout.
 - The SRAM currents are the specification's stand-in figures, so the drop is
   an estimate.
