@@ -13,6 +13,10 @@ pipeline, clocks and resets, floorplan and power. What is seen at the ports
 and registers is in the interface document, which owns every number that
 verification needs.
 
+The RTL is frozen at commit 4582e6e, the first commit whose whole sign-off
+run passed. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 Size and level
 --------------
 

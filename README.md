@@ -10,13 +10,57 @@ and the column sums in 14 SRAM macros, and is configured over AHB-Lite.
 
 ![Routed layout](doc/images/cfar_layout.png)
 
+The picture is the final layout of commit 4582e6e, drawn by `make doc/images/cfar_layout.png`
+(power nets hidden).
+
 The block is an L: the northeast corner is left to the clustering block. The
 six line-buffer macros stand in the north arm, the eight column-sum macros
 below them, and the two threshold lanes run along the south band.
 
 ## Targets and results
 
-STATUS_TABLE
+The block is signed off: `make signoff` at commit 4582e6e gave
+`SIGNOFF PASS cfar: 30 passed` (four checks not applicable: frozen,
+antenna, rebuilt, levels), and the project's own checks passed on the same
+layout. Figures below come from that run unless the row says otherwise.
+Figures that rest on the SRAM models, whose Liberty is typical only and
+whose power is the specification's stand-in, are estimates.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock | 1.41 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +21.0 ps at SS, hold +8.6 ps at FF, every mode and corner (estimate where a path touches an SRAM) |
+| Fabric clock | 500 MHz, asynchronous | met in the same run; crossings bounded and listed |
+| Uncertainty | 3% of the period for setup, 8 ps hold | in both modes' SDC; sign-off's `sdc` check passes |
+| Input stream | 320 ps input delay | met; port registers within 15 ps of the mean clock arrival |
+| Output stream | 250 ps output delay | met |
+| AHB-Lite | 1.0 ns input and output delay | met |
+| Modes | functional, and scan shift at 200 MHz | both timed at SS, TT and FF; shift setup +3.37 ns |
+| Outline | L, northeast notch about 40% x 45% | die 211.8 x 209.5 um, notch 85.2 x 94.5 um (40.2% x 45.1%) |
+| Utilization | 62% at the start | 62.0% over the L at the floorplan, 63.8% placed |
+| Pin edges | input west, output below the notch, AHB and clocks south | as specified (floorplan check) |
+| Routing | M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only; supply pins on M9 |
+| Vt mix | SLVT at most 25% of cells | 7.6% |
+| Static IR drop | within 2.5% per rail | VDD 1.39%, VSS 1.49% (estimate) |
+| Latency | at most 40 core cycles | 39 |
+| Throughput | one pixel a lane a cycle between stalls | 1.0 under random backpressure |
+| Stall and broadcast paths | single-cycle, positive slack at SS | worst +72 ps (stall copy to the STALLS counter), +218 ps into clock-gate enables, +238 ps into SRAM enables, +268 ps on the broadcast (`runs/closure.rst`) |
+| Size | about 85,000 cells (estimate) | 57,835 synthesized, 63,984 placed |
+| Power | not specified | 139.8 mW on the workload at TT (estimate) |
+| Verification | bench, coverage, mutants | 9 bench runs bit-exact on RTL and netlists; 99.0% lines, 99.0% branches; mutants 29 of 30 and 19 of 20 |
+
+## Status
+
+The RTL is frozen at commit 4582e6e. A later RTL change needs a reason from
+a report, a review or a failing test.
+
+Open items, none of which is a sign-off check:
+
+- The kit's technology LEF defines no OVERLAP layer, so the abstract cannot
+  mark the L with OVERLAP shapes; the SoC team must keep the notch clear by
+  hand (`doc/integration.rst`).
+- The RTL supports two lanes only. A one-lane build is described in the
+  interface document but would need its own memory schedule.
+- The hand-off views are built by `make views` and are not committed.
 
 ## Documents
 
