@@ -160,6 +160,13 @@ closure:
 	$(PNR) scripts/report_closure.tcl > $(BUILD)/logs/closure.log 2>&1; \
 	    status=$$?; sed -n '/^STALL/,$$p' $(BUILD)/logs/closure.log; exit $$status
 
+# PLANTED FAULTS
+# Runs a fault script from tests/faults on a database in place, for sign-off's faults check.
+.PHONY: plant
+plant:
+	@test -n "$(DB)" -a -n "$(SCRIPT)" || { echo "plant: give DB=path SCRIPT=path"; exit 1; }
+	CFAR_DB=$(DB) $(PNR) $(SCRIPT)
+
 # OWN CHECKS
 # xcheck takes the RTL, or NETLIST=path for a synthesized or final netlist. vt-share takes DB=path and
 # scan-shift NETLIST=path, each a database, DEF or netlist.

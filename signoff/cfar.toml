@@ -149,3 +149,10 @@ fails = "bench:run/test=gaps"
 name = "bench_throughput_gap_after_right_edge"
 patch = "tests/faults/bench_throughput.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+name = "floorplan_turned_macro"
+build = "make plant DB=build/cfar/2_place.odb SCRIPT=tests/faults/turn_line_buffer.tcl"
+command = "make check-floorplan"
+says = "FAIL"
+needs = ["build/cfar/2_place.odb"]
