@@ -144,7 +144,7 @@ ci-signoff:
 
 check-floorplan:
 	CFAR_CHECK_DB=$(BUILD)/2_place.odb $(PNR) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/logs/check_floorplan.log; exit $$status
+	    status=$$?; grep -E "^(PASS|FAIL|Floorplan check)" $(BUILD)/logs/check_floorplan.log; exit $$status
 
 # FLOW CHECK
 # Macros, supplies, routed nets, router violations and slack of the last stage, against signoff/pending.

@@ -154,5 +154,5 @@ fails = "bench:run/test=workload"
 name = "floorplan_turned_macro"
 build = "make plant DB=build/cfar/2_place.odb SCRIPT=tests/faults/turn_line_buffer.tcl"
 command = "make check-floorplan"
-says = "FAIL"
+says = "failed"
 needs = ["build/cfar/2_place.odb"]
