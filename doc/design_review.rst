@@ -175,3 +175,87 @@ Second review
      - A flush first completes a partial line with zeros, then feeds ten
        lines, and leaves the column count at zero.
      - Bench run ``gaps``: flush after 100 beats of a line.
+
+Review of the plan as built
+---------------------------
+
+The plan was read again once the layout had signed off, against the
+requirements and the interface document only. Each case was worked through;
+the fixes below are in the documents, and the design needed none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 26 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-19
+     - major
+     - A fabric reset during a commit that a frame start has taken, held in a
+       stalled pipeline, followed at once by a new commit: the documents did
+       not say whether the new commit is staged over the old one or
+       acknowledged by it.
+     - The core takes one commit at a time: a taken commit completes in
+       every stage unacknowledged, and the next request is copied after it
+       (interface, Commit).
+     - Bench run covering a fabric reset during a stalled commit and a
+       re-commit.
+   * - DR-20
+     - minor
+     - The commit and flush completion bounds ignored stalled cycles.
+     - Both bounds count only cycles that are not stalled.
+     - Specification.
+   * - DR-21
+     - minor
+     - After an output stall the skid buffer keeps one beat until the next
+       input gap, so columns 510 and 511 take 40 cycles, not 39.
+     - Stated in the plan and the interface; the chain must not grow.
+     - Latency measured under backpressure in the workload run.
+   * - DR-22
+     - minor
+     - The plan and the interface gave the stall's timing in different
+       words, one a cycle off the other.
+     - One rule in terms of the two output entries.
+     - Bench workload run (stall read from the ports).
+   * - DR-23
+     - minor
+     - 16 ns holds 22 ``clk`` edges, not 23.
+     - Interface says 22.
+     - Specification; bench reset runs at 16 ns.
+   * - DR-24
+     - minor
+     - A read in the last cycle of a write to the same register: two rules
+       gave different values.
+     - The read returns the value after every earlier write.
+     - Bench run ``registers``.
+   * - DR-25
+     - minor
+     - Refusals did not say whether unused bits count.
+     - Only the field counts.
+     - Bench run ``registers``: GUARD 0x13, RECIP 0x40001.
+   * - DR-26
+     - minor
+     - A commit reaching the core while a held mid-line frame start is
+       padded had no defined outcome.
+     - The held beat counts as taken when it enters, after the pad.
+     - Bench run covering a commit during the pad.
+   * - DR-27
+     - minor
+     - The plan did not say that shift mode opens the clock gates, so a
+       stall value shifting through the chain could freeze them.
+     - Every gate's test enable is ``scan_en`` (as built).
+     - Scan shift simulation through every chain.
+   * - DR-28
+     - minor
+     - The plan gave setup uncertainty for ``clk`` only.
+     - 3% of each clock's period in each mode, as the SDC sets.
+     - Sign-off ``sdc`` check.
+   * - DR-29
+     - minor
+     - The floorplan mixed die and core coordinates, and its arm width left
+       no room for the halos it named.
+     - Both frames stated; pairs stand back to back.
+     - Floorplan check.

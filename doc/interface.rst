@@ -196,9 +196,13 @@ must bring columns 500 and 501 to the output within 35 cycles.
 
 With ``m_axis_tready`` high, the block takes one beat a cycle from a stream
 without gaps and presents one beat a cycle from the first decision of a take
-to the last. Backpressure on ``m_axis`` stalls the whole pipeline: once two
-output beats wait, ``s_axis_tready`` falls in the next cycle. No beat is
-dropped and no gap is added between stalls.
+to the last. The output holds two entries: the beat presented on ``m_axis``
+and one behind it. Backpressure on ``m_axis`` stalls the whole pipeline: the
+block is stalled in every cycle that starts with both entries full, and
+``s_axis_tready`` is low in those cycles. No beat is dropped and no gap is
+added between stalls. After a stall the second entry stays full until the
+input next leaves a gap, so a decision then takes one cycle more (40 for
+columns 510 and 511).
 
 Lines that precede the first frame start after a reset or a flush emit
 nothing.
@@ -236,7 +240,8 @@ A padded line is a real line. Its 512 decisions are emitted (zero pixels never
 detect). The ten flush lines are not emitted, but they release the last ten
 rows of the take, so every row of a take leaves once the flush has ended.
 STATUS.FLUSH_BUSY stays high until the flush lines have entered the pipeline;
-the last decisions leave within 40 cycles after it falls. A frame start
+the last decisions leave within 40 cycles after it falls, not counting
+stalled cycles. A frame start
 that follows a flush emits nothing for rows before it. Pad and flush beats
 stall with the pipeline and need no input.
 
@@ -310,16 +315,20 @@ STALLS clear on ``ahb_hresetn``; the core counters behind them clear on
 Transfers
 ~~~~~~~~~
 
-- A read has no wait state and returns the value at its address phase's end.
+- A read has no wait state and returns the register's value after every
+  earlier write has completed, including a write whose last data-phase cycle
+  is the read's address phase.
 - Every write has exactly one wait state (``hreadyout`` low in the first
   data-phase cycle). The block registers ``hwdata`` in that cycle and decides
   from the registered copy. A write that is taken then ends with OKAY, and the
   register holds the new value from the next cycle on.
 - A refused write gets the two-cycle ERROR response after its wait state and
   changes nothing. A refused read (any size other than a word) gets the
-  two-cycle ERROR response with no wait state. Writes are refused when GUARD is not 3, 5, 7, 9 or 11, when
-  RECIP is above 1023, when any of GUARD, RECIP, FLOOR or TABLE is written
-  while COMMIT_PENDING is set, and for any transfer size other than a word.
+  two-cycle ERROR response with no wait state. Writes are refused when the
+  GUARD field (bits 3:0) is not 3, 5, 7, 9 or 11, when the RECIP field
+  (bits 17:0) is above 1023, when any of GUARD, RECIP, FLOOR or TABLE is
+  written while COMMIT_PENDING is set, and for any transfer size other than
+  a word. Unused bits play no part (a GUARD write of 0x13 is taken as 3).
 - ``hreadyout`` is high during and after ``ahb_hresetn``, and a transfer in
   the first cycle after its release is served normally.
 - IDLE and BUSY transfers, and transfers with ``hsel`` low, get a zero-wait
@@ -332,12 +341,20 @@ Writing CTRL.COMMIT hands GUARD, RECIP, FLOOR and TABLE to the core. The core
 copies them once the request reaches it, and applies them at the next frame
 start that it takes. COMMIT_PENDING is set from the write until the applied
 configuration has reached every stage, which is at most 40 core cycles after
-that frame start plus four ``hclk`` cycles for the acknowledge. Each stage
+that frame start, not counting stalled cycles, plus four ``hclk`` cycles for
+the acknowledge. Each stage
 switches to the new configuration with the frame-start beat, so decisions
 in flight finish with the configuration they started with, and every pixel of
 a frame sees one configuration.
 
 - A COMMIT written while COMMIT_PENDING is set is ignored (OKAY).
+- The core takes one commit at a time. Once a frame start has taken a
+  commit, that commit completes in every stage even if a fabric reset
+  withdraws its request, and it is then not acknowledged. A new request is
+  copied only after that, so no stage mixes two commits.
+- A mid-line frame start is held while its line is padded and counts as
+  taken when it enters after the pad, so it applies a commit whose request
+  reached the core before that.
 - A frame start taken before the request has reached the core starts with the
   old configuration. A request reaches the core within three ``hclk`` and
   three ``clk`` cycles of the write's end, so the host commits while the
@@ -385,7 +402,7 @@ may not be recorded.
 Resets
 ------
 
-Each reset must be held low for at least 16 ns (eight ``hclk`` cycles, 23
+Each reset must be held low for at least 16 ns (eight ``hclk`` cycles, 22
 ``clk`` cycles), with both clocks running, whether it is asserted alone or
 with the other.
 
@@ -437,6 +454,13 @@ Requests that meet
    * - FLUSH while a held mid-line frame start waits to enter
      - the pad completes the line, the flush follows, and the held beat then
        enters as the new frame start
+   * - commit request reaches the core while a held mid-line frame start
+       is being padded
+     - the held beat applies the commit when it enters after the pad
+   * - fabric reset while a taken commit is still on its way through a
+       stalled pipeline, and a new commit right after
+     - the taken commit completes unacknowledged; the new one is copied after
+       it and applies at the next frame start
    * - a write followed at once by a read of the same register
      - the read returns the written value
    * - right-edge decisions and decisions of the next line at the output

@@ -170,7 +170,12 @@ after columns 500 and 501, so the chain to the output register is held to
      - 34
 
 Columns 500 and 501 reach the output register in 34 cycles, and columns 510
-and 511 in 39, one cycle inside the bound. The testbench measures 39.
+and 511 in 39, one cycle inside the bound. After an output stall the skid
+buffer keeps one beat until the input next leaves a gap, so decisions then
+take one cycle more, and columns 510 and 511 take exactly 40. Draining the
+skid instead would leave an empty output cycle while ``m_axis_tready`` is
+high, which the throughput target forbids. The chain must therefore not grow
+by even one stage. The testbench measures 39 without backpressure.
 
 A stage has about 560 ps of logic at SS, once the scan flip-flop's
 clock-to-output (74 ps), setup, 21 ps of uncertainty and the 5% derate are
@@ -217,16 +222,20 @@ Clocks, resets and modes
      - 5.0 ns
      - AHB-Lite registers
 
-- The clocks are asynchronous. Setup uncertainty is 3% of the period on
-  ``clk``, hold uncertainty 8 ps, derates 5% early and late, and 10% on the
-  SRAMs, whose Liberty is typical only. Figures that rest on the SRAM models
+- The clocks are asynchronous. Setup uncertainty is 3% of each clock's
+  period in each mode (21.3 ps on ``clk`` and 60 ps on ``hclk`` in ``func``,
+  150 ps on both in ``shift``), hold uncertainty 8 ps, derates 5% early and
+  late, and 10% on the SRAMs, whose Liberty is typical only. Figures that rest on the SRAM models
   are estimates.
 - Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
   clocks at 200 MHz). There is no capture mode.
 - ``rst_n`` is asserted asynchronously and released through a two-flop
-  synchronizer whose output asserts at once. That output gates
-  ``s_axis_tready`` and opens every clock gate, so the gated control flops
-  see their synchronous reset.
+  synchronizer whose output asserts at once. That output opens every clock
+  gate, so the gated control flops see their synchronous reset. A second
+  synchronizer, released on the same edge, gates ``s_axis_tready`` beside
+  the input stream pins.
+- Every clock gate's test enable is ``scan_en``, so in shift mode every gate
+  is open and a stall value shifting through the chains freezes nothing.
 - ``ahb_hresetn`` is released on an ``hclk`` edge and is used directly as a
   synchronous reset of the fabric registers.
 - Datapath flip-flops carry no reset. Control flip-flops use the reset
@@ -280,9 +289,14 @@ routing blockage and lies outside the L's core area.
 - The core must also be wide enough for the north arm to hold the three
   line-buffer pairs with their channels: three pairs of 16.72 um macros with
   8 um channels and halos need 124.3 um, and the arm is 60% of the core
-  width, so the core is at least 207.2 um wide. At 57,400 cells this and the
-  area give a core of 207.5 x 205.2 um with the notch from (126.7, 115.0),
-  an L core area of 34,919 um² and 62.0% utilization at the start (runs/).
+  width, so the core is at least 207.2 um wide. Neighbouring pairs stand
+  back to back about 0.07 um apart, and the 1 um halo only keeps rows clear
+  of the macros, so the arm needs exactly that width.
+  At 57,400 cells this and the area give a core of 207.5 x 205.2 um inside a
+  die of 211.8 x 209.5 um (a 2.16 um margin, eight rows). The notch starts
+  at (126.7, 115.0) in die coordinates, (124.5, 112.9) in core coordinates,
+  which leaves an L core area of 34,919 um² and 62.0% utilization at the
+  start (runs/).
 - The north arm holds the six line-buffer macros upright in three pairs, each
   pair facing a shared 8 um channel with its pins. They are flipped top to
   bottom, so the clock pin at the top of each pin edge lies at the hub.
