@@ -181,7 +181,8 @@ Review of the plan as built
 
 The plan was read again once the layout had signed off, against the
 requirements and the interface document only. Each case was worked through;
-the fixes below are in the documents, and the design needed none.
+the fixes below are in the documents, and the design needed none. One case
+did not hold on the design and is marked wrong.
 
 .. list-table::
    :header-rows: 1
@@ -201,25 +202,30 @@ the fixes below are in the documents, and the design needed none.
      - The core takes one commit at a time: a taken commit completes in
        every stage unacknowledged, and the next request is copied after it
        (interface, Commit).
-     - Bench run covering a fabric reset during a stalled commit and a
-       re-commit.
+     - Bench run ``resets``: a fabric reset of 16 ns during a 2,000-cycle
+       stall right after the frame start that took the commit, then a new
+       commit in the first cycles after release.
    * - DR-20
      - minor
      - The commit and flush completion bounds ignored stalled cycles.
      - Both bounds count only cycles that are not stalled.
      - Specification.
    * - DR-21
-     - minor
-     - After an output stall the skid buffer keeps one beat until the next
-       input gap, so columns 510 and 511 take 40 cycles, not 39.
-     - Stated in the plan and the interface; the chain must not grow.
-     - Latency measured under backpressure in the workload run.
+     - wrong
+     - After an output stall the skid buffer was thought to keep one beat
+       until the next input gap, so columns 510 and 511 would take 40
+       cycles.
+     - None: each decision is delayed by exactly the stalled cycles, and the
+       stalled cycles read from the ports equal the STALLS counter.
+     - Latency of every decision under backpressure in the workload run:
+       39.
    * - DR-22
      - minor
      - The plan and the interface gave the stall's timing in different
        words, one a cycle off the other.
      - One rule in terms of the two output entries.
-     - Bench workload run (stall read from the ports).
+     - Bench run ``workload``: stalled cycles read from the ports equal
+       the STALLS counter (3,190 of 3,190).
    * - DR-23
      - minor
      - 16 ns holds 22 ``clk`` edges, not 23.
@@ -241,7 +247,8 @@ the fixes below are in the documents, and the design needed none.
      - A commit reaching the core while a held mid-line frame start is
        padded had no defined outcome.
      - The held beat counts as taken when it enters, after the pad.
-     - Bench run covering a commit during the pad.
+     - Bench run ``framing``: COMMIT written right after a frame start
+       taken at column 200.
    * - DR-27
      - minor
      - The plan did not say that shift mode opens the clock gates, so a

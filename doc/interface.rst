@@ -200,9 +200,7 @@ to the last. The output holds two entries: the beat presented on ``m_axis``
 and one behind it. Backpressure on ``m_axis`` stalls the whole pipeline: the
 block is stalled in every cycle that starts with both entries full, and
 ``s_axis_tready`` is low in those cycles. No beat is dropped and no gap is
-added between stalls. After a stall the second entry stays full until the
-input next leaves a gap, so a decision then takes one cycle more (40 for
-columns 510 and 511).
+added between stalls.
 
 Lines that precede the first frame start after a reset or a flush emit
 nothing.

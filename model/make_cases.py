@@ -21,6 +21,9 @@ BOTH_RESET = 8
 CLEAR = 9
 STATUS = 10
 PENDING_CHECKS = 11
+STALLED_COMMIT = 12
+PENDING = 13
+STALL_COUNT = 14
 END = 15
 
 # expected record kinds, bits 111:108
@@ -133,6 +136,16 @@ class Scenario:
     def check_status(self):
         self.op(STATUS, self.model.status)
 
+    def check_pending(self):
+        self.op(PENDING, int(self.model.pending is not None))
+
+    def stalled_commit(self, config):
+        """Output hold after the frame start just sent, with a fabric reset and a new commit."""
+        self.configs.append(config)
+        self.model.fabric_reset()
+        self.model.commit(config)
+        self.op(STALLED_COMMIT, len(self.configs) - 1)
+
     # images
 
     def speckle(self, rows, mean, targets=0, amplitude=(8, 30)):
@@ -224,6 +237,7 @@ def workload():
     config = run.config(run.detector(5, 300))
     run.commit(config, together=True)
     run.frame(run.speckle(48, 700, targets=60))
+    run.op(STALL_COUNT)
     run.flush()
     run.check_status()
     return run
@@ -341,6 +355,28 @@ def framing():
     run.frame(run.speckle(21, 300, targets=20))
     run.flush()
     run.check_status()
+
+    # COMMIT is written right after a frame start taken at column 200, so its request reaches the
+    # core while the line is padded. The held beat must apply it when it enters.
+    before = run.config(run.detector(5, 250))
+    run.commit(before)
+    image = run.speckle(23, 300, targets=20)
+    run.frame(image[:2])
+    after = run.config(run.detector(9, 80, 2.0, 5.0))
+    run.frame(image[2:22], first=False)
+    run.line(image[22], stop=100)
+    image = run.speckle(22, 350, targets=20)
+    run.model.commit(after)
+    run.line(image[0], first=True, stop=1)
+    run.op(COMMIT)
+    run.line(image[0], start=1)
+    run.frame(image[1:3], first=False)
+    run.check_pending()
+    run.frame(image[3:], first=False)
+    run.check_status()
+    run.clear(STATUS_FRAME_ERROR)
+    run.flush()
+    run.check_status()
     return run
 
 
@@ -409,6 +445,29 @@ def resets():
     run.stray_beats(6)
     run.commit(third)
     run.frame(run.speckle(21, 400, targets=15))
+    run.flush()
+    run.check_status()
+
+    # The commit taken at a frame start is frozen part way down the pipeline by an output hold,
+    # and the fabric is reset under it. The frame must finish with that commit, and the commit
+    # written after the reset must wait for the next frame start.
+    before = run.config(run.detector(7, 200, 1.5, 4.0))
+    run.commit(before)
+    image = run.speckle(22, 500, targets=20)
+    run.frame(image[:2])
+    taken = run.config(run.detector(3, 300, 1.2, 3.0))
+    run.frame(image[2:], first=False)
+    run.commit(taken)
+    image = run.speckle(22, 600, targets=20)
+    run.line(image[0], first=True, stop=1)
+    run.stalled_commit(run.detector(11, 60, 2.0, 8.0))
+    run.line(image[0], start=1)
+    run.frame(image[1:], first=False)
+    run.check_pending()
+    image = run.speckle(22, 400, targets=20)
+    run.frame(image[:2])
+    run.check_pending()
+    run.frame(image[2:], first=False)
     run.flush()
     run.check_status()
     return run
