@@ -19,10 +19,12 @@ below them, and the two threshold lanes run along the south band.
 
 ## Targets and results
 
-The block is signed off: `make signoff` at commit 4582e6e gave
-`SIGNOFF PASS cfar: 30 passed` (four checks not applicable: frozen,
-antenna, rebuilt, levels), and the project's own checks passed on the same
-layout. Figures below come from that run unless the row says otherwise.
+The block is signed off: `make signoff` gave `SIGNOFF PASS cfar: 30 passed`
+(four checks not applicable: frozen, antenna, rebuilt, levels) at commit
+4582e6e, the first to pass, and again at f5b8f1e with the bench's later
+tests and the same RTL and layout. The project's own checks passed on the
+same layout both times. Figures below come from the run at f5b8f1e unless
+the row says otherwise.
 Figures that rest on the SRAM models, whose Liberty is typical only and
 whose power is the specification's stand-in, are estimates.
 
@@ -42,10 +44,10 @@ whose power is the specification's stand-in, are estimates.
 | Vt mix | SLVT at most 25% of cells | 7.6% |
 | Static IR drop | within 2.5% per rail | VDD 1.39%, VSS 1.49% (estimate) |
 | Latency | at most 40 core cycles | 39 |
-| Throughput | one pixel a lane a cycle between stalls | 1.0 under random backpressure |
+| Throughput | one pixel a lane a cycle between stalls | 1.0 under random backpressure (latency stays 39 there) |
 | Stall and broadcast paths | single-cycle, positive slack at SS | worst +72 ps (stall copy to the STALLS counter), +218 ps into clock-gate enables, +238 ps into SRAM enables, +268 ps on the broadcast (`runs/closure.rst`) |
 | Size | about 85,000 cells (estimate) | 57,835 synthesized, 63,984 placed |
-| Power | not specified | 139.8 mW on the workload at TT (estimate) |
+| Power | not specified | 139.6 mW on the workload at TT (estimate) |
 | Verification | bench, coverage, mutants | 9 bench runs bit-exact on RTL and netlists; 99.0% lines, 99.0% branches; mutants 29 of 30 and 19 of 20 |
 
 ## Status
