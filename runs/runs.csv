@@ -16,3 +16,6 @@ signoff-full2,55b717d,signoff,16.6,0.0,5.6,0,0,10911,57835
 ci-clone-12t,5f2836c,final,19.80,0.0,-12.69,0,0,,
 eco-1,e9465e4,eco,18.35,0.0,9.05,0,0,,
 ir-drop-1,3e33810-dirty,final,21.0,0.0,8.6,0,0,10972,
+signoff-full3,64cc58f,signoff,21.0,0.0,8.6,0,0,10972,57835
+signoff-pass1,4582e6e,signoff,21.0,0.0,8.6,0,0,10972,57835
+signoff-pass2,f5b8f1e,signoff,21.0,0.0,8.6,0,0,10972,57835
