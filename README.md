@@ -84,7 +84,7 @@ Makefile takes every step from the RTL to the hand-off views:
 | Target | Result |
 |---|---|
 | `make synth` | netlist at SS |
-| `make floorplan place cts route final` | layout stages, a database and DEF each, GDS at the end |
+| `make floorplan place cts route eco final` | layout stages, a database and DEF each, GDS at the end |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make ci` | the test command that CI runs |
@@ -94,8 +94,12 @@ changes.
 
 ## Tests
 
-The test command is `make ci`. It runs the model's self-test, sign-off's
-lock, design and bench checks, the flow at full size through detailed
-routing, sign-off's early check on the placed layout, the equivalence proof of
-the last netlist against the RTL, and the floorplan and scan check.
+The test command is `make ci`. It runs the model's self-test, a check that
+the committed cases match their generator, sign-off's lock, design, bench,
+coverage and mutant checks, the flow at full size through detailed routing
+and the ECO stage, sign-off's early check on the placed layout, the flow
+check (router violations, unrouted nets, supplies, macros and slack against
+`signoff/pending`), the equivalence proof of the final netlist against the
+RTL, and the floorplan and scan check. It ends with a line counting the
+passed and failed steps, and takes about six minutes on eight threads.
 `.ci/run` installs what it needs and calls it.
