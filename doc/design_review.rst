@@ -166,8 +166,9 @@ Second review
        take detects nothing.
      - ENABLE rises towards the core two ``hclk`` cycles after the commit
        request; both crossings are bounded by ``set_max_delay``.
-     - Bench run ``registers``: one write of ENABLE and COMMIT while a frame
-       start waits.
+     - Eight of the nine bench runs start with ENABLE and COMMIT in one
+       write; a first frame that missed the commit would detect nothing and
+       fail bit-exact.
    * - DR-18
      - major
      - A flush after a partial line left the row's last columns inside and
