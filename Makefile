@@ -360,5 +360,29 @@ eco-picture: eco-final
 	magick $(ECO_BUILD)/picture_large.png -draw "$$(cat $(ECO_BUILD)/picture_marks.mvg)" -crop 50%x50%+1200+1188 +repage \
 	    -resize 520x520 -strip doc/images/cfar_eco_layout_detail.png
 
+# RELEASE 1.3 SOURCES
+# VERSION is a patch set of its own in eco/1.3, applied after release 1.2's to a copy under $(METAL_BUILD)/src.
+METAL_BUILD := build/metal
+METAL_SRC := $(METAL_BUILD)/src
+METAL_PATCHES := $(ECO_PATCHES) $(wildcard eco/1.3/rtl.patch eco/1.3/model.patch eco/1.3/bench.patch)
+
+.PHONY: metal-src metal-synth
+metal-src:
+	@rm -rf $(METAL_SRC).new && mkdir -p $(METAL_SRC).new
+	@cp -r rtl model tb tests sim $(METAL_SRC).new/
+	@for patch in $(METAL_PATCHES); do \
+	    echo "apply $$patch"; \
+	    patch -d $(METAL_SRC).new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	@for cases in eco/cases eco/1.3/cases; do \
+	    if [ -d $$cases ]; then cp $$cases/* $(METAL_SRC).new/tests/cases/; fi; \
+	done
+	@rm -rf $(METAL_SRC) && mv $(METAL_SRC).new $(METAL_SRC)
+
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/1.3/design.json"))["files"]))')
+
+metal-synth: metal-src
+	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) RTL="$(METAL_RTL)"
+
 clean:
 	rm -rf $(BUILD)

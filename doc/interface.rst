@@ -305,6 +305,11 @@ OKAY response.
      - interior pixels whose decision word carries T = 0xFFFFFF, counted
        when their beat transfers on ``m_axis`` (up to two a beat), from the
        last snapshot; from release 1.2 on
+   * - 0x028
+     - VERSION
+     - RO
+     - bits 15:8 major release, bits 7:0 minor release (0x0103 for release
+       1.3), other bits zero; from release 1.3 on
    * - 0x100 to 0x1FC
      - TABLE[0..63]
      - RW
@@ -318,6 +323,11 @@ clear on ``rst_n`` and wrap at 2^32. A clamped threshold never detects, so
 SATURATED tells the host how often the threshold-scale table drives T to its
 ceiling. Edge pixels carry T = 0xFFFFFF too and are never counted. Before
 release 1.2, 0x024 is unmapped and reads as zero.
+
+VERSION is a constant that no reset and no write changes: a word write to it
+ends with OKAY and changes nothing, as for ID. Before release 1.3, 0x028 is
+unmapped and reads as zero, so software tells release 1.3 and later from
+earlier releases by a non-zero VERSION. ID is the same in every release.
 
 Transfers
 ~~~~~~~~~
