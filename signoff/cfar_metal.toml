@@ -126,3 +126,13 @@ figure = "power_mw"
 max = 134.2
 
 # FAULTS
+# Each damages the patched RTL in the copy, so that the release 1.3 bench must catch it.
+[[fault]]
+name = "version_value"
+build = "make metal-src && python3 tests/faults/version_fault.py value build/metal/src/rtl/cfar_regs.sv"
+fails = "bench:run/test=version"
+
+[[fault]]
+name = "version_alias"
+build = "make metal-src && python3 tests/faults/version_fault.py alias build/metal/src/rtl/cfar_regs.sv"
+fails = "bench:run/test=registers"

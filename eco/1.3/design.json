@@ -61,7 +61,8 @@
       "test=resets": "+test=resets +cases=build/metal/src/tests/cases",
       "test=sweep": "+test=sweep +cases=build/metal/src/tests/cases",
       "test=registers": "+test=registers +cases=build/metal/src/tests/cases",
-      "test=saturated": "+test=saturated +cases=build/metal/src/tests/cases"
+      "test=saturated": "+test=saturated +cases=build/metal/src/tests/cases",
+      "test=version": "+test=version +cases=build/metal/src/tests/cases"
     }
   },
   "spec": "doc/interface.rst",
