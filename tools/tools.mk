@@ -102,6 +102,15 @@ define scan_shift_rule
 	    [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT_DIR)/shift.log
 endef
 
+# SATURATED WRAP
+# The release 1.3 bench copy with a preloaded core counter, on the patched RTL.
+define wrap_rule
+	$(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --top cfar_tb +test=saturated \
+	    +cases=$(METAL_SRC)/tests/cases +preload=$(WRAP_PRELOAD) $(METAL_RTL) sim/ICGx2_ASAP7_75t_L.sv \
+	    sim/fakeram_256x128.sv sim/fakeram7_128x64.sv $(WRAP_DIR)/cfar_wrap_tb.sv > $(WRAP_DIR)/wrap.log 2>&1; \
+	    status=$$?; grep -h "^WRAP preload\|^BENCH\|^ERROR\|error:" $(WRAP_DIR)/wrap.log | tail -8; [ $$status -eq 0 ]
+endef
+
 # LANE COUNT AT ELABORATION
 # Two lanes must elaborate; one and three must stop with the top's own message.
 LANES_DIR = $(BUILD)/lanes
