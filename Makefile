@@ -384,5 +384,20 @@ METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/
 metal-synth: metal-src
 	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) RTL="$(METAL_RTL)"
 
+# SATURATED WRAP
+# Sign-off's bench may not reach inside the design, so the wrap of the core SATURATED counter at 2^32 runs in
+# a copy of the release 1.3 bench that preloads it (scripts/wrap_bench.py), on the sources of the last
+# metal-src.
+WRAP_DIR := $(METAL_BUILD)/wrap
+WRAP_PRELOAD := fffffffe
+
+.PHONY: saturated-wrap
+saturated-wrap:
+	@test -f $(METAL_SRC)/tb/cfar_tb.sv || { echo "saturated-wrap: run make metal-src first"; exit 1; }
+	@mkdir -p $(WRAP_DIR)
+	python3 scripts/wrap_bench.py make $(METAL_SRC)/tb/cfar_tb.sv $(WRAP_DIR)/cfar_wrap_tb.sv
+	$(wrap_rule)
+	python3 scripts/wrap_bench.py check $(WRAP_DIR)/wrap.log $(WRAP_PRELOAD)
+
 clean:
 	rm -rf $(BUILD)
