@@ -520,3 +520,222 @@ These cases held, so they have no row:
        counts for release 1.2.
      - Synthesis of the patched RTL as it landed: 103 new flip-flops
        (17,058) and two gates (386 in all), 59,444 cells.
+
+Review of the release 1.3 change
+--------------------------------
+
+Release 1.3 adds the read-only VERSION register at 0x028 (0x0000_0103) by a
+metal-only ECO, on a spare base that puts 34 clusters of spare cells into
+release 1.2's final layout. We read the RTL patch against the interface
+document (Registers, Transfers, Resets) and the new section of the plan
+(Spare cells) against the requirements, together with the spare stage as
+drafted (``flow/spares.tcl``, ``scripts/spare_report.py``), its first layout
+and report, the bench patch as drafted and the metal patch script as
+drafted.
+
+We ran the following:
+
+- A test of our own outside the bench, in the simulator, on the patched RTL
+  and on release 1.2's. It reads VERSION back to back under core traffic with
+  random backpressure, in every ``hclk`` cycle while ``rst_n`` is low and
+  after it rises, and with the address phase in the first ``hclk`` cycle after
+  each ``ahb_hresetn``. It also writes VERSION with every size, reads it right
+  behind a write, and reads every other word address for comparison with
+  release 1.2. One four-state run and three runs from random start states
+  were made.
+- Release 1.2's bench, run ``registers``, on the patched RTL.
+- Timing of release 1.2's final database with the flow's extraction and
+  SDC, at SS and FF, on the read paths from ``ahb_haddr`` to ``read_data``.
+- A what-if on the spare base's database with placement estimates, with a
+  spare flip-flop's clock moved onto a released leaf.
+- A copy of the spare base with one spare flip-flop clocked and given data,
+  run through the spare stage's chain tracing.
+- Distances, clearances and counts measured on release 1.2's final DEF and
+  on the spare base's DEF and spare list, and Liberty look-ups for the spare,
+  tie, leaf and fractional-drive cells at SS, TT and FF.
+
+We only read the spare base's partial sign-off (structure, crossings, frozen,
+placement). No sign-off check was run by us, and the VERSION patch had not
+been bound or routed when we wrote this, so every figure below for it comes
+from release 1.2's database, the spare base and Liberty.
+
+These cases held, so they have no row:
+
+- VERSION read. On the patched RTL, 3,308 reads returned 0x0000_0103 with
+  OKAY and no wait state. Of these, 2,073 ran while 3,913 beats left
+  ``m_axis`` under random backpressure, and seven had the address phase in
+  the first ``hclk`` cycle after ``ahb_hresetn``. Others ran in every
+  ``hclk`` cycle during six ``rst_n`` pulses of 16 ns and right after each
+  rise. The same test fails all 3,309 checks on release 1.2's RTL. Three
+  random start states gave the same result.
+- Writes and sizes. A word write to 0x028 ends with OKAY after its one wait
+  state and changes nothing. A read right behind it returns 0x0000_0103, and
+  byte reads and writes get ERROR.
+- Register map. The other 1,017 word addresses that do not depend on traffic
+  read the same as in release 1.2, so the decode aliases nowhere. The bench
+  patch as drafted reads every word address after the VERSION writes, which
+  also catches a decode that answers at 0x02C, 0x068, 0x128 or 0x828.
+- Read timing on ``hclk``. On release 1.2's layout the paths from
+  ``ahb_haddr`` to ``read_data[0]``, ``[1]`` and ``[8]`` have +358, +360 and
+  +182 ps at SS, and the worst read path +131 ps, so even five x1 spares with
+  30 um wires fit.
+- Spares for VERSION. Cluster c05's two AO22 lie 8.9 to 12.3 um from
+  ``read_data[0]`` and ``[1]``, and c06's 14.4 um from ``read_data[8]``. A
+  six-literal decode net of the layout (``ahb_haddr[11:8]`` zero, bit 3 one,
+  bit 2 zero) is driven 8.4 um from c05.
+- Reach. The farthest logic cell is 25.7 um from its nearest grid point, and
+  no logic cell lies in the north arm. As placed, every type is within
+  26.7 um of every logic cell. The 2,590 cells of the read-data cone, which
+  the unit rows of the spare report leave out, are within 22.6 to 25.6 um.
+- Notch. The nearest spare is 5.13 um from the notch and the nearest tie wire
+  5.17 um.
+- Straps. No spare is within 0.1 um of the 313 vertical M5 stripes (nearest
+  0.114 um). Note that 16,860 released logic cells lie under a stripe and
+  routed clean, so the rule is a margin.
+- Ties in the base. 170 TIELO nets carry 3 to 8 loads, 1,190 pins in all
+  (35 for each cluster).
+- Spare flip-flops in the base. The chains hold 17,054 flip-flops, the
+  longest 2,316, and the tree report counts the same 15,788 ``clk`` and 1,270
+  ``hclk`` registers as release 1.2. Every spare is placed FIXED.
+
+One case is not settled. The spare base's partial sign-off counts 680 added
+cells for 714 spares. The 34 TIEHI cells, whose outputs are open, stand in
+its netlist without pins. Whether the frozen check of release 1.3 counts a
+TIEHI that the patch connects as an added cell (its goal is ``cells_added``
+at most 0) will show on the metal ECO's first frozen run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 26 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-46
+     - minor
+     - Release 1.2's run ``registers`` writes 0x028 and expects zero as an
+       unmapped address. On the patched RTL it fails ("register 028 reads
+       00000103, expected 00000000"). The RTL patch is committed, and until
+       a bench patch for release 1.3 exists its bench is release 1.2's.
+     - The bench patch moves that check to 0x02C and reads every word
+       address against its expected value, as drafted. It lands with or
+       before any CI step of release 1.3.
+     - Bench run ``registers`` on the patched RTL. The new VERSION checks
+       fail on release 1.2's RTL.
+   * - DR-47
+     - major
+     - The plan says the mix follows the changes this block has had or can
+       expect, but gives no capacity. A read term takes an AO22 for each bit
+       and a cluster holds two. Bound nearest first, a 32-bit term finds
+       seven AO22 within 30 um of their flip-flops, the 13th at 45 um and the
+       32nd at 87 um. Within 30 um of release 1.2's counter there are 13
+       flip-flops and 13 XNOR2, and the die holds 68 spare flip-flops where
+       release 1.2 added 103. The third AO22 lies up to 45.6 um from a logic
+       cell, and the second cluster of any type up to 49 um, beyond the 30 um
+       that the plan assumes in Using a spare.
+     - The plan gives the capacity around ``u_regs``, ``u_config`` and
+       ``u_output`` as measured (seven to twelve read bits and about twelve
+       counter bits within 30 um) and says that a larger change is a
+       base-layer ECO. Using a spare is derived for the second cluster
+       (about 50 um). The spare report adds the distance to the n-th spare
+       of each type for the sizes that the plan names.
+     - Spare report on the spare base's final DEF (n-th nearest distances).
+   * - DR-48
+     - major
+     - The plan times only a spare's output. Each patch input taps a released
+       net and adds up to 30 um of wire and a pin (5.8 fF) to a driver that
+       a metal-only ECO cannot resize. Of the 2,590 read-cone cells 1,200 are
+       fractional drive, and an xp33 driver reaches the 320 ps slew limit at
+       about 9 fF at SS. The SATURATED decode (``eco_net_061535_``, INVxp67,
+       21 loads, 13.2 fF) is at 248 ps at SS now, and with such a tap Liberty
+       gives 335 ps.
+     - Using a spare gets an input rule. A patch takes each input from the
+       nearest equal net whose driver stays under the slew limit at SS with
+       the tap, or through a spare inverter pair beside the driver. The
+       metal stage reports each tapped net's driver, load and slew before
+       routing.
+     - Sign-off ``electrical`` and ``slack`` on the release 1.3 layout, and
+       the metal stage's report of tapped nets.
+   * - DR-49
+     - minor
+     - The plan says that a gate in a data path only helps hold. VERSION's
+       select is a new path from ``ahb_haddr``, whose minimum input delay is
+       0, to ``read_data[0]``, ``[1]`` and ``[8]``. These need 30.6, 29.1
+       and 20.1 ps of data delay at FF for zero slack, and 3 ps more for the
+       goal. The shortest such path, an input buffer, one spare NOR2 and the
+       AO22, gives about 35 ps with the early derate, 2 ps over the goal at
+       ``read_data[0]``.
+     - The plan says that every new path from a port or register is timed
+       for hold at SS and FF, gives this budget, and names an inverter pair
+       (about 10 ps at FF) as the remedy.
+     - Sign-off ``slack`` on the release 1.3 layout, hold at
+       ``read_data[0]``, ``[1]`` and ``[8]``.
+   * - DR-50
+     - minor
+     - A patch on a ``clk`` path "must take the nearest cluster". An x1
+       spare beside its load still costs 39 to 55 ps at SS (5.8 fF), more
+       than release 1.2's worst slack of +29.8 ps and well over the 8.8 ps
+       above the +21 ps goal. The distance does not decide whether it fits.
+     - A ``clk`` patch is bound by its path's own slack. The metal stage
+       times each patched path with the chosen spare before routing and binds
+       only where setup stays at +21 ps or more.
+     - The metal stage's timing of each patched path, and sign-off
+       ``slack``.
+   * - DR-51
+     - major
+     - A spare flip-flop joins the nearest leaf net of its clock. The worst
+       hold at SS in our timing of release 1.2 is +9.5 ps at
+       ``g_lane[0].u_threshold.root_stage[6].root[12]``, whose BUFx4 leaf
+       holds 15 registers. With ``spare_c05_sdfh_0`` (25 um away) on that
+       leaf, hold there falls by 8.7 ps at SS and 3.9 ps at FF (placement
+       estimates), to about +0.9 ps, and the leaf slew rises from 34 to
+       47 ps. With ``spare_c04_sdfh_0`` (12 um) it falls by 4.7 ps. Release
+       1.2 saw the same effect (up to 10 ps on ``hclk`` leaves).
+     - A spare flip-flop takes a leaf only where the leaf's registers keep
+       their hold and setup goals with the leaf's delay computed with the
+       spur at SS and FF. A BUFx8 or larger leaf is preferred, because
+       Liberty gives it about half the delay change of a BUFx4 for the same
+       spur. The release lists the flip-flop under ``[frozen]`` except with
+       its reason.
+     - ``make clock-tree`` and sign-off ``slack`` on a layout that uses a
+       spare flip-flop, and our what-if on the spare base.
+   * - DR-52
+     - minor
+     - The chain check excuses a spare flip-flop while its scan enable is on
+       a TIELO. A copy of the spare base with ``spare_c05_sdfh_0`` clocked by
+       ``clknet_leaf_22_hclk`` and fed from a live net still passed ("spare
+       flip-flops with scan enable tied low: 68"), so a used flip-flop left
+       off the chains goes unseen. The plan allows that.
+     - The check excuses a spare flip-flop only when its clock and its scan
+       enable are both on a TIELO net. The plan drops the choice to leave a
+       used flip-flop off the chains. It joins its leaf's chain, and the
+       integration notes give the new chain lengths.
+     - Planted fault: the copy above must fail ``make scan-shift``.
+   * - DR-53
+     - minor
+     - The limit of 8 loads for each tie cell is checked only on nets named
+       ``spare_*``. Liberty gives TIEHIx1 and TIELOx1 no max_capacitance,
+       max_fanout or timing arc, so sign-off's electrical check cannot see
+       their load either. The metal ECO names its nets ``version_*`` or
+       ``eco13_*`` and puts its value bits on a cluster's one TIEHI, whose
+       loads then no check counts.
+     - The spare report counts the loads of every TIEHI and TIELO cell by
+       master, whatever its net's name, and runs in the release 1.3 checks.
+     - Spare report on the release 1.3 DEF, and a planted fault with nine
+       loads on one TIEHI.
+   * - DR-54
+     - minor
+     - Several figures of the plan differ from the layout and Liberty. Spares
+       lie up to 6.7 um from their cluster's centre (c10), where the reach
+       budget allows 4.2 um. At 11.5 fF, SS and a 20 ps input slew the x1
+       spares take 67 to 85 ps on their slower edge (AO22x1 85 ps), not 54
+       to 82, and 60 um of wire adds about 10 ps of its own RC. An inverter
+       pair in one cluster gives about 10 to 11 ps at FF, not 13. The unit
+       rows of the spare report count only the named registers of each
+       unit.
+     - The plan quotes the measured spread and keeps the real-distance check
+       as the rule, gives the delays with the wire's RC, and says what the
+       unit rows cover (or the report classes cells by cone).
+     - Spare report, and Liberty at SS and FF.
