@@ -136,3 +136,10 @@ fails = "bench:run/test=version"
 name = "version_alias"
 build = "make metal-src && python3 tests/faults/version_fault.py alias build/metal/src/rtl/cfar_regs.sv"
 fails = "bench:run/test=registers"
+
+# The wrap runs in the project's own preloaded copy of the bench (make saturated-wrap).
+[[fault]]
+name = "saturated_no_wrap"
+build = "make metal-src && python3 tests/faults/saturated_no_wrap.py build/metal/src/rtl/cfar_config.sv"
+command = "make saturated-wrap"
+says = "WRAP FAIL"
