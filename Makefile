@@ -107,9 +107,9 @@ check-drop-in:
 	python3 scripts/check_drop_in.py $(REFERENCE_LEF) $(VIEWS)/cfar.lef flow/settings.tcl
 
 # The LEF and Liberty views are committed, and sign-off's rebuilt check compares them with a new build. This
-# target copies a checked build over them: release 1.1's into views/release-1.1, and with BUILD=$(ECO_BUILD),
-# as eco-update-views does, release 1.2's into views/.
-VIEWS_DIR = $(if $(filter $(ECO_BUILD),$(BUILD)),views,views/release-1.1)
+# target copies a checked build over them: each release's into its own folder, and the current release 1.3's,
+# with BUILD=$(METAL_BUILD) as metal-update-views does, into views/.
+VIEWS_DIR = $(if $(filter $(METAL_BUILD),$(BUILD)),views,$(if $(filter $(ECO_BUILD),$(BUILD)),views/release-1.2,views/release-1.1))
 
 update-views: views
 	@mkdir -p $(VIEWS_DIR)

@@ -497,11 +497,11 @@ max = 1161                          # 1.5 times the patch
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/cfar.lef"
+committed = "views/release-1.2/cfar.lef"
 built = "$build/views/cfar.lef"
 
 [[rebuilt]]
-committed = "views/cfar_*.lib"
+committed = "views/release-1.2/cfar_*.lib"
 built = "$build/views/cfar_*.lib"
 
 # FAULTS
