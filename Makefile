@@ -360,6 +360,73 @@ eco-picture: eco-final
 	magick $(ECO_BUILD)/picture_large.png -draw "$$(cat $(ECO_BUILD)/picture_marks.mvg)" -crop 50%x50%+1200+1188 +repage \
 	    -resize 520x520 -strip doc/images/cfar_eco_layout_detail.png
 
+# SPARE BASE
+# Release 1.3 first puts spare cells into release 1.2's final layout, a base-layer change with no change of
+# function, so that later changes need new metal only. The stage reads release 1.2's final database, and its DEF
+# for the reach check. Fill and the GDS follow with the release's own final stage.
+SPARE_BUILD := build/spare
+SPARE_STAMPS := $(SPARE_BUILD)/stamps
+SPARE_ENV := CFAR_BUILD=$(SPARE_BUILD) CFAR_NETLIST=$(ECO_BUILD)/synth.v
+INPUTS_spare-layout := $(ECO_BUILD)/5_final.odb $(ECO_BUILD)/5_final.def flow/settings.tcl flow/spares.tcl \
+  scripts/spare_report.py $(PNR_HOOKS) $(CONSTRAINTS)
+INPUTS_spare-final := $(SPARE_BUILD)/4_eco.odb flow/settings.tcl flow/final.tcl $(PNR_HOOKS) $(CONSTRAINTS)
+
+.PHONY: spare-layout spare-final spare-checks spare-equiv spare-reach spare-picture
+ifneq ($(BUILD),$(SPARE_BUILD))
+$(SPARE_STAMPS)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/5_final.odb $(ECO_BUILD)/5_final.def: $(ECO_BUILD)/5_final.gds ;
+
+spare-layout: $(SPARE_BUILD)/4_eco.odb
+spare-final: $(SPARE_BUILD)/5_final.gds
+
+$(SPARE_BUILD)/4_eco.odb: $(SPARE_STAMPS)/spare-layout.sum
+	@mkdir -p $(SPARE_BUILD)/logs $(SPARE_BUILD)/reports
+	$(SPARE_ENV) CFAR_SPARE_START=$(ECO_BUILD)/5_final.odb $(PNR) flow/spares.tcl > $(SPARE_BUILD)/logs/spare_layout.log 2>&1 \
+	    || { tail -40 $(SPARE_BUILD)/logs/spare_layout.log; exit 1; }
+	@grep "^SPARE:" $(SPARE_BUILD)/logs/spare_layout.log
+
+$(SPARE_BUILD)/5_final.gds: $(SPARE_STAMPS)/spare-final.sum
+	$(SPARE_ENV) $(PNR) flow/final.tcl > $(SPARE_BUILD)/logs/final.log 2>&1 || { tail -40 $(SPARE_BUILD)/logs/final.log; exit 1; }
+endif
+
+# The project's own checks on the spare layout. Its netlist for the reset check is the one that the scan shift
+# writes from the final DEF. The reach check reads the final DEF alone, and needs no build step, so that a planted
+# fault can run it on a damaged copy.
+SPARE_SUB = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) RTL="$(ECO_RTL)"
+
+spare-checks:
+	@status=0; \
+	$(SPARE_SUB) scan-shift NETLIST=$(SPARE_BUILD)/5_final.def || status=1; \
+	$(SPARE_SUB) xcheck NETLIST=$(SPARE_BUILD)/scan_shift/netlist.v || status=1; \
+	$(SPARE_SUB) vt-share DB=$(SPARE_BUILD)/5_final.odb || status=1; \
+	$(SPARE_SUB) check-flow || status=1; \
+	$(SPARE_SUB) closure || status=1; \
+	$(SPARE_SUB) clock-tree || status=1; \
+	CFAR_CHECK_DB=$(SPARE_BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory spare-reach || status=1; \
+	exit $$status
+
+spare-reach:
+	@mkdir -p $(SPARE_BUILD)/reports
+	python3 scripts/spare_report.py $(SPARE_BUILD)/5_final.def --report $(SPARE_BUILD)/reports/spares_final.rpt
+
+# The spare base keeps release 1.2's synthesis, whose stages the proof reads.
+spare-equiv: spare-layout
+	@rm -rf $(SPARE_BUILD)/stages && cp -r $(ECO_BUILD)/stages $(SPARE_BUILD)/stages
+	@$(SPARE_SUB) equiv -o $(SPARE_BUILD)/synth.v
+
+# The picture of the spare base, with each cluster's spares marked and labelled.
+spare-picture: spare-final
+	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(SPARE_BUILD) \
+	    CFAR_PICTURE=$(SPARE_BUILD)/picture_large.png CFAR_PICTURE_MARKS=$(SPARE_BUILD)/picture_marks.mvg \
+	    openroad -exit -no_splash flow/spare_picture.tcl
+	magick $(SPARE_BUILD)/picture_large.png -draw "$$(cat $(SPARE_BUILD)/picture_marks.mvg)" -resize 800x800 -strip \
+	    doc/images/cfar_spare_layout.png
+
 # RELEASE 1.3 SOURCES
 # VERSION is a patch set of its own in eco/1.3, applied after release 1.2's to a copy under $(METAL_BUILD)/src.
 METAL_BUILD := build/metal

@@ -434,6 +434,16 @@ is odd. The shift rules are:
   scan-shift``, which shifts a pattern through every chain of the final
   netlist.
 
+From release 1.3 the layout also holds 68 spare scan flip-flops
+(``spare_cNN_sdfh_K``, ``SDFHx1``), two in each spare cluster. Their clock,
+D, scan input and scan enable are tied low and their outputs are open, so
+they are on no chain, sink no clock tree and never change state. The chains
+and the shift length above stay as they are. A later release that uses a
+spare flip-flop joins its clock pin to a leaf of its clock, and its notes
+say whether it also joined a chain. The scan shift and the floorplan check
+count the spares apart, and fail on a spare flip-flop whose scan enable is
+not held low by a tie cell.
+
 Power
 -----
 

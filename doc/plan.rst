@@ -536,6 +536,201 @@ block's supply pins on M9. No signal or clock goes above M7. Static IR drop is
 held to 2.5% of each rail, 17.5 mV at TT, with the SRAMs counted at 4 mW for
 each 256x128 macro and 1.5 mW for each 128x64 macro (36 mW in all).
 
+Spare cells
+-----------
+
+Release 1.3 puts spare cells into release 1.2's final layout, as a change of
+the base layers that leaves the function as it is. A later change can then be
+made in metal alone: the metal-only ECO takes its gates from the spares, and
+the base layers stay as they are.
+
+Expected changes
+~~~~~~~~~~~~~~~~
+
+The mix follows the late changes that this block has had or can expect, most
+of them in the register file (``u_regs``), the configuration unit
+(``u_config``) and the output stage (``u_output``):
+
+- a counter bit, with an XNOR2 for the sum, a NAND2 and an inverter for the
+  carry, and a flip-flop
+- a decode of one more register address, with NAND2 and NOR2 terms over the
+  ten word-address bits and inverters
+- a term into a read multiplexer, an AO22 for each data bit
+- a register bit, with a flip-flop and an AO22 as its load multiplexer.
+
+Release 1.3's VERSION register is the first such change. It needs a decode
+of word address 0x00A and constant terms into bits 0, 1 and 8 of the read
+data, about ten gates on ``hclk``.
+
+Each cluster holds the same set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``INVx1``
+     - 3
+     - inversions in decodes and carries, or a pair as a hold delay
+   * - ``NAND2x1``
+     - 3
+     - decode and carry terms, or an inverter with the TIEHI on one input
+   * - ``NOR2x1``
+     - 3
+     - decode terms, or an inverter with one input left low
+   * - ``AO22x1``
+     - 2
+     - read terms and load multiplexers, or an AND2 with one pair left low
+   * - ``XNOR2x1``
+     - 2
+     - counter sums and compares
+   * - ``SDFHx1``
+     - 2
+     - register and counter bits, on the design's own scan flip-flop
+   * - ``TIEHIx1``
+     - 1
+     - a constant one for a patch
+   * - ``TIELOx1``
+     - 5
+     - the ties of the cluster's 35 inputs, at most 8 on each
+
+Every spare is LVT and full drive. The fractional cells (``NAND2xp5``,
+``NOR2xp33``, ``XNOR2xp5``) are smaller, but a spare can end up driving 60 um
+of wire (see Using a spare). At SS with 11.5 fF, ``NOR2xp33`` takes 177 ps
+with a 386 ps slew, over the 320 ps limit, where the x1 cells take 54 to
+82 ps with 92 to 143 ps of slew. Full drive also keeps the layout's rule that
+every cell that a layout step places is full drive.
+
+Count and area
+~~~~~~~~~~~~~~
+
+The final layout of release 1.2 holds 65,005 logic cells (taps and fill
+aside), so 1% is 650. We place 34 clusters of 21 cells: 510 spare gates and
+flip-flops and 204 tie cells, 714 in all (1.1%).
+
+- A cluster takes 2.26 um² of cell area, 76.8 um² for the 34. That is 0.74%
+  of release 1.2's 10,342 um², inside the 1.5% (155 um²) allowed, and leaves
+  the cell area at about 10,419 um² against the spare base's goal of 10,500.
+- With every input low, a cluster leaks about 17.5 nW at TT (Liberty), so
+  the spares add about 0.6 uW to the block's 1.89 mW of leakage. They never
+  switch.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The L's rows form three bands. The north arm holds only line-buffer macros
+and has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x (um)
+     - y (um)
+   * - south band, under the lanes
+     - 2.16 to 209.68
+     - 2.16 to 55.08
+   * - east block, beside the column macros
+     - 86.18 to 209.68
+     - 55.08 to 102.60
+   * - hub, below the line buffer
+     - 2.16 to 209.68, and to 126.58 above y = 114.75
+     - 102.60 to 120.96
+
+The clusters stand on a staggered grid over these bands. Cluster rows are at
+y = 14 and 42 um in the south band and 68 and 90 um in the east block, each
+about a quarter of its band from the band's edge, and at 110 um in the
+middle of the hub.
+Along each row the clusters are 26 um apart, from x = 10 um in the first,
+third and fifth rows and from x = 23 um in the second and fourth, so each
+row sits half a pitch off the rows beside it. The six grid points that fall
+over the column macros are dropped, which leaves 34 clusters. They are
+numbered ``c00`` to ``c33`` row by row, from the south row and from west to
+east.
+
+Reach is the Manhattan distance from a cell's centre to the nearest spare,
+because a patch wire follows the routing grid. On release 1.2's final
+layout the farthest logic cell lies 25.7 um from its nearest grid point. The
+specification allows 30 um to a cluster that holds every type, which leaves
+4.3 um for the spread of a cluster around its point. The spare stage
+measures the real distance from every one of the 65,005 logic cells to the
+nearest spare of each type, and fails when any type is farther than 30 um.
+It reports the same figure for the cells of ``u_regs``, ``u_config`` and
+``u_output``.
+
+Placement
+~~~~~~~~~
+
+- Spares go only into sites that fill holds in release 1.2, nearest first
+  around their grid point, once the fill is removed. No released cell
+  moves.
+- No spare is placed within 5 um of the notch edges. A tie wire then stays
+  far outside the notch clearances (0.031 to 1.0 um by layer), which the
+  floorplan check measures on the final layout.
+- No spare is placed under an M5 strap. The grid drops a via stack from each
+  M5 strap to the M2 rails at every row, which takes the M3 and M4 tracks
+  above a cell's pins. The placer checked pin access for the released cells
+  there, but the spares are set by script, so they keep 0.1 um clear of each
+  strap, read from the database.
+- Spares are named ``spare_cNN_TYPE_K`` (for example ``spare_c07_nand2_1``
+  and ``spare_c07_tielo_0``), and their tie nets ``spare_cNN_low_K``. Every
+  spare is dont_touch and fixed in place.
+
+Ties
+~~~~
+
+Every input of every spare is tied low, to the nearest of its cluster's five
+TIELO cells that has room, with at most 8 pins on each. Outputs stay open,
+and the TIEHI's output too until a patch uses it. We tie low rather than
+high for three reasons:
+
+- The flip-flop's clock must stay low, and its scan enable low so that it
+  would take D. D and the scan input are tied low with them.
+- The expected patches use the OR-type spares partly: an AO22 with one pair
+  left low is an AND2 (a decode gating a data bit into the read
+  multiplexer), and a NOR2 or an XNOR2 with one input left low is an
+  inverter. A NAND2 used as an inverter takes the cluster's TIEHI.
+- Leakage does not decide it: the logic of a cluster leaks 11.7 nW at TT
+  with every input low and 10.7 nW with every input high.
+
+The tie nets are the only nets that the spare stage routes. A metal-only ECO
+that uses a spare cuts its pins from the tie net and leaves the other pins
+on it.
+
+Spare flip-flops, scan and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 68 spare flip-flops are clocked by nothing. Their clock pins are tied
+low, so they are not sinks of either tree, and the tree of release 1.2 keeps
+every cell, place and sink. Their scan inputs and scan enables are tied low
+and their outputs are open, so they are on no chain, and the chains keep
+their lengths (2,316 flip-flops in the longest). A never-clocked flip-flop
+holds an unknown value in four-state simulation, which reaches nothing
+because its output is open.
+
+A metal-only ECO that uses a spare flip-flop joins its clock pin to the
+nearest leaf net of its clock, and either stitches it into that leaf's chain
+or leaves it off the chains. The release's notes say which.
+
+Using a spare
+~~~~~~~~~~~~~
+
+- A patch gate drives up to about 60 um of wire when its spare lies 30 um
+  from the patch and its load lies as far on the other side. That is
+  10.4 fF at 0.173 fF/um, or 11.5 fF with pins, and at SS it costs the x1
+  spares 54 to 82 ps with at most 143 ps of slew.
+- The register file's read data is on ``hclk`` (2.0 ns), which takes that
+  easily. A patch on a ``clk`` path (709 ps, +29.8 ps of setup at SS in
+  release 1.2) must take the nearest cluster, and the ECO times every
+  patched path at SS and FF.
+- A gate added to a data path only adds delay, so hold gets better there. A
+  spare flip-flop can miss hold at FF on a short path to a released
+  register, as new registers did in release 1.2 (21 hold buffers for 103
+  flip-flops). A metal-only ECO cannot add cells, so a pair of spare
+  inverters serves as the delay, about 13 ps at FF.
+
 Verification
 ------------
 

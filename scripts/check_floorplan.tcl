@@ -392,18 +392,39 @@ proc scan_loads {net} {
   return $loads
 }
 
+# Spare flip-flops stay off the chains, but only while a tie cell holds their
+# scan enable low.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set plain_flops 0
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match DFFHQN* $master_name]} {
     incr plain_flops
   }
   if {[string match SDFH* $master_name]} {
-    dict set scan_flops [$inst getName] $inst
+    if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SE]]} {
+      incr spare_flops
+    } else {
+      dict set scan_flops [$inst getName] $inst
+    }
   }
 }
-judge [expr {$plain_flops == 0}] "$plain_flops plain flip-flops left unswapped, [dict size $scan_flops] scan flip-flops"
+judge [expr {$plain_flops == 0}] "$plain_flops plain flip-flops left unswapped, [dict size $scan_flops] scan flip-flops\
+  and $spare_flops spare flip-flops with scan enable tied low"
 
 set chain_count [expr {$scan_core_chains + 1}]
 set on_chain [dict create]

@@ -26,9 +26,30 @@ if {![string match *.v $design]} {
 set block [ord::get_db_block]
 
 # SCAN FLOPS
+# Spare flip-flops stay off the chains, but only while a tie cell holds their
+# scan enable low.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SE]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -95,7 +116,7 @@ puts $output [join [linsert $plusargs 0 "+chains=$chain"] \n]
 close $output
 
 # FLOPS ON NO CHAIN
-puts "scan flip-flops: $scan_flops, on chains: $on_chains"
+puts "scan flip-flops: $scan_flops, on chains: $on_chains; spare flip-flops with scan enable tied low: $spare_flops"
 if {$chain == 0 || $scan_flops != $on_chains} {
   puts "SCAN SHIFT FAIL: [expr {$scan_flops - $on_chains}] scan flip-flops are on no chain"
   exit 1
