@@ -371,7 +371,7 @@ INPUTS_spare-layout := $(ECO_BUILD)/5_final.odb $(ECO_BUILD)/5_final.def flow/se
   scripts/spare_report.py $(PNR_HOOKS) $(CONSTRAINTS)
 INPUTS_spare-final := $(SPARE_BUILD)/4_eco.odb flow/settings.tcl flow/final.tcl $(PNR_HOOKS) $(CONSTRAINTS)
 
-.PHONY: spare-layout spare-final spare-checks spare-equiv spare-reach spare-picture
+.PHONY: spare-layout spare-final spare-checks spare-equiv spare-floorplan spare-reach spare-picture
 ifneq ($(BUILD),$(SPARE_BUILD))
 $(SPARE_STAMPS)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -394,8 +394,8 @@ $(SPARE_BUILD)/5_final.gds: $(SPARE_STAMPS)/spare-final.sum
 endif
 
 # The project's own checks on the spare layout. Its netlist for the reset check is the one that the scan shift
-# writes from the final DEF. The reach check reads the final DEF alone, and needs no build step, so that a planted
-# fault can run it on a damaged copy.
+# writes from the final DEF. The floorplan and reach checks read the final layout alone, and need no build step,
+# so that a planted fault can run them on a damaged copy.
 SPARE_SUB = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) RTL="$(ECO_RTL)"
 
 spare-checks:
@@ -406,9 +406,12 @@ spare-checks:
 	$(SPARE_SUB) check-flow || status=1; \
 	$(SPARE_SUB) closure || status=1; \
 	$(SPARE_SUB) clock-tree || status=1; \
-	CFAR_CHECK_DB=$(SPARE_BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory spare-floorplan || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \
 	exit $$status
+
+spare-floorplan:
+	CFAR_CHECK_DB=$(SPARE_BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl
 
 spare-reach:
 	@mkdir -p $(SPARE_BUILD)/reports

@@ -641,7 +641,9 @@ at most 0) will show on the metal ECO's first frozen run.
        base-layer ECO. Using a spare is derived for the second cluster
        (about 50 um). The spare report adds the distance to the n-th spare
        of each type for the sizes that the plan names.
-     - Spare report on the spare base's final DEF (n-th nearest distances).
+     - Spare report (``make spare-reach``) on the spare base's final DEF,
+       capacity table for the block and the three unit cones (count within
+       30 um, 1st to 12th nearest, nearest in another cluster).
    * - DR-48
      - major
      - The plan times only a spare's output. Each patch input taps a released
@@ -712,7 +714,10 @@ at most 0) will show on the metal ECO's first frozen run.
        enable are both on a TIELO net. The plan drops the choice to leave a
        used flip-flop off the chains. It joins its leaf's chain, and the
        integration notes give the new chain lengths.
-     - Planted fault: the copy above must fail ``make scan-shift``.
+     - Planted faults ``spare_flop_off_chain`` and
+       ``spare_flop_off_chain_floorplan`` of the spare configuration: the
+       copy above fails ``make scan-shift`` and ``make spare-floorplan``,
+       and both pass on the spare base.
    * - DR-53
      - minor
      - The limit of 8 loads for each tie cell is checked only on nets named
@@ -723,8 +728,10 @@ at most 0) will show on the metal ECO's first frozen run.
        loads then no check counts.
      - The spare report counts the loads of every TIEHI and TIELO cell by
        master, whatever its net's name, and runs in the release 1.3 checks.
-     - Spare report on the release 1.3 DEF, and a planted fault with nine
-       loads on one TIEHI.
+     - Spare report (``make spare-reach``), which counts every tie cell by
+       master; planted fault ``spare_tie_overload`` (nine loads on the TIEHI
+       of c05 through a net named ``version_one``). The run on the release
+       1.3 DEF belongs to its checks.
    * - DR-54
      - minor
      - Several figures of the plan differ from the layout and Liberty. Spares
@@ -738,4 +745,5 @@ at most 0) will show on the metal ECO's first frozen run.
      - The plan quotes the measured spread and keeps the real-distance check
        as the rule, gives the delays with the wire's RC, and says what the
        unit rows cover (or the report classes cells by cone).
-     - Spare report, and Liberty at SS and FF.
+     - Spare report (cluster spread, unit cones); Liberty look-ups at SS
+       and FF recorded in runs/spare-base.rst.

@@ -439,10 +439,11 @@ From release 1.3 the layout also holds 68 spare scan flip-flops
 D, scan input and scan enable are tied low and their outputs are open, so
 they are on no chain, sink no clock tree and never change state. The chains
 and the shift length above stay as they are. A later release that uses a
-spare flip-flop joins its clock pin to a leaf of its clock, and its notes
-say whether it also joined a chain. The scan shift and the floorplan check
-count the spares apart, and fail on a spare flip-flop whose scan enable is
-not held low by a tie cell.
+spare flip-flop joins its clock pin to a leaf of its clock and stitches it
+into that leaf's chain, and its notes give the new chain lengths. The scan
+shift and the floorplan check count a spare apart only while its clock and
+scan enable are on a TIELO, its D and scan input on a tie cell and its
+output open, and fail on any other flip-flop that is on no chain.
 
 Power
 -----

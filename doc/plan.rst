@@ -597,11 +597,12 @@ Each cluster holds the same set:
      - the ties of the cluster's 35 inputs, at most 8 on each
 
 Every spare is LVT and full drive. The fractional cells (``NAND2xp5``,
-``NOR2xp33``, ``XNOR2xp5``) are smaller, but a spare can end up driving 60 um
-of wire (see Using a spare). At SS with 11.5 fF, ``NOR2xp33`` takes 177 ps
-with a 386 ps slew, over the 320 ps limit, where the x1 cells take 54 to
-82 ps with 92 to 143 ps of slew. Full drive also keeps the layout's rule that
-every cell that a layout step places is full drive.
+``NOR2xp33``, ``XNOR2xp5``) are smaller, but a spare can end up driving
+100 um of wire (see Using a spare). Even at 60 um (11.5 fF with pins), SS and
+a 20 ps input slew, ``NOR2xp33`` takes 177 ps with a 386 ps slew, over the
+320 ps limit, where the x1 gates take 67 to 85 ps on their slower edge with
+at most 142 ps of slew. Full drive also keeps the layout's rule that every
+cell that a layout step places is full drive.
 
 Count and area
 ~~~~~~~~~~~~~~
@@ -653,12 +654,69 @@ east.
 Reach is the Manhattan distance from a cell's centre to the nearest spare,
 because a patch wire follows the routing grid. On release 1.2's final
 layout the farthest logic cell lies 25.7 um from its nearest grid point. The
-specification allows 30 um to a cluster that holds every type, which leaves
-4.3 um for the spread of a cluster around its point. The spare stage
-measures the real distance from every one of the 65,005 logic cells to the
-nearest spare of each type, and fails when any type is farther than 30 um.
-It reports the same figure for the cells of ``u_regs``, ``u_config`` and
-``u_output``.
+specification allows 30 um to a cluster that holds every type, which would
+leave 4.3 um for the spread of a cluster around its point. The clusters as
+placed spread 1.1 to 6.7 um from their centres (c10 the widest), so the
+grid alone does not bound the reach. The rule is therefore the real
+distance. The spare stage measures it from every one of the 65,005 logic
+cells to the nearest spare of each type, and fails when any type is farther than 30 um.
+The largest is 26.7 um.
+
+The spare report gives the same figure for the cone of ``u_regs``,
+``u_config`` and ``u_output``. A cone holds the unit's registers and clock
+gates, which keep the unit's name through synthesis, and the logic in their
+fan-in up to the next register, macro or port. Clock, scan-enable and
+scan-input pins are not followed, so the clock tree and the chains stay
+out. The cones hold 4,290, 5,060 and 400 cells, of which 1,334, 2,399 and
+151 are registers and clock gates.
+
+Capacity
+~~~~~~~~
+
+A patch often needs several spares of one type in one place: a read term
+takes an AO22 for each bit, and a counter takes a flip-flop and an XNOR2 for
+each bit. For every logic cell the spare report counts the spares of each
+type within 30 um, and gives the distance to the n-th nearest spare of each
+type (n = 1, 2, 4, 8 and 12) and to the nearest one in another cluster than
+the nearest. The table gives the worst cell of the ``u_regs`` and
+``u_config`` cones, and of the whole block, over the types of each row.
+``u_output`` lies nearer the grid than both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Types
+     - Within 30 um, units / block
+     - Other cluster (um), units / block
+     - 4th nearest (um), units / block
+     - 8th nearest (um), units / block
+   * - ``INV``, ``NAND2``, ``NOR2``
+     - 3 / 3
+     - 36.7 / 46.0
+     - 36.7 / 46.0
+     - 45.4 / 70.1
+   * - ``AO22``, ``XNOR2``, ``SDFH``
+     - 2 / 2
+     - 36.5 / 48.2
+     - 40.8 / 49.1
+     - 55.8 / 99.0
+   * - ``TIEHI``
+     - 1 / 1
+     - 38.7 / 46.4
+     - 52.8 / 95.2
+     - 79.6 / 124.6
+
+At the median cell of a unit, 6 to 7 of each three-per-cluster type, 4 to 5
+of each two-per-cluster type and 2 TIEHI lie within 30 um.
+
+A patch may reach to the second cluster, 50 um, which covers the nearest
+spare in another cluster from every logic cell. Within it, a change at one
+place in ``u_regs`` or ``u_config`` finds at least eight each of INV, NAND2
+and NOR2, four each of AO22, XNOR2 and SDFH, and two TIEHI. Elsewhere in the
+block it finds four of each gate and two TIEHI. A change that needs more
+of a type at one place, such as a read term over more than four bits whose
+registers sit together, is a base-layer ECO. A change spread over several
+places is counted place by place.
 
 Placement
 ~~~~~~~~~
@@ -699,6 +757,13 @@ The tie nets are the only nets that the spare stage routes. A metal-only ECO
 that uses a spare cuts its pins from the tie net and leaves the other pins
 on it.
 
+Liberty gives ``TIEHIx1`` and ``TIELOx1`` no max_capacitance, max_fanout or
+timing arc, so the sign-off's electrical check does not see their load. The
+spare report counts the loads of every TIEHI and TIELO cell, found by its
+master whatever its net is called, and fails above 8. A patch that renames
+a tie net or puts its constants on the TIEHI stays counted. Release 1.2's
+own 89 tie cells carry 1 to 4 loads.
+
 Spare flip-flops, scan and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -710,26 +775,68 @@ their lengths (2,316 flip-flops in the longest). A never-clocked flip-flop
 holds an unknown value in four-state simulation, which reaches nothing
 because its output is open.
 
-A metal-only ECO that uses a spare flip-flop joins its clock pin to the
-nearest leaf net of its clock, and either stitches it into that leaf's chain
-or leaves it off the chains. The release's notes say which.
+The chain checks (the scan shift and the floorplan check) count a
+``spare_*`` flip-flop apart only while it is unused, with its clock and scan
+enable on a TIELO, its D and scan input on a tie cell, and its output open.
+Every other scan flip-flop must be on a chain.
+
+A metal-only ECO that uses a spare flip-flop stitches it into the chain of
+the leaf that clocks it, and the integration notes give the new chain
+lengths. The leaf is chosen by hold, not by nearness. A spur of up to 30 um
+adds about 5 fF to the leaf buffer and delays every register on the leaf.
+In the design review's estimate (DR-51), a 25 um spur on a BUFx4 leaf with
+15 registers lowered their worst hold by 8.7 ps at SS and 3.9 ps at FF, and
+a 12 um spur by 4.7 ps at SS.
+
+- A leaf takes a new sink only when every register on it has at least
+  +12 ps of hold at SS and at FF beforehand, the +3 ps goal and 9 ps for the
+  spur. A leaf within 9 ps of the goal takes none.
+- A BUFx8 or larger leaf is preferred. For 5 fF more on a 12 fF leaf at SS,
+  Liberty gives a BUFx4 6.6 ps more delay and a BUFx8 3.6 ps. Of the 1,225
+  leaf buffers, 145 are BUFx8 or larger.
+- Once the flip-flop is bound, setup and hold of the leaf's registers and of
+  the flip-flop's own paths are timed at SS and FF with the spur. The
+  release lists the flip-flop under the ``[frozen]`` except list with its
+  reason, because the clock tree gains a sink.
 
 Using a spare
 ~~~~~~~~~~~~~
 
-- A patch gate drives up to about 60 um of wire when its spare lies 30 um
-  from the patch and its load lies as far on the other side. That is
-  10.4 fF at 0.173 fF/um, or 11.5 fF with pins, and at SS it costs the x1
-  spares 54 to 82 ps with at most 143 ps of slew.
+- A patch gate may take a spare in the second cluster, up to 50 um from
+  the patch (see Capacity), with its load as far on the other side. That is
+  100 um of wire, 17.3 fF at 0.173 fF/um or 18.4 fF with pins. At SS with a
+  20 ps input slew the x1 gates then take 100 to 120 ps on their slower
+  edge (``AO22x1`` 120 ps) with at most 222 ps of slew, and the flip-flop
+  155 ps from clock to output. The wire's own RC, at 32.3 ohm/um, adds about
+  32 ps. From the nearest cluster (60 um of wire, 11.5 fF) the gates take 67
+  to 85 ps and the wire about 12 ps. These figures put the whole wire at the
+  driver, which overstates the gate delay a little.
 - The register file's read data is on ``hclk`` (2.0 ns), which takes that
-  easily. A patch on a ``clk`` path (709 ps, +29.8 ps of setup at SS in
-  release 1.2) must take the nearest cluster, and the ECO times every
-  patched path at SS and FF.
+  easily.
+- A patch on a ``clk`` path (709 ps, +29.8 ps of setup at SS in release 1.2)
+  is bound by its path's own slack, not by nearness. An x1 spare beside its
+  load still takes 39 to 55 ps at SS with 30 um of wire (5.8 fF), more than
+  that slack. The metal stage times each patched path at SS and FF with the
+  chosen spare before routing, and binds only where setup stays at the
+  +21 ps goal or above. A change that no binding fits is a base-layer ECO.
+- Each patch input taps a released net and adds up to 30 um of wire
+  (5.2 fF) and the spare's pin (0.36 to 1.46 fF) to that net's driver, which
+  a metal-only change cannot resize. Of the 65,005 logic cells, 29,867 are
+  fractional drive, and an xp33 driver reaches the 320 ps slew limit at
+  about 9 fF at SS. A patch therefore takes each input from the nearest net
+  of equal value whose driver stays under 320 ps at SS with the tap,
+  preferring a full-drive driver. Where none lies within reach, it taps
+  through a spare inverter pair placed beside the driver, which then sees
+  one ``INVx1`` pin (0.6 fF) and a short stub. Every tapped net is timed
+  with its tap before routing, for its slew at SS and the setup and hold of
+  its released loads, and the metal stage reports each tapped net's driver,
+  load and slew.
 - A gate added to a data path only adds delay, so hold gets better there. A
   spare flip-flop can miss hold at FF on a short path to a released
   register, as new registers did in release 1.2 (21 hold buffers for 103
   flip-flops). A metal-only ECO cannot add cells, so a pair of spare
-  inverters serves as the delay, about 13 ps at FF.
+  inverters serves as the delay, 10 to 12 ps at FF with 1 fF on its output
+  and more with wire.
 
 Verification
 ------------

@@ -40,3 +40,5 @@ release-1.2-first,69ff1f9,signoff,29.7,0.0,6.5,0,0,10346,59430
 release-1.2,f873cee,signoff,29.8,0.0,5.9,0,0,10342,59430
 spare-base-stage,3acb4ea-dirty,spare-route,24.9,0.0,7.9,0,0,10419,
 spare-base-signoff-partial,3acb4ea-dirty,signoff-partial,29.7,0.0,6.0,,0,10419,59430
+spare-base-review-stage,c9f30d5-dirty,spare-route,24.9,0.0,7.9,0,0,10419,
+spare-base-review-signoff-partial,c9f30d5-dirty,signoff-partial,29.7,0.0,6.0,,0,10419,

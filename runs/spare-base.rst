@@ -128,7 +128,9 @@ and for a TIELO the loads on its net.
 
 Near the units that the plan names, the largest distance to any type is
 24.6 um for ``u_regs`` (a flip-flop), 23.8 um for ``u_config`` and 16.4 um
-for ``u_output``.
+for ``u_output``. These first figures took only the cells named after each
+unit, its registers. With the review fixes below the rows take each unit's
+cone, and ``u_regs`` goes to 25.6 um.
 
 Before and after
 ----------------
@@ -301,6 +303,176 @@ REACH FAIL'"). By hand::
 Without c00 the worst type lies 46.4 um away. Without c22 the check still
 passes, because c21, c23 and c31 cover its cells.
 
+Review fixes
+------------
+
+The design review of release 1.3 (DR-47 and DR-51 to DR-54) found the
+report's unit rows, the tie check and the chain checks too narrow, and
+several figures of the plan off. ``flow/spares.tcl`` did not change, so the
+layout did not either. The changes are:
+
+- ``scripts/spare_report.py`` classes logic cells by cone. A unit's cone is
+  its named registers and clock gates and the logic in their fan-in, up to
+  the next register, macro or port, without following clock, scan-enable or
+  scan-input pins.
+- The report adds a capacity table for the block and each cone. It counts
+  the spares of each type within 30 um of a cell, and gives the distance to
+  the 1st, 2nd, 4th, 8th and 12th nearest spare and to the nearest spare in
+  another cluster.
+- The tie limit is checked on every TIEHI and TIELO cell, found by its
+  master, on whatever net its output drives. Release 1.2's 89 tie cells are
+  counted too.
+- The scan shift's chain tracing and the floorplan check count a spare
+  flip-flop apart only while its clock and scan enable are on a TIELO, its
+  D and scan input on a tie cell, and its output open. ``make
+  spare-floorplan`` runs the floorplan check on the spare base alone, for
+  ``spare-checks`` and for a planted fault.
+- Three planted faults join the spare configuration.
+
+Commands, on four threads::
+
+   make spare-layout spare-final spare-checks THREADS=4
+   signoff run signoff/cfar_spare.toml --only frozen,structure,equiv,placement,routing,slack,electrical,power,faults -j 4 --out build/signoff-spare-r2
+
+The report's change was enough for make to rerun the stage (17 s). It wrote
+``4_eco.def`` byte for byte as before, and the final stage did not run again,
+because the stage database's sum was unchanged. ``5_final.def``,
+``5_final.gds`` and ``reports/spares.csv`` have the same SHA-256 as before
+the fixes. ``spare-checks`` took 1 min 24 s with the stage::
+
+   scan flip-flops: 17054, on chains: 17054; unused spare flip-flops: 68
+   SCAN SHIFT PASS: 8 chains return a 2348-bit pattern at 5.0 ns (seed 1)
+   XCHECK PASS: control outputs known at all 1716 clock edges after reset (seed 1)
+   VT SHARE PASS: SLVT is 2.32% of cells, within 25%
+   FLOW CHECK PASS
+   CLOSURE PATHS PASS
+   CLOCK TREE PASS
+   PASS 0 plain flip-flops left unswapped, 17054 scan flip-flops and 68 unused spare flip-flops
+   Floorplan check: all passed
+   spare tie cells: 204 (34 TIEHI, 170 TIELO), loads from 0 to 8, 1190 pins in all
+   released tie cells: 89 (3 TIEHI, 86 TIELO), loads from 1 to 4, 92 pins in all
+   SPARE REACH PASS: every type within 30 um of every logic cell, every tie cell at most 8 loads
+
+Part of the capacity table of ``build/spare/reports/spares_final.rpt``
+(fewest and median count within 30 um, then the largest distance in um)::
+
+   group     type   within 30     n=1    n=2    n=4    n=8   n=12  other cluster
+   block     ao22     2    5    24.9   26.1   46.4   97.8  115.0           45.6
+   block     sdfh     2    5    26.7   29.0   49.1   99.0  114.5           48.2
+   block     tiehi    1    3    26.2   46.4   95.2  124.6  150.9           46.4
+   u_regs    inv      3    6    22.8   23.1   36.3   45.3   53.6           36.3
+   u_regs    ao22     2    4    23.0   23.9   37.1   52.5   70.4           36.2
+   u_regs    sdfh     2    4    25.6   26.4   40.8   55.8   71.4           35.7
+   u_config  ao22     2    4    22.7   24.2   36.9   51.4   70.8           35.5
+
+The plan's section Capacity takes its table and the limits of a metal-only
+change from here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the fixes
+     - After
+   * - unit rows, cells (``u_regs``, ``u_config``, ``u_output``)
+     - 1,334, 2,399, 165 named cells
+     - 4,290, 5,060, 400 cells in the cones
+   * - farthest unit cell from any type (um)
+     - 24.6, 23.8, 16.4
+     - 25.6, 23.8, 16.4
+   * - tie cells checked
+     - 170 nets named ``spare_*``
+     - 293 cells by master (204 spare, 89 released)
+   * - spare flip-flops counted apart
+     - 68 (scan enable tied low)
+     - 68 (every input tied, output open)
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The design review's case for DR-52 is ``spare_c05_sdfh_0`` clocked from
+``clknet_leaf_22_hclk`` and fed live data, with its scan enable still on
+its tie net. ``tests/faults/spare_flop_live.tcl`` makes it in a copy of the
+final database, and takes D from the data net of the first ``u_regs``
+register on that leaf (``_063479_``). The chain tracing as it stood at
+c9f30d5 still passed on that copy::
+
+   scan flip-flops: 17054, on chains: 17054; spare flip-flops with scan enable tied low: 68
+
+The new tracing and the floorplan check fail on it::
+
+   scan flip-flops: 17055, on chains: 17054; unused spare flip-flops: 67
+   SCAN SHIFT FAIL: 1 scan flip-flops are on no chain
+   FAIL 17054 flip-flops on chains, 1 scan flip-flops on none
+   Floorplan check: 1 failed
+
+For DR-53, ``tests/faults/spare_tie_overload.py`` moves nine tied inputs of
+cluster c05 onto the cluster's TIEHI through a new net ``version_one``, in
+a copy of the final DEF. The report fails on it::
+
+   spare tie cells: 204 (34 TIEHI, 170 TIELO), loads from 0 to 9, 1190 pins in all
+   FAIL tie cell spare_c05_tiehi_0 (TIEHIx1_ASAP7_75t_L) drives 9 loads on net version_one, over 8
+   SPARE REACH FAIL
+
+Both are faults of the spare configuration (``spare_flop_off_chain``,
+``spare_flop_off_chain_floorplan`` and ``spare_tie_overload``), with
+``spare_cluster_missing`` from before. Sign-off planted each in a copy and
+saw the command fail with its line, and pass on a clean copy.
+
+Sign-off
+~~~~~~~~
+
+The partial run on the same layout::
+
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  frozen       8 of 8 items passed, 131 s
+           note: netlist: frozen.except allows 680 changes
+           note: clock_tree: frozen.except allows 68 changes
+   PASS  electrical   13 of 13 items passed, 253 s
+   PASS  slack        42 of 42 items passed, 255 s
+   PASS  equiv        6 of 6 items passed, 312 s
+   PASS  power        4 of 4 items passed, 436 s
+   PASS  routing      6 of 6 items passed, 459 s
+   PASS  faults       4 of 4 items passed, 35 s
+   figures: ... cell_area_um2=10419 ... power_mw=133.73 period_ns=0.7092 setup_slack_ns=0.029732 hold_slack_ns=0.005975
+   SIGNOFF PARTIAL cfar_spare (not signed off): 9 passed
+
+The figures are those of the first runs above.
+
+Liberty figures
+~~~~~~~~~~~~~~~
+
+The plan's delays of a spare were looked up again with OpenSTA's delay
+calculator, on a netlist of one cell of each kind, LVT, with a 20 ps input
+slew and the load as a lumped capacitance. The wire's own RC is the Elmore
+delay of the platform's signal wire (32.3 ohm/um, 0.173 fF/um) with 1.1 fF
+of pins at its end. The netlist and script were scratch files and are not
+in the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+   * - x1 gates at SS, 11.5 fF (60 um), slower edge
+     - 67 (``NOR2x1``) to 85 ps (``AO22x1``), slew at most 142 ps
+   * - x1 gates at SS, 18.4 fF (100 um), slower edge
+     - 100 (``NOR2x1``) to 120 ps (``AO22x1``), slew at most 222 ps;
+       ``SDFHx1`` clock to output 155 ps
+   * - x1 gates at SS, 5.8 fF (30 um)
+     - 38.5 (``INVx1``) to 55.4 ps (``AO22x1``)
+   * - wire RC, 60 and 100 um
+     - 12 and 32 ps
+   * - ``NOR2xp33`` at SS, 11.5 fF
+     - 177 ps, slew 386 ps
+   * - xp33 at SS, load at 320 ps of slew
+     - 9.0 fF (``INVxp33``, 314 ps) to 9.5 fF (``NOR2xp33``, 320 ps)
+   * - ``INVx1`` pair at FF, 1 fF, 10 and 20 ps input slew
+     - 10.2 to 10.5 ps, and 11.4 to 12.4 ps
+   * - leaf buffer at SS, 12 to 17 fF, 30 ps input slew
+     - ``BUFx4`` 6.6 ps more, ``BUFx8`` 3.6 ps more
+
 Not checked, or weaker than before
 ----------------------------------
 
@@ -309,9 +481,15 @@ Not checked, or weaker than before
   whose configuration has no ``[[rebuilt]]`` entry.
 - The DRC deck ran on 93 of 462 windows, drawn by sign-off. Which spare
   clusters they covered was not established.
-- No patch was laid onto the spares. The cost of a distant spare (54 to
-  82 ps at SS over 60 um of wire) is read from the Liberty tables, not timed
-  on the layout.
+- No patch was laid onto the spares. The cost of a distant spare (67 to
+  85 ps at SS over 60 um of wire, 100 to 120 ps over 100 um) is read from
+  the Liberty tables with a lumped load, not timed on the layout.
+- The capacity table counts spares around one cell at a time. A change
+  spread over many registers was not bound spare by spare, and two patches
+  near each other share the same spares.
+- The rules of the plan for tapped inputs, ``clk`` patches and the clocking
+  of a spare flip-flop are for the metal stage to apply and report. None of
+  them runs on the spare base, which has no patch.
 - The reach is measured between cell centres. A patch's pins can lie up to
   about 1 um farther.
 - Several clusters spread wider than the 4.3 um that the grid leaves (up to
@@ -319,8 +497,11 @@ Not checked, or weaker than before
   the flip-flops near ``output3329`` at the south edge.
 - Sign-off's ``cells_added`` leaves out the 34 TIEHI cells, and the spare
   configuration sets no goal on it.
-- The scan shift and floorplan checks now exempt spare flip-flops. Only the
-  untied scan enable was tried as a bad input. A spare flip-flop whose clock
-  or scan input is untied would still pass them.
+- The scan shift and floorplan checks exempt spare flip-flops only with
+  every input tied and the output open. The bad inputs tried are an untied
+  scan enable and a live clock and D (with the scan enable tied). A live
+  scan input alone was not tried.
+- The tie check runs on the DEF that it is given. The metal ECO's checks
+  must run it on release 1.3's DEF for the limit to hold there.
 - A spare flip-flop powers up in an unknown state and never changes. Its
   output is open, so nothing reads it until a patch gives it a clock.

@@ -392,19 +392,37 @@ proc scan_loads {net} {
   return $loads
 }
 
-# Spare flip-flops stay off the chains, but only while a tie cell holds their
-# scan enable low.
-proc tied_low {iterm} {
+# Spare flip-flops stay off the chains only while unused: clock and scan enable
+# on a TIELO, D and scan input on a tie cell, and the output open.
+proc tie_master {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    return 0
+    return ""
   }
   foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-      return 1
+    if {[$driver isOutputSignal]} {
+      set master [[[$driver getInst] getMaster] getName]
+      return [expr {[string match TIE* $master] ? $master : ""}]
     }
   }
-  return 0
+  return ""
+}
+
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin {CLK SE} {
+    if {![string match TIELO* [tie_master [$inst findITerm $pin]]]} {
+      return 0
+    }
+  }
+  foreach pin {D SI} {
+    if {[tie_master [$inst findITerm $pin]] eq ""} {
+      return 0
+    }
+  }
+  expr {[[$inst findITerm QN] getNet] eq "NULL"}
 }
 
 set plain_flops 0
@@ -416,7 +434,7 @@ foreach inst [$block getInsts] {
     incr plain_flops
   }
   if {[string match SDFH* $master_name]} {
-    if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SE]]} {
+    if {[unused_spare $inst]} {
       incr spare_flops
     } else {
       dict set scan_flops [$inst getName] $inst
@@ -424,7 +442,7 @@ foreach inst [$block getInsts] {
   }
 }
 judge [expr {$plain_flops == 0}] "$plain_flops plain flip-flops left unswapped, [dict size $scan_flops] scan flip-flops\
-  and $spare_flops spare flip-flops with scan enable tied low"
+  and $spare_flops unused spare flip-flops"
 
 set chain_count [expr {$scan_core_chains + 1}]
 set on_chain [dict create]

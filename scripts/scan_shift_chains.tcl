@@ -26,19 +26,37 @@ if {![string match *.v $design]} {
 set block [ord::get_db_block]
 
 # SCAN FLOPS
-# Spare flip-flops stay off the chains, but only while a tie cell holds their
-# scan enable low.
-proc tied_low {iterm} {
+# Spare flip-flops stay off the chains only while unused: clock and scan enable
+# on a TIELO, D and scan input on a tie cell, and the output open.
+proc tie_master {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    return 0
+    return ""
   }
   foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-      return 1
+    if {[$driver isOutputSignal]} {
+      set master [[[$driver getInst] getMaster] getName]
+      return [expr {[string match TIE* $master] ? $master : ""}]
     }
   }
-  return 0
+  return ""
+}
+
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin {CLK SE} {
+    if {![string match TIELO* [tie_master [$inst findITerm $pin]]]} {
+      return 0
+    }
+  }
+  foreach pin {D SI} {
+    if {[tie_master [$inst findITerm $pin]] eq ""} {
+      return 0
+    }
+  }
+  expr {[[$inst findITerm QN] getNet] eq "NULL"}
 }
 
 set scan_flops 0
@@ -47,7 +65,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SE]]} {
+  if {[unused_spare $inst]} {
     incr spare_flops
   } else {
     incr scan_flops
@@ -116,7 +134,7 @@ puts $output [join [linsert $plusargs 0 "+chains=$chain"] \n]
 close $output
 
 # FLOPS ON NO CHAIN
-puts "scan flip-flops: $scan_flops, on chains: $on_chains; spare flip-flops with scan enable tied low: $spare_flops"
+puts "scan flip-flops: $scan_flops, on chains: $on_chains; unused spare flip-flops: $spare_flops"
 if {$chain == 0 || $scan_flops != $on_chains} {
   puts "SCAN SHIFT FAIL: [expr {$scan_flops - $on_chains}] scan flip-flops are on no chain"
   exit 1

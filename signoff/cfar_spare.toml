@@ -153,3 +153,26 @@ build = "python3 tests/faults/spare_drop_cluster.py build/spare/5_final.def c18"
 command = "make spare-reach"
 says = "SPARE REACH FAIL"
 needs = ["build/spare/5_final.def"]
+
+# A spare flip-flop given a clock and data but left off the chains must fail both chain counts.
+[[fault]]
+name = "spare_flop_off_chain"
+build = "make plant DB=build/spare/5_final.odb SCRIPT=tests/faults/spare_flop_live.tcl"
+command = "make scan-shift BUILD=build/spare NETLIST=build/spare/5_final.odb"
+says = "SCAN SHIFT FAIL: 1 scan flip-flops are on no chain"
+needs = ["build/spare/5_final.odb"]
+
+[[fault]]
+name = "spare_flop_off_chain_floorplan"
+build = "make plant DB=build/spare/5_final.odb SCRIPT=tests/faults/spare_flop_live.tcl"
+command = "make spare-floorplan"
+says = "1 scan flip-flops on none"
+needs = ["build/spare/5_final.odb"]
+
+# Nine spare inputs on the TIEHI of c05, through a net that a patch named, break the tie cell limit.
+[[fault]]
+name = "spare_tie_overload"
+build = "python3 tests/faults/spare_tie_overload.py build/spare/5_final.def"
+command = "make spare-reach"
+says = "drives 9 loads on net version_one"
+needs = ["build/spare/5_final.def"]
