@@ -20,7 +20,7 @@ include tools/tools.mk
 .PHONY: tools all synth floorplan place cts route eco final views picture signoff early equiv ci model cases clean FORCE
 .DEFAULT_GOAL := final
 
-all: final views eco-final eco-views
+all: final views eco-final eco-views metal-final metal-views
 
 # STAGE INPUTS
 INPUTS_synth := design.json $(RTL) tools/synth.tcl $(CONSTRAINTS)
@@ -83,12 +83,11 @@ TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 LIBERTY_VIEWS := $(VIEWS)/cfar_ss.lib $(VIEWS)/cfar_tt.lib $(VIEWS)/cfar_ff.lib
 REFERENCE_LEF := views/reference/cfar-1.0.lef
 
-# Release 1.1's views come from its own layout, and the current release 1.2's from the ECO layout.
+# Each release's views come from its own final layout: release 1.2's from the ECO layout and the current
+# release 1.3's from the metal-only change.
 views: $(VIEWS)/cfar.lef
 	@$(MAKE) --no-print-directory check-abstract check-liberty check-drop-in
-ifneq ($(BUILD),$(ECO_BUILD))
-	@$(MAKE) --no-print-directory eco-views
-endif
+	$(if $(filter $(BUILD),$(ECO_BUILD) $(METAL_BUILD)),,@$(MAKE) --no-print-directory eco-views metal-views)
 
 $(VIEWS)/cfar.lef: $(STAMPS)/views.sum
 	$(views_rule)
@@ -152,6 +151,12 @@ signoff: final views
 	CFAR_CHECK_DB=$(BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
 	signoff run signoff/cfar_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) spare-final || status=1; \
+	signoff run signoff/cfar_spare.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) spare-checks || status=1; \
+	$(MAKE) metal-final metal-layers || status=1; \
+	signoff run signoff/cfar_metal.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
 early: place
@@ -169,7 +174,8 @@ cases:
 # CONTINUOUS INTEGRATION
 # Each step runs in turn and is counted; a layout step that fails stops the steps that need its database.
 CI_STEPS := model cases lanes ci-signoff place early final check-flow equiv check-floorplan \
-  eco-layout eco-ci-signoff eco-check-flow eco-equiv
+  eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
+  saturated-wrap metal-check-flow metal-equiv
 
 ci: tools
 	@passed=0; failed=0; \
@@ -177,7 +183,7 @@ ci: tools
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; \
-	        case $$step in place|final|eco-layout) break;; esac; fi; \
+	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout) break;; esac; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -453,6 +459,110 @@ METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/
 
 metal-synth: metal-src
 	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) RTL="$(METAL_RTL)"
+
+# RELEASE 1.3 LAYOUT
+# The metal-only change reads the spare base's final database and binds the patch to its spare cells. Every cell,
+# its place and size, fill, M8, M9 and the supply pins stay; only the patch's nets are routed again. The
+# equivalence check first names the register inputs that the patch must change.
+METAL_STAMPS := $(METAL_BUILD)/stamps
+METAL_ENV := CFAR_BUILD=$(METAL_BUILD) CFAR_NETLIST=$(METAL_BUILD)/synth.v
+METAL_DIFFERENCES := $(METAL_BUILD)/reports/differences.txt
+INPUTS_metal-differences := $(METAL_BUILD)/synth.v $(SPARE_BUILD)/5_final.odb tools/hooks/difference_job.yaml \
+  tools/hooks/differences.tcl tools/hooks/export_netlist.tcl
+INPUTS_metal-layout := $(METAL_DIFFERENCES) $(METAL_BUILD)/synth.v $(SPARE_BUILD)/5_final.odb \
+  $(SPARE_BUILD)/reports/spares.csv flow/settings.tcl flow/metal_eco.tcl scripts/metal_patch.py scripts/eco_patch.py \
+  $(PNR_HOOKS) $(CONSTRAINTS)
+INPUTS_metal-final := $(METAL_BUILD)/4_eco.odb flow/settings.tcl flow/final.tcl $(PNR_HOOKS) $(CONSTRAINTS)
+
+.PHONY: metal-differences metal-layout metal-final
+ifneq ($(BUILD),$(METAL_BUILD))
+$(METAL_STAMPS)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_BUILD)/synth.v: metal-synth ;
+$(SPARE_BUILD)/5_final.odb $(SPARE_BUILD)/5_final.def: $(SPARE_BUILD)/5_final.gds ;
+$(SPARE_BUILD)/reports/spares.csv: $(SPARE_BUILD)/4_eco.odb ;
+
+metal-differences: $(METAL_DIFFERENCES)
+metal-layout: $(METAL_BUILD)/4_eco.odb
+metal-final: $(METAL_BUILD)/5_final.gds
+
+$(METAL_DIFFERENCES): $(METAL_STAMPS)/metal-differences.sum
+	@mkdir -p $(@D)
+	$(call difference_rule,$(SPARE_BUILD)/5_final.odb,$(METAL_BUILD)/synth.v,$@)
+
+$(METAL_BUILD)/4_eco.odb: $(METAL_STAMPS)/metal-layout.sum
+	@mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports
+	$(METAL_ENV) CFAR_METAL_START=$(SPARE_BUILD)/5_final.odb CFAR_METAL_SPARES=$(SPARE_BUILD)/reports/spares.csv \
+	    CFAR_METAL_DIFFERENCES=$(METAL_DIFFERENCES) $(PNR) flow/metal_eco.tcl > $(METAL_BUILD)/logs/metal_layout.log 2>&1 \
+	    || { tail -40 $(METAL_BUILD)/logs/metal_layout.log; exit 1; }
+	@grep "^METAL:\|^patch:" $(METAL_BUILD)/logs/metal_layout.log
+
+# The spare base is filled already, so the final stage places no fill; sign-off's frozen check holds fill to it.
+$(METAL_BUILD)/5_final.gds: $(METAL_STAMPS)/metal-final.sum
+	$(METAL_ENV) $(PNR) flow/final.tcl > $(METAL_BUILD)/logs/final.log 2>&1 || { tail -40 $(METAL_BUILD)/logs/final.log; exit 1; }
+
+# The views of release 1.3 come from its final layout, with the same checks against release 1.0's abstract.
+.PHONY: metal-views metal-update-views
+metal-views: metal-final
+	@$(MAKE) --no-print-directory views BUILD=$(METAL_BUILD) -o $(METAL_BUILD)/5_final.gds
+
+metal-update-views: metal-final
+	@$(MAKE) --no-print-directory update-views BUILD=$(METAL_BUILD) -o $(METAL_BUILD)/5_final.gds
+endif
+
+# RELEASE 1.3 CHECKS
+# The project's own checks on the 1.3 layout, as on release 1.2's. CI stops at the routed database, so its flow
+# check and equivalence take the last database there.
+.PHONY: metal-checks metal-ties metal-ci-signoff metal-check-flow metal-equiv metal-layers metal-picture
+METAL_SUB = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) RTL="$(METAL_RTL)"
+
+metal-checks:
+	@status=0; \
+	$(METAL_SUB) xcheck || status=1; \
+	$(METAL_SUB) xcheck NETLIST=$(METAL_BUILD)/synth.v || status=1; \
+	$(METAL_SUB) scan-shift NETLIST=$(METAL_BUILD)/5_final.def || status=1; \
+	$(METAL_SUB) vt-share DB=$(METAL_BUILD)/5_final.odb || status=1; \
+	$(METAL_SUB) check-flow || status=1; \
+	$(METAL_SUB) closure || status=1; \
+	$(METAL_SUB) clock-tree || status=1; \
+	$(METAL_SUB) lanes || status=1; \
+	CFAR_CHECK_DB=$(METAL_BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory metal-ties || status=1; \
+	$(MAKE) --no-print-directory saturated-wrap || status=1; \
+	exit $$status
+
+# The tie limit on the 1.3 layout, and the reach of the spares that are left, which is reported only: the change
+# used some, and the spare base's reach is judged on the spare base.
+metal-ties:
+	@mkdir -p $(METAL_BUILD)/reports
+	python3 scripts/spare_report.py $(METAL_BUILD)/5_final.def --after-change --report $(METAL_BUILD)/reports/spares_final.rpt
+
+metal-ci-signoff: metal-src
+	signoff run signoff/cfar_metal.toml --only lock,design,bench --out $(SIGNOFF_OUT)-metal-ci
+
+metal-check-flow: metal-layout
+	@$(METAL_SUB) check-flow CFAR_CHECK_STAGE=$(if $(wildcard $(METAL_BUILD)/5_final.odb),5_final,4_eco)
+
+metal-equiv: metal-layout
+	@$(METAL_SUB) equiv
+
+# The wiring that the change made, layer by layer, against the spare base.
+metal-layers: metal-final
+	python3 scripts/eco_layers.py $(SPARE_BUILD)/5_final.def $(METAL_BUILD)/5_final.def | tee $(METAL_BUILD)/reports/metal_layers.rpt
+
+# The 1.3 layout with the spares that the change uses highlighted.
+metal-picture: metal-final
+	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(METAL_BUILD) CFAR_METAL_BINDING=$(METAL_BUILD)/reports/metal_binding.rpt \
+	    CFAR_METAL_SPARES=$(SPARE_BUILD)/reports/spares.csv \
+	    CFAR_PICTURE=$(METAL_BUILD)/picture_large.png CFAR_PICTURE_MARKS=$(METAL_BUILD)/picture_marks.mvg \
+	    CFAR_PICTURE_CROP=$(METAL_BUILD)/picture_crop.txt openroad -exit -no_splash flow/metal_picture.tcl
+	magick $(METAL_BUILD)/picture_large.png -draw "$$(cat $(METAL_BUILD)/picture_marks.mvg)" -resize 520x520 -strip \
+	    doc/images/cfar_metal_layout.png
+	magick $(METAL_BUILD)/picture_large.png -draw "$$(cat $(METAL_BUILD)/picture_marks.mvg)" \
+	    -crop $$(cat $(METAL_BUILD)/picture_crop.txt) +repage -resize 520x520 -strip doc/images/cfar_metal_layout_detail.png
 
 # SATURATED WRAP
 # Sign-off's bench may not reach inside the design, so the wrap of the core SATURATED counter at 2^32 runs in

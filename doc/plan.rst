@@ -591,7 +591,9 @@ Each cluster holds the same set:
      - register and counter bits, on the design's own scan flip-flop
    * - ``TIEHIx1``
      - 1
-     - a constant one for a patch
+     - a constant one; release 1.3 found that a patch cannot use it
+       without counting as an added cell (see Release 1.3 VERSION), so a
+       patch takes its one from a spare inverter on a TIELO
    * - ``TIELOx1``
      - 5
      - the ties of the cluster's 35 inputs, at most 8 on each
@@ -749,7 +751,9 @@ high for three reasons:
 - The expected patches use the OR-type spares partly: an AO22 with one pair
   left low is an AND2 (a decode gating a data bit into the read
   multiplexer), and a NOR2 or an XNOR2 with one input left low is an
-  inverter. A NAND2 used as an inverter takes the cluster's TIEHI.
+  inverter. A NAND2 used as an inverter takes a logic one, which a spare
+  inverter on a TIELO gives (the open TIEHI cannot serve; see Release 1.3
+  VERSION).
 - Leakage does not decide it: the logic of a cluster leaks 11.7 nW at TT
   with every input low and 10.7 nW with every input high.
 
@@ -837,6 +841,44 @@ Using a spare
   flip-flops). A metal-only ECO cannot add cells, so a pair of spare
   inverters serves as the delay, 10 to 12 ps at FF with 1 fF on its output
   and more with wire.
+
+Release 1.3 VERSION
+-------------------
+
+VERSION (0x028) reads 0x00000103 in release 1.3. The change is metal-only on
+the spare base: the patch lives in spare cells that the base already holds,
+and only their nets are routed again. Three bits of the read-data register
+(``u_regs.read_data`` bits 0, 1 and 8) are set in the new value, so only
+their data inputs change. The patch was built in three steps:
+
+- The equivalence checker compares the spare base with the synthesis of the
+  release 1.3 RTL, register by register. It names the three data inputs and
+  gives a witness for each.
+- ``scripts/metal_patch.py`` simulates both netlists over every value of
+  the witness's leaves. Each input differs only under one product of 18
+  port literals, a word read (``ahb_hsel``, ``ahb_hready`` and
+  ``ahb_htrans[1]`` high, ``ahb_hsize`` = 2, ``ahb_hwrite`` low,
+  ``ahb_hresetn`` high) of word address 0x00A, and the old input is 0 there.
+- The select (``version_select``) is built by two NAND2 and one NOR2 from
+  four nets that the layout already has: the read strobe, two partial
+  address decodes and one pair of address bits. Each changed bit then takes
+  an AO22 in front of its flip-flop, ``D = old & 1 | select & value``,
+  whose keep pin (A2) and value pin (B2) sit on a logic 1 of the AO22's own
+  cluster: a spare inverter whose input is on one of the cluster's TIELO
+  cells. The cluster's TIEHI is left open, because sign-off counts a tie
+  cell that had no connection as an added cell.
+
+A later value is set the same way, bit by bit:
+
+- A bit that goes from 1 to 0 keeps its AO22, and its value pin moves from
+  the cluster's logic 1 to one of the cluster's TIELO nets. Only those two
+  nets are routed again, inside the cluster.
+- A bit that goes from 0 to 1 takes one more free AO22 near its flip-flop,
+  wired like the three above, and ``version_select`` gains one load. The
+  layout stage does this by itself from the new RTL.
+- The stage would handle a bit that goes from 1 to 0 by stacking a second
+  AO22 and an inverter on the first, so the tie is moved by a short edit of
+  the database instead.
 
 Verification
 ------------

@@ -190,6 +190,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--spares", help="spare list of the spare stage, for spares not yet in the DEF")
     parser.add_argument("--report", help="report file, besides standard output")
+    parser.add_argument("--after-change", action="store_true",
+                        help="a layout whose change used spares: reach and cluster sets are reported, not judged")
     args = parser.parse_args()
 
     sizes, outputs = read_lef_cells()
@@ -202,11 +204,17 @@ def main():
         width, height = sizes[master]
         return x + width / 2, y + height / 2
 
+    # A spare gate or flip-flop whose output drives a net is used by a change and no longer counts as a spare.
+    driving = {inst for connections in nets.values() for inst, pin in connections
+               if pin in outputs.get(masters.get(inst, ""), ())}
     spares = []
+    used = []
     logic = []
     for name, master, x, y in components:
         match = SPARE_NAME.match(name)
-        if match:
+        if match and name in driving and not master.startswith(TIE_MASTERS):
+            used.append(name)
+        elif match:
             if not args.spares:
                 cx, cy = centre(master, x, y)
                 spares.append((name, match.group(2), match.group(1), cx, cy, master))
@@ -228,6 +236,7 @@ def main():
 
     lines = []
     failures = []
+    notes = []
 
     # TYPES
     by_type = defaultdict(list)
@@ -241,6 +250,7 @@ def main():
     area = sum(sizes[master][0] * sizes[master][1] for *_, master in spares)
     total_leakage = sum(leakage[master] for *_, master in spares)
     lines.append(f"spares: {len(spares)} cells, {len(logic)} logic cells ({100.0 * len(spares) / len(logic):.2f}%)")
+    lines.append(f"used spares, left out of the figures below: {len(used)}" + (f" ({', '.join(sorted(used))})" if used else ""))
     lines.append(f"spare area: {area:.2f} um2; leakage at TT with inputs low: {total_leakage:.1f} nW")
     lines.append("")
     lines.append("type    master                   cells  area um2  leakage nW  farthest logic cell um")
@@ -260,7 +270,7 @@ def main():
                      f"{kind_leakage:11.1f}  {reach[worst]:5.1f} ({logic[worst][0]} at "
                      f"{points[worst][0]:.1f}, {points[worst][1]:.1f})")
         if reach[worst] > REACH_MAX_UM:
-            failures.append(f"type {kind} lies {reach[worst]:.1f} um from {logic[worst][0]}, over {REACH_MAX_UM} um")
+            (notes if args.after_change else failures).append(f"type {kind} lies {reach[worst]:.1f} um from {logic[worst][0]}, over {REACH_MAX_UM} um")
     for kind in sorted(set(by_type) - set(REQUIRED_TYPES)):
         lines.append(f"{kind:7s} {','.join(sorted(masters_of[kind])):24s} {len(by_type[kind]):5d}")
 
@@ -313,7 +323,7 @@ def main():
         missing = [kind for kind in REQUIRED_TYPES if kind not in {k for k, _, _ in members}]
         lines.append(f"{cluster:7s} {len(members):6d} {cx:9.1f} {cy:9.1f} {spread:10.1f}  {' '.join(missing) or '-'}")
         if missing:
-            failures.append(f"cluster {cluster} lacks {' '.join(missing)}")
+            (notes if args.after_change else failures).append(f"cluster {cluster} lacks {' '.join(missing)}")
 
     # TIES
     # The limit holds for every tie cell, found by its master, so that a patch's renamed tie net stays counted.
@@ -338,9 +348,13 @@ def main():
                             f"over {TIE_FANOUT_MAX}")
 
     lines.append("")
+    lines.extend(f"NOTE {note}" for note in notes)
     if failures:
         lines.extend(f"FAIL {failure}" for failure in failures)
         lines.append("SPARE REACH FAIL")
+    elif args.after_change:
+        lines.append(f"SPARE TIES PASS: every tie cell at most {TIE_FANOUT_MAX} loads; reach of the free spares "
+                     f"reported above, not judged")
     else:
         lines.append(f"SPARE REACH PASS: every type within {REACH_MAX_UM:.0f} um of every logic cell, "
                      f"every tie cell at most {TIE_FANOUT_MAX} loads")

@@ -3,6 +3,7 @@ design = "eco/1.3/design.json"
 
 [vars]
 build = "build/metal"
+spare = "build/spare"
 
 [files]
 synth = "$build/synth.v"
@@ -110,7 +111,14 @@ from = ["rst_n"]
 reason = "outside pin, asserted asynchronously and released through cfar_reset_sync"
 
 # RELEASE 1.3
-# VERSION at 0x028, laid into the spare base by a metal-only change.
+# VERSION at 0x028, laid into the spare base by a metal-only change. The change binds spare cells and routes their
+# nets on M2 to M7; every cell with its place and size, fill, the power layers M8 and M9 with their vias, the
+# supply pins and the clock tree stay those of the spare base.
+[frozen]
+start = "$spare/5_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "V7", "M9", "V8"]
+reason = "a metal-only change of the spare base: spare cells take the patch, and only signal wiring below M8 changes"
 
 # GOALS
 [[goal]]
@@ -124,6 +132,32 @@ min = 0.003
 [[goal]]
 figure = "power_mw"
 max = 134.2
+
+# No cell is added, removed, moved or resized: the patch lives in spare cells and wiring.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/cfar.lef"
+built = "$build/views/cfar.lef"
+
+[[rebuilt]]
+committed = "views/cfar_*.lib"
+built = "$build/views/cfar_*.lib"
 
 # FAULTS
 # Each damages the patched RTL in the copy, so that the release 1.3 bench must catch it.
@@ -143,3 +177,11 @@ name = "saturated_no_wrap"
 build = "make metal-src && python3 tests/faults/saturated_no_wrap.py build/metal/src/rtl/cfar_config.sv"
 command = "make saturated-wrap"
 says = "WRAP FAIL"
+
+# The tie limit holds on the 1.3 layout too, whatever a patch names its tie nets.
+[[fault]]
+name = "metal_tie_overload"
+build = "python3 tests/faults/spare_tie_overload.py build/metal/5_final.def"
+command = "make metal-ties"
+says = "drives 9 loads on net version_one"
+needs = ["build/metal/5_final.def"]
