@@ -132,3 +132,22 @@ define lanes_rule
 	done; \
 	if [ $$failed -eq 0 ]; then echo "LANES CHECK PASS"; else echo "LANES CHECK FAIL"; exit 1; fi
 endef
+
+# DIFFERENCES BEFORE A METAL-ONLY CHANGE
+# The layout's netlist against the new synthesis, register by register, with scan_en held low. The checker ends
+# with exit 1 where they differ, which is what the patch needs; the hook lists each differing register input with
+# its witness. $(1) is the layout database, $(2) the new netlist, $(3) the list.
+DIFF_DIR = $(dir $(3))differences
+
+define difference_rule
+	rm -rf $(DIFF_DIR) && mkdir -p $(DIFF_DIR)/in
+	@CFAR_KEEP_SCAN_OUT=1 $(call netlist_rule,$(1),$(DIFF_DIR)/in/layout.v)
+	@cp $(2) $(DIFF_DIR)/in/new.v
+	@sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/hooks/difference_job.yaml > $(DIFF_DIR)/job.yaml
+	cd $$(realpath $(DIFF_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; grep "Verdict" equiv.log; [ $$status -le 1 ]
+	tclsh tools/hooks/differences.tcl $(DIFF_DIR)/equiv.json 'scan_out*' > $(3).new
+	@mv $(3).new $(3)
+	@grep -c "^input" $(3) | xargs echo "register inputs that differ:"
+endef

@@ -16,9 +16,12 @@ if {[string match *.odb $::env(CFAR_DB)]} {
 
 # SCAN OUTPUTS
 # The reference has no scan outputs, so the copy for equivalence loses them too.
-foreach port [[ord::get_db_block] getBTerms] {
-    if {[string match scan_out* [$port getName]]} {
-        odb::dbBTerm_destroy $port
+# A comparison with a synthesized netlist, which has them, keeps them.
+if {![info exists ::env(CFAR_KEEP_SCAN_OUT)]} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            odb::dbBTerm_destroy $port
+        }
     }
 }
 
