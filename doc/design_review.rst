@@ -672,8 +672,10 @@ at most 0) will show on the metal ECO's first frozen run.
      - The plan says that every new path from a port or register is timed
        for hold at SS and FF, gives this budget, and names an inverter pair
        (about 10 ps at FF) as the remedy.
-     - Sign-off ``slack`` on the release 1.3 layout, hold at
-       ``read_data[0]``, ``[1]`` and ``[8]``.
+     - Sign-off ``slack`` on the release 1.3 layout, and the metal stage's
+       timing of each changed register and tapped net, which stops the
+       stage below +3 ps of hold (+60.4 to +102.6 ps at
+       ``read_data[0]``, ``[1]`` and ``[8]``, the worse of SS and FF).
    * - DR-50
      - minor
      - A patch on a ``clk`` path "must take the nearest cluster". An x1
@@ -702,7 +704,8 @@ at most 0) will show on the metal ECO's first frozen run.
        spur. The release lists the flip-flop under ``[frozen]`` except with
        its reason.
      - ``make clock-tree`` and sign-off ``slack`` on a layout that uses a
-       spare flip-flop, and our what-if on the spare base.
+       spare flip-flop. Release 1.3 uses none, so the rule rests on our
+       what-if on the spare base and is not yet tested by a layout.
    * - DR-52
      - minor
      - The chain check excuses a spare flip-flop while its scan enable is on
@@ -730,8 +733,9 @@ at most 0) will show on the metal ECO's first frozen run.
        master, whatever its net's name, and runs in the release 1.3 checks.
      - Spare report (``make spare-reach``), which counts every tie cell by
        master; planted fault ``spare_tie_overload`` (nine loads on the TIEHI
-       of c05 through a net named ``version_one``). The run on the release
-       1.3 DEF belongs to its checks.
+       of c05 through a net named ``version_one``); on the release 1.3
+       layout ``make metal-ties`` in its checks, with planted fault
+       ``metal_tie_overload``.
    * - DR-54
      - minor
      - Several figures of the plan differ from the layout and Liberty. Spares

@@ -4,7 +4,41 @@ Integration notes
 These notes are for the SoC team that places the four copies of the block.
 The ports and registers are specified in the interface document. The
 figures are those of release 1.1 unless a section says otherwise; Release
-1.2 below gives what changed with it.
+1.3 and Release 1.2 below give what changed with each.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the read-only VERSION register at 0x028, which exists from
+release 1.3 on and reads 0x00000103 (major release 1, minor release 3). On
+releases 1.0 to 1.2 the address is unmapped and reads as zero, so software
+tells release 1.3 and later apart by a non-zero VERSION; ID is the same in
+every release. The block is otherwise release 1.2 at every port: outline,
+notch, pins, supply pins, budgets, modes and reset rules, and the drop-in
+check passes against release 1.0's abstract with the same two notes.
+
+The release was made as a metal-only change on a spare base. The spare base
+adds 714 spare cells (34 clusters: inverters, NAND2, NOR2, AO22, XNOR2,
+scan flip-flops, TIEHI and TIELO, all LVT) in release 1.2's fill and moves
+no cell; VERSION then uses eight of them. For the SoC:
+
+- New views: ``views/`` holds release 1.3's LEF and Liberty, written from
+  its final layout; release 1.2's moved to ``views/release-1.2``. The
+  abstract differs from release 1.2's in M1 obstructions over the spare
+  cells; in the Liberty views the area attribute grows from 21,349.8 to
+  21,426.6 um² and the arcs move slightly. The worst Liberty setup margin is
+  27.6 ps on the ``s_axis`` inputs at SS (27.3 in release 1.2).
+- Scan: the chains are release 1.2's (eight chains, the longest 2,316
+  flip-flops). The 68 spare flip-flops are on no chain (Scan below).
+- Clocks: neither tree changed. At SS ``clk`` reaches its 15,788
+  flip-flops in 264.6 to 292.8 ps (mean 278.7, skew 28.1) and ``hclk`` its
+  1,270 in 168.8 to 181.9 ps (mean 177.7, skew 13.1); at FF 127.9 to 143.6
+  and 82.0 to 92.4 ps.
+- Power at TT on the workload (estimate) is 133.73 mW, as in release 1.2:
+  the spares never switch and leak about 0.6 uW.
+- A later change to the block can use the spares that are left: the plan's
+  section Spare cells gives their places, reach and capacity. The VERSION
+  value itself changes by rewiring ties (plan, Release 1.3 VERSION).
 
 Release 1.2
 -----------

@@ -835,8 +835,14 @@ Using a spare
   with its tap before routing, for its slew at SS and the setup and hold of
   its released loads, and the metal stage reports each tapped net's driver,
   load and slew.
-- A gate added to a data path only adds delay, so hold gets better there. A
-  spare flip-flop can miss hold at FF on a short path to a released
+- A gate added to an existing data path only adds delay, so hold gets
+  better there. A patch can also make a new path, such as VERSION's select
+  from ``ahb_haddr``, whose minimum input delay is 0: it needs about 30 ps
+  of data delay at FF for zero hold slack at ``read_data[0]``. Every new
+  path from a port or register is therefore timed for hold at SS and FF
+  with the +3 ps goal, and a pair of spare inverters is the remedy. The
+  VERSION patch kept +60 to +103 ps (the worse of SS and FF).
+- A spare flip-flop can miss hold at FF on a short path to a released
   register, as new registers did in release 1.2 (21 hold buffers for 103
   flip-flops). A metal-only ECO cannot add cells, so a pair of spare
   inverters serves as the delay, 10 to 12 ps at FF with 1 fF on its output
