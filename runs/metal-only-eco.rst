@@ -1,5 +1,5 @@
-Release 1.3 metal-only change
-=============================
+Release 1.3: the metal-only change
+==================================
 
 Release 1.3 adds the read-only VERSION register at 0x028, which reads
 0x00000103. The change is metal-only on the spare base, release 1.2's final
@@ -10,11 +10,11 @@ and the clock tree's wires do not change. The RTL change is
 ``eco/1.3/rtl.patch``, applied after release 1.2's patches by
 ``make metal-src``.
 
-The figures come from the working build. The spare base is the spare
-stage's output (``5_final.def`` sha256 5ce43c54857a365c), which the
-committed ``flow/spares.tcl`` reproduces byte for byte. The 1.3 final DEF
-is sha256 2b9bd9f6fb2a4916. This is a draft: a whole sign-off of the
-release 1.3 configuration has not been run.
+The figures come from the working build while the stage was written. The
+spare base is the spare stage's output (``5_final.def`` sha256
+5ce43c54857a365c), which the committed ``flow/spares.tcl`` reproduces byte
+for byte. The 1.3 final DEF is sha256 2b9bd9f6fb2a4916. The whole sign-off
+of the release and its figures are in ``runs/release-1.3.rst``.
 
 Before and after
 ----------------
@@ -314,10 +314,8 @@ inverter on the first, so that case is a short edit of the database.
 Not checked, or weak
 --------------------
 
-- No whole sign-off of ``signoff/cfar_metal.toml`` has run, so coverage,
-  mutants, gate simulation, size, the decks (DRC, LVS), antenna, corners,
-  parasitics, levels, faults and the record are not checked on the 1.3
-  layout. The configuration is ready for one.
+- The whole sign-off ran later on the working build and at release
+  (``runs/release-1.3.rst``); the partial runs above came first.
 - The patch script handles a change in which each changed register input
   takes a constant under one product term of ports and registers. Anything
   else stops it with a message, and the equivalence proof at the end is the
@@ -328,5 +326,6 @@ Not checked, or weak
   here, because the select reads ports only.
 - When the patch misses its timing, the stage stops; it does not try
   another spare.
-- The plan's spare table gives the TIEHI as the patch's constant one. Used
-  so, it fails the ``cells_added`` goal, so the stage leaves it open.
+- The plan's spare table first gave the TIEHI as the patch's constant one.
+  Used so, it fails the ``cells_added`` goal, so the stage leaves it open,
+  and the plan now says so.

@@ -42,3 +42,6 @@ spare-base-stage,3acb4ea-dirty,spare-route,24.9,0.0,7.9,0,0,10419,
 spare-base-signoff-partial,3acb4ea-dirty,signoff-partial,29.7,0.0,6.0,,0,10419,59430
 spare-base-review-stage,c9f30d5-dirty,spare-route,24.9,0.0,7.9,0,0,10419,
 spare-base-review-signoff-partial,c9f30d5-dirty,signoff-partial,29.7,0.0,6.0,,0,10419,
+metal-only-eco-signoff-working,79594fa,signoff,29.7,0.0,6.3,0,0,10419,59450
+release-1.3-spare-base,da01b24,signoff,29.7,0.0,6.0,0,0,10419,59430
+release-1.3,da01b24,signoff,29.7,0.0,6.3,0,0,10419,59450

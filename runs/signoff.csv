@@ -30,3 +30,33 @@ cfar_eco,setup_slack_ns,0.029763
 cfar_eco,synth_cells,59430
 cfar_eco,timed_endpoints,71872
 cfar_eco,wire_length_um,420181
+cfar_metal,bench_latency_cycles,39
+cfar_metal,bench_pixels_per_lane_cycle,1
+cfar_metal,cell_area_um2,10419.1
+cfar_metal,core_area_um2,24653.6
+cfar_metal,die_area_um2,44385.1
+cfar_metal,excepted_endpoints,4912
+cfar_metal,exceptions,8
+cfar_metal,hold_slack_ns,0.00631
+cfar_metal,max_delays_ns,5.7092
+cfar_metal,period_ns,0.7092
+cfar_metal,power_mw,133.733
+cfar_metal,setup_slack_ns,0.029732
+cfar_metal,synth_cells,59450
+cfar_metal,timed_endpoints,71872
+cfar_metal,wire_length_um,420821
+cfar_spare,bench_latency_cycles,39
+cfar_spare,bench_pixels_per_lane_cycle,1
+cfar_spare,cell_area_um2,10419.1
+cfar_spare,core_area_um2,24653.6
+cfar_spare,die_area_um2,44385.1
+cfar_spare,excepted_endpoints,4912
+cfar_spare,exceptions,8
+cfar_spare,hold_slack_ns,0.005975
+cfar_spare,max_delays_ns,5.7092
+cfar_spare,period_ns,0.7092
+cfar_spare,power_mw,133.733
+cfar_spare,setup_slack_ns,0.029732
+cfar_spare,synth_cells,59430
+cfar_spare,timed_endpoints,71872
+cfar_spare,wire_length_um,420705

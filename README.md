@@ -12,8 +12,8 @@ block is an L: the northeast corner is left to the clustering block.
 ![Release 1.3 layout](doc/images/cfar_metal_layout.png)
 
 The final layout of release 1.3, drawn by `make metal-picture` from the
-working build, whose final DEF is the same byte for byte as the release
-run's: the six line-buffer macros in the north arm, the eight
+working build that commit 79594fa holds, whose final DEF is the same byte
+for byte as that of the release run at da01b24: the six line-buffer macros in the north arm, the eight
 column-sum macros below them, the placed cells in grey, the notch in olive,
 the 34 spare clusters marked, and the eight spares that carry VERSION
 highlighted (`doc/images/cfar_metal_layout_detail.png` shows them near the
@@ -21,7 +21,9 @@ register file). `doc/images/cfar_spare_layout.png` shows the spare base.
 
 ## Targets and results
 
-Release 1.3's figures, from its release run (`runs/release-1.3.rst`).
+Release 1.3's figures, from its release run (`runs/release-1.3.rst`): from
+a fresh clone of da01b24, `make signoff` gave SIGNOFF PASS for release 1.1,
+release 1.2, the spare base and release 1.3, and every own check passed.
 Figures that rest on the SRAM models, whose Liberty is typical only and whose
 power is the specification's stand-in, are estimates.
 
@@ -45,7 +47,7 @@ power is the specification's stand-in, are estimates.
 Each release after 1.1 is laid into the one before it, and `make signoff`
 rebuilds all of them from the committed files and signs each one off.
 
-- **Release 1.3** (tag `v1.3`) adds the read-only VERSION
+- **Release 1.3** (commit da01b24, tag `v1.3`) adds the read-only VERSION
   register at 0x028, which reads 0x00000103, so that software can tell
   releases apart. It was made in two steps. The spare base puts 34 clusters
   of 21 LVT spare cells into release 1.2's fill, with every input tied low,
