@@ -255,8 +255,9 @@ patch)::
 
 ``make ci`` on the working build, with the four release 1.3 steps added
 (``metal-layout``, ``metal-ci-signoff``, ``metal-check-flow``,
-``metal-equiv``), ended with "18 passed, 0 failed". It was not run on a
-fresh clone.
+``metal-equiv``), ended with "18 passed, 0 failed". On a fresh clone of
+the release, with the spare steps and the wrap added, it gave "21 passed,
+0 failed" (``runs/release-1.3.rst``).
 
 ``make metal-equiv`` proved the final netlist equal to the release 1.3 RTL
 (exit 0, ``scan_en`` held low). The same job on the spare base ends

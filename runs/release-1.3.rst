@@ -208,6 +208,13 @@ The project's own checks on the two new layouts, all passed::
 drop-in checks on all three releases' views, and sign-off's ``rebuilt``
 check found release 1.3's committed views equal to the new build.
 
+CI (``.ci/run`` with an empty HOME, ``make ci``) on a fresh clone of
+da01b24 ended with "21 passed, 0 failed" in 8 min 40 s. It took the spare
+base and release 1.3 through detailed routing (the spare base with fill),
+and proved the routed 1.3 netlist equal to the patched RTL::
+
+   Verdict: EQUIVALENT (exit 0)
+
 The final DEFs of the spare base (sha256 5ce43c54857a365c) and of release
 1.3 (2b9bd9f6fb2a4916) are the same byte for byte as the working build's,
 and release 1.1's (08461981cc12d2a3) as every release run's since 1.1.

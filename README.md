@@ -154,5 +154,5 @@ with each later release through detailed routing: release 1.2's ECO, the
 spare base (with fill), and release 1.3's metal-only change. Each one gets
 sign-off's lock, design and bench checks of its configuration, the flow check
 and the equivalence proof. It also runs the SATURATED wrap. The last line
-counts the passed and failed steps. `runs/release-1.3.rst` gives its time on a
-fresh clone. `.ci/run` installs what it needs and calls it.
+counts the passed and failed steps. On a fresh clone of da01b24, with an empty HOME,
+`.ci/run` gave "21 passed, 0 failed" in 8 min 40 s on eight threads. `.ci/run` installs what it needs and calls it.
