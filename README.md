@@ -150,9 +150,10 @@ the committed cases against their generator, the lane-count check, and
 sign-off's lock, design, bench, coverage and mutant checks. It then runs the
 flow at full size through detailed routing, the early check, the flow check
 and the equivalence proof of release 1.1, and the floorplan check. It ends
-with each later release through detailed routing: release 1.2's ECO, the
-spare base (with fill), and release 1.3's metal-only change. Each one gets
-sign-off's lock, design and bench checks of its configuration, the flow check
-and the equivalence proof. It also runs the SATURATED wrap. The last line
-counts the passed and failed steps. On a fresh clone of da01b24, with an empty HOME,
-`.ci/run` gave "21 passed, 0 failed" in 8 min 40 s on eight threads. `.ci/run` installs what it needs and calls it.
+with each later layout through detailed routing: release 1.2's ECO, the
+spare base (with fill) and release 1.3's metal-only change. Releases 1.2 and
+1.3 each get sign-off's lock, design and bench checks of their
+configuration, the flow check and the equivalence proof, and the SATURATED
+wrap runs too. The last line counts the passed and failed steps. `.ci/run`
+installs what it needs and calls it; on a fresh clone of da01b24 with an
+empty HOME it gave "21 passed, 0 failed" in 8 min 40 s on eight threads.
