@@ -4,7 +4,8 @@ Integration notes
 These notes are for the SoC team that places the four copies of the block.
 The ports and registers are specified in the interface document. The
 figures are those of release 1.1 unless a section says otherwise; Release
-1.3 and Release 1.2 below give what changed with each.
+1.3 and Release 1.2 below give what changed with each. One-lane macro
+``cfar_x1`` describes the second macro that is being prepared.
 
 Release 1.3
 -----------
@@ -87,6 +88,41 @@ only the new cells, the touched nets and fill changed. For the SoC:
      - 168.7 / 177.6 / 181.9 (168.4 / 176.8 / 180.8)
      - 82.0 / 87.9 / 92.4 (81.5 / 87.6 / 92.3)
      - 13.3, 10.5 (12.4, 10.8)
+
+One-lane macro ``cfar_x1``
+--------------------------
+
+``cfar_x1`` is the same detector at one lane. It is a separate macro from
+``cfar``, not a setting of it. Its LEF macro, Liberty cell and netlist module
+are named ``cfar_x1``, so both macros can sit in one library of the SoC. It is
+not a drop-in for ``cfar``, because its outline differs.
+
+- Function: the ports, port widths and registers of ``cfar`` release 1.3,
+  with ID bits 7:0 reading 1. It takes a beat at most every other cycle and
+  decides one pixel a cycle, with the same latency bound of 40 cycles. The
+  interface document's section One-lane build gives the differences.
+- Outline: a rectangle without a notch, with the clustering block abutting
+  its east edge. Its size is fixed at the derivative's RTL freeze from its
+  first synthesis. The plan estimates a core of about 28,300 um² (about
+  168 um square) and a die of about 172 um square.
+- Pins: the input stream on the west edge, the output stream at the middle
+  of the east edge, and AHB-Lite, clocks, resets and scan on the south edge.
+  Signals route on M1 to M7.
+- Power: the same grid as ``cfar``, with a mesh on M8 and M9 and the block's
+  supply pins on M9. Static IR drop is held within 2.5% of each rail, with
+  4 mW for each of the six 256x128 macros and 2 mW for each of the four
+  256x64 macros (32 mW in all). The SoC's budget must leave the block that
+  share.
+- Clocks, resets and budgets: as for ``cfar`` (Clocks and resets below).
+  Its clock trees are its own, so its insertion delays come with its
+  release and are not balanced against ``cfar``.
+- Scan: eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, as in
+  ``cfar``. The chain lengths come with its release.
+
+No view of ``cfar_x1`` exists yet. Its release will bring the same set as
+``cfar`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC), with the
+pin positions, the insertion delays and the power. Every figure that rests on
+the SRAM models will be marked as an estimate.
 
 Views
 -----

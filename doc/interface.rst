@@ -9,12 +9,12 @@ returns one decision per pixel on another, and is configured over AHB-Lite.
 This document gives what is seen at the ports and registers. Every number that
 verification needs is given here once.
 
-The block is built with ``LANES = 2``, so each stream beat carries two pixels
-and the block takes one beat per core cycle. A one-lane build would keep the
-port widths and take a beat every other cycle, with the same order, latency
-in beats and registers. The RTL supports two lanes only: the line-buffer and
-column-sum schedules assume two pixels a cycle, so ``LANES = 1`` would need
-its own memory schedule.
+The block ``cfar`` is built with ``LANES = 2``, so each stream beat carries
+two pixels and the block takes one beat per core cycle. The derivative
+``cfar_x1`` is the same block at ``LANES = 1``. It keeps the port widths, the
+order, the latency bound and the registers, and takes a beat at most every
+other cycle. The section One-lane build gives what differs, and the rest of
+this document holds for both.
 
 Ports
 -----
@@ -194,10 +194,11 @@ cycles in which the block is stalled by the output. It is at most 40 cycles.
 Columns 502 to 511 leave five beats after columns 500 and 501, so the pipeline
 must bring columns 500 and 501 to the output within 35 cycles.
 
-With ``m_axis_tready`` high, the block takes one beat a cycle from a stream
+With ``m_axis_tready`` high, ``cfar`` takes one beat a cycle from a stream
 without gaps and presents one beat a cycle from the first decision of a take
-to the last. The output holds two entries: the beat presented on ``m_axis``
-and one behind it. Backpressure on ``m_axis`` stalls the whole pipeline: the
+to the last (``cfar_x1`` one every other cycle, see One-lane build). The
+output holds two entries: the beat presented on ``m_axis`` and one behind
+it. Backpressure on ``m_axis`` stalls the whole pipeline: the
 block is stalled in every cycle that starts with both entries full, and
 ``s_axis_tready`` is low in those cycles. No beat is dropped and no gap is
 added between stalls.
@@ -298,7 +299,8 @@ OKAY response.
    * - 0x020
      - ID
      - RO
-     - bits 7:0 LANES (2), bits 15:8 guard maximum (11), bits 31:16 0x0CFA
+     - bits 7:0 LANES (2, or 1 in ``cfar_x1``), bits 15:8 guard maximum
+       (11), bits 31:16 0x0CFA
    * - 0x024
      - SATURATED
      - RO
@@ -327,7 +329,8 @@ release 1.2, 0x024 is unmapped and reads as zero.
 VERSION is a constant that no reset and no write changes: a word write to it
 ends with OKAY and changes nothing, as for ID. Before release 1.3, 0x028 is
 unmapped and reads as zero, so software tells release 1.3 and later from
-earlier releases by a non-zero VERSION. ID is the same in every release.
+earlier releases by a non-zero VERSION. ID is the same in every release of
+``cfar``.
 
 Transfers
 ~~~~~~~~~
@@ -487,3 +490,77 @@ Requests that meet
      - the read returns the written value
    * - right-edge decisions and decisions of the next line at the output
      - never meet: the first five beats of every line decide no pixel
+
+One-lane build
+--------------
+
+``cfar_x1`` is this block built with ``LANES = 1``. It has the ports and
+port widths, registers, formats, clocks, modes, reset rules and order of
+``cfar``, and the same latency bound. A beat still carries two pixels on
+each stream, even column in the low half. The table gives what differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - ``cfar``
+     - ``cfar_x1``
+   * - pixels decided a cycle between stalls
+     - 2
+     - 1
+   * - beats taken from ``s_axis``
+     - one a cycle
+     - at most every other cycle
+   * - decided beats presented on ``m_axis``, with ``m_axis_tready`` high
+     - one a cycle
+     - at most every other cycle
+   * - right-edge beats (columns 502 to 511)
+     - one a cycle
+     - one a cycle
+   * - ID bits 7:0
+     - 2
+     - 1
+
+- ``s_axis_tready`` is low in the first unstalled cycle after each transfer,
+  so the next beat can transfer in the cycle after that at the earliest.
+- The five right-edge beats leave one a cycle right after the beat of
+  columns 500 and 501, as in ``cfar``. Their decisions need no later pixel
+  and the next line's first five beats decide none, so they meet nothing.
+- After backpressure, a beat held in the second output entry is presented
+  in the cycle after the beat ahead of it transfers, so two beats can then
+  follow in consecutive cycles.
+- Latency is counted as in Order and latency and is at most 40 cycles. The
+  decisions for columns 500 and 501 leave within 35 cycles of the last beat
+  of their line, and the last right-edge beat within 40.
+- PIXELS adds two for every beat taken into a frame, DETECTIONS counts the
+  flags of both pixels of a transferred beat, and SATURATED counts every
+  saturated interior pixel of a transferred beat (up to two a beat), as in
+  ``cfar``.
+- VERSION reads 0x00000103, as in release 1.3. Software tells the two
+  macros apart by ID.
+
+Stalled cycles
+~~~~~~~~~~~~~~
+
+A stalled cycle starts with both output entries full, as in ``cfar``, and
+``s_axis_tready`` is low in it. In ``cfar_x1`` the ready is also low in the
+first unstalled cycle after each transfer, so a low ready alone does not
+mark a stall. While ENABLE has reached the core, the core is out of reset,
+no pad or flush runs and a beat is offered, each run of cycles with
+``s_axis_tready`` low that starts right after a transfer holds exactly one
+unstalled cycle, and every other cycle with ``s_axis_tready`` low is
+stalled. STALLS counts the stalled cycles.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The testbench of ``cfar_x1`` reports throughput on its workload run
+(sustained input under random output backpressure) as ``FIGURE
+pixels_per_lane_cycle``: the output pixels, two a beat, divided by LANES
+times the cycles from the first output beat that transfers to the last, less
+the stalled cycles among them. A correct design gives 1.0 at either lane
+count, and the run must reach 1.0. Dividing by the cycles with
+``m_axis_tready`` high, as the testbench of ``cfar`` does, would not serve at
+one lane, because the output is idle every other cycle and a backpressured
+cycle then often costs nothing.

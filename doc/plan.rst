@@ -906,3 +906,416 @@ Verification
 - The project's own scripts add a four-state reset check, the SLVT share, a
   scan shift through every chain, the floorplan and scan targets, and the
   flow check that CI applies after routing.
+
+One-lane derivative ``cfar_x1``
+-------------------------------
+
+After release 1.3 we build a second macro, ``cfar_x1``: the same detector at
+``LANES = 1``, the other lane count that the specification accepts. It
+decides one pixel a cycle, half the rate of ``cfar``, with four 256x64
+column memories in place of the eight 128x64 and a rectangular outline
+without the notch.
+
+It keeps from ``cfar``:
+
+- the ports and their widths, with two pixels a beat on both streams
+- the register map of release 1.3, SATURATED and VERSION included
+- the formats, both clocks, the ``func`` and ``shift`` modes and the port
+  budgets
+- the static IR-drop limit of 2.5% a rail, routing on M1 to M7 with power on
+  M8 and M9, and the Vt rule (SLVT on at most 25% of cells)
+- the latency bound of 40 core cycles
+
+ID bits 7:0 read 1. VERSION reads 0x00000103, as in release 1.3, so
+software tells the two macros apart by ID. The interface document's section
+One-lane build gives what else differs at the ports.
+
+Level and names
+~~~~~~~~~~~~~~~
+
+- ``cfar_x1`` is a flat sign-off level of its own. Its top module is
+  ``cfar_x1``, the ``cfar`` design at one lane, so the LEF macro, the
+  Liberty cell and the netlist carry that name. Both macros can sit in one
+  library of the SoC.
+- Its sign-off configuration (``signoff/cfar_x1.toml``) includes the level's
+  locked limits (``signoff/cfar_x1.limits.toml``). These hold the clocks,
+  port budgets, IR limit, layers and goals of ``cfar``, the SRAM powers below
+  and a ceiling of 72,000 cells. The die joins them at the RTL freeze.
+- Clock names (``clk``, ``hclk``), mode names and port prefixes are those of
+  ``cfar``. The flow's stages are those of ``cfar``, with settings and a
+  floorplan script of the derivative's own.
+
+Source and patches
+~~~~~~~~~~~~~~~~~~
+
+The released RTL stays as it is. A ``generate`` on the lane count written
+into the released files would rename every instance inside it and move the
+context lines of the released patches. Release 1.1 would then no longer
+rebuild to its final DEF, the frozen table of release 1.2 would find renamed
+macros, and the patches of releases 1.2 and 1.3 would stop applying (DR-X2).
+
+The derivative's changes are therefore a patch series of their own. The build
+copies the released RTL to ``build/x1/src`` and applies the patches of
+releases 1.2 and 1.3 and then the derivative's, as it does for the ECOs. The
+same holds for the bench, the model and the test cases. ``make signoff`` still
+rebuilds release 1.1 to the same final DEF and signs off releases 1.1 and 1.2,
+the spare base and release 1.3 as before.
+
+Memories at one lane
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - line buffer
+     - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 6
+     - as in ``cfar``: 24 line slots of 64 words of eight pixels
+   * - column background sums
+     - ``fakeram_256x64``, 16.72 x 42.0 um
+     - 2
+     - column c in macro c mod 2, word c div 2; {S2 u37, S1 u21}
+   * - column guard sums
+     - ``fakeram_256x64``
+     - 2
+     - same mapping; {S2 u36, S1 u20}
+
+The line buffer is unchanged. Each row stream still needs one 128-bit word
+every four beats, which at one lane is every eight cycles. Its schedule is
+kept by beat count, so it serves both lane counts, and for every guard from
+3 to 11 a macro sees at most two accesses in eight cycles.
+
+The column unit updates one column a cycle. The column that leaves the
+difference stage reads the word of column c+2, which lies on its own macro,
+and the column that leaves the update stage writes its word back. The two
+stages are adjacent, so they hold consecutive columns or a bubble, and
+consecutive columns lie on different macros. A line has an even number of
+columns, so this holds across line ends too. A read and a write therefore
+never meet on one macro, whatever the gaps and stalls. The parity comes from
+the column count, not from a cycle count.
+
+At full rate each 256x64 takes one read and one write every two cycles, so
+one access a cycle. That is the rate of each 128x64 at two lanes, for the
+same bits in half the macros. As in ``cfar``, read data is captured in the
+cycle after the read whatever the stall and held until its column uses it,
+and the zeros for rows before a frame are applied where the data meets its
+column, by that column's row count.
+
+The kit's ``fakeram_256x64`` model ORs a write into the stored word and
+drives X while disabled, as its 256x128 model does. We write our own model
+of it, as for the other two macros (DR-X4).
+
+The ten macros cover 11,236 um² (six of 1,404.5 um² and four of
+702.2 um²). For IR analysis we count 4 mW for each 256x128, the
+specification's figure and now an upper bound at half the access rate, and
+2 mW for each 256x64. The 2 mW is the 128x64's 1.5 mW at the same access
+rate, raised for twice the depth. The SRAMs then draw 32 mW in all.
+
+Beats and pixels
+~~~~~~~~~~~~~~~~
+
+- The block takes a beat at most every other cycle. ``s_axis_tready`` is low
+  in the first unstalled cycle after each transfer, and pad and flush beats
+  keep the same spacing.
+- The line buffer works on whole beats, as in ``cfar``. The column unit
+  sends the two pixels of a beat down the lane in consecutive unstalled
+  cycles, even column first. A stall between them holds the odd pixel.
+- A pixel's column is twice the beat index plus its place in the beat (0 for
+  the even pixel, 1 for the odd one). The released edge test in the input
+  unit forms it as the lane count times the beat index plus the lane, which
+  is wrong at one lane.
+- The output stage pairs the decisions. The even pixel's decision waits in a
+  pairing register, and the beat enters the output register with the odd
+  pixel's decision.
+- State that ``cfar`` keeps per lane is kept per pixel of a beat, two of each
+  at either lane count: the decision word and the saturated bit of each output
+  and skid entry, and the edge tag that travels with the beat. The even
+  pixel's bits are formed in the pairing register. PIXELS adds two for every
+  beat, DETECTIONS counts both flags of a beat, and SATURATED counts every
+  saturated interior pixel (DR-X3).
+- Decided beats are presented at most every other cycle. The five constant
+  right-edge beats (columns 502 to 511, T = 0xFFFFFF, no detection) leave
+  one a cycle right after the beat of columns 500 and 501, as in ``cfar``.
+- After backpressure, a beat held in the skid entry follows the one ahead of
+  it in the next cycle.
+
+The right-edge beats cannot meet the next line's decisions. The first beat
+of the next line that decides a pixel (beat 5) is taken 12 cycles after the
+last beat of the line at the earliest, and its decisions reach the output
+register at least 46 cycles after that last beat. The right-edge beats have
+left by cycle 40.
+
+Pipeline and latency at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage counts are those of the released RTL (releases 1.2 and 1.3 add no
+stage). The odd pixel of a beat enters the column unit one cycle after the
+even one, so it ends every stage a cycle later. Cycles count from the input
+register that takes the beat, and stalled cycles are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Stages
+     - Even pixel ends at
+     - Odd pixel ends at
+   * - input register
+     - 0
+     - 0
+     - 0
+   * - line buffer (window register)
+     - 1
+     - 1
+     - 1
+   * - column sums (byte products, squares, differences, update)
+     - 4
+     - 5
+     - 6
+   * - range sums (picks, deltas, window sums)
+     - 3
+     - 8
+     - 9
+   * - threshold lane: operands, S x reciprocal (3), mean squared (3),
+       variance
+     - 8
+     - 16
+     - 17
+   * - threshold lane: square root
+     - 10
+     - 26
+     - 27
+   * - threshold lane: log of sigma, table index, table read
+     - 3
+     - 29
+     - 30
+   * - threshold lane: scale x sigma (2), threshold, compare
+     - 4
+     - 33
+     - 34
+   * - pairing and output register
+     - 1
+     - 35
+     - 35
+
+The decisions for columns 500 and 501 thus reach the output register 35
+cycles after the last beat of their line is taken, and the last right-edge
+beat follows five cycles later, at 40. That is the specification's bound
+with no margin, so we plan one stage less:
+
+- The threshold lane's operand stage registers the window sums again beside
+  the lane's copy of the reciprocal. It is there so that the reciprocal
+  broadcast reaches the multipliers of two lanes within a cycle.
+- With one lane the range unit's window register can feed the digit
+  products directly, and the lane's reciprocal copy loads with the window
+  register instead. Interior decisions then take 34 cycles and the last
+  right-edge beat 39.
+- The stage goes only if placed timing allows it. The decision is taken at
+  the first placement of the derivative, from the setup slack at SS of the
+  digit-product stage fed straight from the window register, and is
+  recorded in that run's record and under RTL freeze below. If the stage
+  stays, latency is 40.
+
+Stall and broadcast
+~~~~~~~~~~~~~~~~~~~
+
+One registered stall freezes every pipeline register and SRAM enable, with
+the pairing register among them, as in ``cfar``. Its copies share one D
+input and are placed toward their loads: the input and line-buffer copy
+along the lower edge of the line buffer, the middle copy at the column
+macros and the range unit, and the lane copy in the lane. On this floorplan
+the farthest SRAM enable lies about 190 um (Manhattan) from the stall
+register. The stall and broadcast paths stay single-cycle paths without an
+exception, and their report at SS with OCV is closure evidence as for
+``cfar``.
+
+The reciprocal and floor have one copy in the single lane, and the shared
+table has one read multiplexer.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle. The clustering block abuts its east edge. The
+floorplan follows the data from west to east.
+
+- The input stream pins are on the west edge, the output stream pins at the
+  middle of the east edge, and the AHB-Lite, clock, reset and scan pins on
+  the south edge.
+- The six line-buffer macros stand upright along the north edge from the
+  northwest corner, in three pairs that each face a shared channel of about
+  8 um with their pins. They take 124.5 um of width, as in ``cfar``, and are
+  flipped so that the clock and enable pins lie at their lower end.
+- The four column macros stand upright below the west end of the line
+  buffer, in two facing pairs (about 83 um wide), beside the input stream
+  pins. The column unit and the line buffer's stream registers (the hub) sit
+  between them and the line buffer. Line buffer, hub and column macros take
+  about 147 um of the height.
+- The lane (range unit and threshold chain) runs east from the hub, below
+  the line buffer and east of the column macros. The output stage, skid
+  buffer and stall register sit at the middle of the east edge beside the
+  output pins, level with the lower edge of the line buffer.
+- The AHB-Lite slave sits along the south edge with its pins. The active
+  configuration and the table sit between the slave and the lane's table
+  read.
+
+Sizing
+~~~~~~
+
+We size the outline once, from the first synthesis of the derivative, at
+62% utilization. The count takes the cells after the scan swap and the
+macros over the rectangle's core area. The die, core, rows, macro places and
+pin places are then fixed in the flow settings, so later netlist changes
+move none of them. As for ``cfar``, the floorplan stage prints the
+utilization that the netlist reaches and stops above the 72% allowed after
+placement.
+
+The figures below are plan estimates until that synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Basis
+   * - synthesized cells
+     - about 36,000
+     - 40% fewer than release 1.2's 59,430, as the specification expects
+   * - cell area
+     - about 6,300 um²
+     - release 1.2's 0.174 um² a cell
+   * - macro area
+     - 11,236 um²
+     - ten macros
+   * - core area at 62%
+     - about 28,300 um²
+     - (6,300 + 11,236) / 0.62
+   * - core, die
+     - about 168 um square, die about 172 um
+     - 2.16 um margin (eight rows), as in ``cfar``
+
+The 40% may be optimistic. Release 1.1's synthesized netlist (58,955 cells),
+with each unnamed cell given to the unit of the first register that it
+drives, holds about 20,200 cells a lane: 14,800 in a threshold lane, 4,000
+in a lane of the column unit and 1,500 in a lane of the range unit. Taking
+one lane from release 1.2 would leave about 39,000 cells (34% fewer) and a
+core near 29,100 um² (about 171 um square). Both fit the floorplan above,
+which needs at least 124.5 um of width for the line buffer and 147 um of
+height for the macro stack, and the first synthesis decides.
+
+Spares from the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds spare cells from its first layout, by the Spare cells
+rule of this plan: the same cluster of 21 LVT full-drive cells, a staggered
+grid, at most 30 um from every logic cell to a spare of each type, at most 8
+loads on a tie cell, no spare under a strap, the same names, and every spare
+fixed and dont_touch. The flow places them in the first layout, so a later
+change of ``cfar_x1`` can be made in metal alone. At the density of ``cfar``,
+one cluster for about 700 um² of logic area, the derivative takes about 25
+clusters (525 cells, about 57 um² of cell area), an estimate until the
+floorplan is fixed.
+
+One rule differs. Each cluster's TIEHI is connected in the base layout,
+where it drives one input of each of the cluster's three NAND2 spares, whose
+other input stays on a TIELO. Sign-off counts a tie cell that had no
+connection in the base as an added cell, so in release 1.3 a patch could not
+take its logic one from the TIEHI (see Release 1.3 VERSION). With the TIEHI
+connected, a patch takes its one from that net, and a NAND2 used as an
+inverter keeps its TIEHI input.
+
+Scan, clocks and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The scan ports keep their widths. Chains are stitched by location after
+  global placement, one set per clock domain, so no chain needs a lockup
+  latch: chains 0 to 6 hold ``clk`` flip-flops and chain 7 the ``hclk``
+  ones. The ``clk`` chains are balanced within 10% of each other (about
+  1,600 flip-flops each on the estimate).
+- One tree from ``clk`` on the south edge drives the core registers, and one
+  from ``hclk`` the fabric registers. Each SRAM has its own branch from an
+  early tap of the register tree, so its clock pin is about 40 ps ahead of
+  the registers that drive it. The 256x64 asks 50 ps of setup and hold at
+  every corner, like the 256x128, which is more than a flip-flop's
+  clock-to-output at FF. Hold repair covers the rest.
+- The power grid is that of ``cfar``: rails on M1 and M2, straps up to a mesh
+  on M8 and M9, and the supply pins on M9. Static IR drop is held to 2.5% of
+  each rail with the 32 mW of SRAM power above.
+- The cell rules of ``cfar`` apply, fractional-drive cells and the SLVT
+  share included.
+
+Derivative budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - cells
+     - about 36,000 synthesized (39,000 by the unit split above); ceiling
+       72,000 in the limits
+   * - macro area
+     - 11,236 um² (ten macros)
+   * - core area at 62%
+     - about 28,300 um²
+   * - SRAM power for IR
+     - 4 mW a 256x128, 2 mW a 256x64, 32 mW in all
+   * - static IR drop
+     - 2.5% of each rail
+   * - latency
+     - 40 cycles (39 planned)
+   * - throughput
+     - one pixel a cycle between stalls
+   * - SRAM clock lead
+     - about 40 ps ahead of the driving registers
+   * - scan
+     - eight chains, ``clk`` chains within 10% of each other
+
+Verification at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench is written for two lanes. The derivative's testbench is
+a copy that make patches, changed by someone other than the RTL's author. It
+sets the lane count, reads stalled cycles by the one-lane rule of the
+interface document, counts the counters by pixel, and prints the throughput
+figure below. Every released run (``workload``, ``guards``, ``extremes``,
+``gaps``, ``framing``, ``errors``, ``resets``, ``sweep``, ``registers``,
+``saturated`` and ``version``) runs at one lane, on the RTL and on the
+synthesized and final netlists with our 256x64 model. Coverage and mutants
+run at one lane too.
+
+The throughput figure (``FIGURE pixels_per_lane_cycle``) divides the output
+pixels by the lane count times the cycles from the first output beat to the
+last, less the stalled cycles. A correct design gives 1.0 at either lane
+count, and the workload run must reach 1.0. The released figure divides by
+the cycles with ``m_axis_tready`` high, which cannot fail at one lane because
+the output is idle every other cycle. With ``m_axis_tready`` low in 40% of
+cycles, a lane that idles a cycle after every beat (2/3 pixel a cycle) reads
+about 1.07 there (DR-X1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covered by
+   * - throughput at one lane
+     - workload run; a planted fault that idles the lane a cycle a beat
+       fails the goal
+   * - saturated pixels counted by pixel
+     - saturated run with both, only the even and only the odd pixel of a
+       beat saturated, against the model
+   * - 256x64 model
+     - every run bit-exact on the RTL and the netlists
+   * - released designs unchanged
+     - ``make signoff`` rebuilds release 1.1 to the same final DEF (sha256
+       compared) and passes releases 1.1 and 1.2, the spare base and release
+       1.3; the released RTL files show no change since release 1.1
+
+RTL freeze
+~~~~~~~~~~
+
+Not yet declared.
