@@ -751,3 +751,293 @@ at most 0) will show on the metal ECO's first frozen run.
        unit rows cover (or the report classes cells by cone).
      - Spare report (cluster spread, unit cones); Liberty look-ups at SS
        and FF recorded in runs/spare-base.rst.
+
+Review of the one-lane derivative plan
+--------------------------------------
+
+The derivative ``cfar_x1`` is the release 1.3 detector at one lane, with four
+``fakeram_256x64`` column memories and a rectangular outline. We read the
+plan (One-lane derivative ``cfar_x1``), the interface document (One-lane
+build) and the integration notes (One-lane macro ``cfar_x1``) against the
+requirements, and counted stages and schedules in the released RTL with the
+release 1.2 and 1.3 patches. We also read the released bench, the
+constraints, the flow scripts and the derivative's draft sign-off
+configuration, and looked up the three SRAM abstracts and Liberty models.
+
+We ran only these: ``git diff v1.1 -- rtl/`` (empty), the release 1.2 and
+1.3 RTL patches applied in turn to a copy of ``rtl/`` (both apply cleanly),
+and LEF and Liberty look-ups. No simulation, synthesis or layout of the
+derivative exists yet, so every area, distance and flip-flop count below is
+an estimate from the plan's figures and release 1.2's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 26 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-55
+     - major
+     - The one-lane rule in the interface document (Stalled cycles) gives
+       how many cycles of a low-ready run are stalled, but not which ones.
+       Latency subtracts only the stalled cycles before the cycle in which a
+       beat is first presented. Take beat A held on ``m_axis`` in cycle 0,
+       with beat B entering the skid entry and an input transfer in the same
+       cycle. In cycle 1 the block is stalled and ``m_axis_tready`` is high,
+       so A leaves and B moves up. Cycle 2 is the first unstalled cycle after
+       the transfer, so ``s_axis_tready`` is low in it. The run (cycles 1
+       and 2) is stalled first. B is first presented in cycle 2, so its
+       window ends with cycle 1 and holds that run's one stalled cycle. A
+       bench that puts the unstalled cycle first, as "low in the first
+       unstalled cycle after each transfer" suggests, counts none and reads
+       B's latency one cycle high. The plan gives 39 cycles, or 40 if the
+       operand stage stays, against a bound of 40.
+     - The interface document gives the position. A cycle can be stalled
+       only after a cycle that held a beat on ``m_axis`` (``tvalid`` high,
+       ``tready`` low), because the skid entry fills only behind a held beat
+       and empties only when that beat moves. In each run, the unstalled
+       cycle is the one after a cycle that held no beat. When every cycle of
+       the run follows a held beat, it is the first cycle. The bench marks
+       stalls cycle by cycle by this rule.
+     - Workload run of the derivative's bench on the RTL, with the bench's
+       stall mark compared each cycle with ``u_output``'s stall register by
+       a check bound in for simulation only. The released STALLS check
+       (``stall_count_check``) must pass at one lane. A planted fault in the
+       bench copy that marks the first cycle of each run unstalled must
+       fail that comparison.
+   * - DR-56
+     - major
+     - ``signoff/cfar_x1.toml`` times the derivative with
+       ``constraints/cfar_func.sdc``. Its port file gives the 10% SRAM derate
+       only to ``*/fakeram_256x128`` and ``*/fakeram7_128x64``, so the four
+       ``fakeram_256x64`` macros would be timed at 5%. That is about 11 ps
+       short on their 218 ps clock-to-output, and the stall to
+       column-memory enable is one of the closure paths. The
+       ``fakeram7_128x64`` pattern also matches no cell of the derivative,
+       and the CI flow check fails on a constraint that matches nothing.
+       ``x1/design.json`` names ``constraints/cfar_x1_func.sdc``, which does
+       not exist. The released constraints must stay byte for byte.
+     - The derivative gets its own functional and shift SDC and port file
+       that derate ``fakeram_256x128`` and ``fakeram_256x64``.
+       ``signoff/cfar_x1.toml``, ``x1/design.json`` and the flow settings all
+       name those files.
+     - CI flow check of ``cfar_x1`` with no unmatched constraint. The
+       closure report of ``cfar_x1`` shows the 1.10 late derate on a
+       ``fakeram_256x64`` ``ce_in`` path. Sign-off ``timing`` of
+       ``cfar_x1``.
+   * - DR-57
+     - minor
+     - Without the operand stage, the range unit's window register also
+       drives the digit products. The same flip-flops close the
+       window-sum loop (``window_sum2`` plus ``delta_sum2``, 41 bits, back
+       into itself). Each bit then goes from about 3 loads to about 12: its
+       adder, and both rows of all five digit products spread over the
+       multiplier array. The plan decides from the digit-product stage's
+       slack alone. The window-sum loop can fail after the decision has been
+       taken, because buffering or moving the register toward the
+       multipliers slows the loop. The lane's side pipeline (tag, CUT pixel,
+       mean and mean-log delays, ``side[19]`` table load) must also lose one
+       stage.
+     - The decision at the first placement takes the worst setup slack at
+       SS of both stages, the window-sum loop and the digit products fed
+       from it. The stage goes only if both keep the +21 ps goal. The RTL
+       change shortens the side pipeline with the data.
+     - The run record of the derivative's first placement gives both
+       slacks. Bench runs ``guards`` and ``sweep`` at one lane, bit-exact
+       across a reciprocal change at a frame start.
+   * - DR-58
+     - minor
+     - For ``cfar``, every shape keeps the technology's spacing from the
+       notch (0.031 um on M1 to M3, 0.072 um on M4 to M7, 1.0 um on M8 and
+       M9). That is because the clustering block abuts there with its own
+       metal, which may be of any width. In ``cfar_x1`` the same block abuts
+       the east edge, and the plan carries no such rule there. Rows and
+       straps stay 2.16 um inside, but nothing keeps the router off the
+       outermost M4 to M7 tracks of the margin, within 0.072 um of the
+       edge. The floorplan check measures against the notch only.
+     - The Outline and floorplan section gives the east edge the notch's
+       clearances, with the output pins as the only excused shapes. The
+       router and the ECO stage see the east edge as an obstruction grown
+       by the clearance.
+     - Floorplan check of ``cfar_x1`` against the east edge, on the placed
+       layout in CI and on the final layout. A planted fault with one M4
+       wire 0.05 um from the east edge must fail it.
+   * - DR-59
+     - minor
+     - The plan places spares in the derivative's first layout "by the
+       Spare cells rule" with the TIEHI connected. The released spare stage
+       (``flow/spares.tcl``) cannot do that. It starts from a routed
+       database, fixes cfar's cluster rows at y = 14, 42, 68, 90 and 110 um,
+       keeps 5 um from the notch, and ties every input low with the TIEHI
+       left open. The plan says the derivative uses cfar's stages with its
+       own settings, and a released script stays byte for byte.
+     - The plan names a spare step of the derivative, at placement before
+       routing. Its grid is derived from the derivative's rows, and it wires
+       each TIEHI to one input of the cluster's three NAND2. The spare
+       report runs on the derivative's final DEF.
+     - ``make``'s spare report for ``cfar_x1`` (reach of every type within
+       30 um, 3 loads on every TIEHI, at most 8 on any tie). Sign-off's
+       structure check counts no added cell when a patch takes a TIEHI.
+   * - DR-60
+     - minor
+     - The derivative's budgets hold the ``clk`` chains within 10% of each
+       other. No check judges chain lengths: the floorplan check judges only
+       membership, clock, ends and synchronizer stages. Release 1.2's ECO
+       showed that chains drift after the stitch, when chain 4 grew from
+       2,245 to 2,316.
+     - The derivative's floorplan check fails when the longest ``clk``
+       chain exceeds the shortest by more than 10%. It reports the
+       ``hclk`` chain apart.
+     - Floorplan check of ``cfar_x1`` in CI. A planted fault that moves 200
+       flip-flops from chain 0 to chain 1 must fail it.
+
+Cases that held
+~~~~~~~~~~~~~~~
+
+- Column memories. In every cycle the difference stage holds column c and
+  the update stage holds c-1 or a bubble. The read of c+2 falls on macro
+  c mod 2 and the write of c-1 on the other macro. Columns 510 and 511 read
+  words 0 and 1 of the next line on macros 0 and 1, while 509 and 510 write
+  on 1 and 0. A macro's capture loads only in the cycle after an unstalled
+  read. It holds c+2's word until c+2 leaves the difference stage at least
+  two cycles later, and the next read of that macro is issued on that same
+  edge. A stall gates both the enable and ``read_done``. At full rate each
+  256x64 takes one access a cycle, as each 128x64 does at two lanes.
+- Frame starts. Zeros for rows before a frame come from the beat's row
+  count (``lb_clear_bg`` at row 0, ``keep_*`` in the line buffer). So a
+  word prefetched in the previous frame, or never read after a core reset,
+  is never used. The first beat taken after a reset or flush is a frame
+  start at column 0.
+- Line buffer at one lane. ``read_done_q`` is high only in the cycle after a
+  read. The next beat leaves at least two cycles later, so the phase-0
+  bypass of the leaving-guard word never selects. By then the direct
+  quarters hold the new word, and the pending quarters load from
+  ``pending_q``. Each of the five streams still makes one access in four
+  beats, and each beat makes at most one access per macro
+  (``one_access_a_macro``).
+- Serialisation. The window register holds a beat for two unstalled cycles
+  and loads the next beat on the edge that sends the odd pixel. A stall
+  between the pixels freezes both, with the pairing register. Duplicate
+  load flags on both pixels are harmless. ``config_applied`` is read only
+  in the applying state and staging happens only in the idle state, so the
+  second ``table_load`` and ``config_applied`` a cycle later change nothing.
+- Right edge. Beat 5 of the next line is taken at least 12 cycles after
+  beat 255, and its decisions arrive at cycle 46 (47 with the operand
+  stage). The five edge beats enter by cycle 39 (40), so
+  ``edge_slots_empty`` holds. Under backpressure a burst beat waits only in
+  stalled cycles, because a beat that meets a held one enters the skid
+  entry and stalls the block from the next cycle. The last edge beat's
+  latency therefore stays at 39 (40).
+- Latency table. From the RTL, the window register is at 1 and part,
+  square, difference and update at 2 to 5. Pick, delta and window are at 6
+  to 8, threshold stages 1 to 25 at 9 to 33 (operands 1, digits and groups
+  2 and 3, mean 4, mean squared 5 to 7, variance 8, root 9 to 18, log,
+  index and table 19 to 21, scale x sigma 22 and 23, threshold 24, compare
+  25), and the output register at 34. Releases 1.2 and 1.3 add no stage
+  (1.2 puts saturated bits beside the beat, 1.3 changes only the register
+  file). At one lane the odd pixel adds one cycle, which gives 35 and the
+  last edge beat 40, as in the plan's table.
+- Throughput figure. A correct lane takes 512 unstalled cycles for each
+  line's 512 pixels. The window ends on the fifth right-edge beat, so over
+  M lines it reads M x 512 / (M x 512 - 7) and stays at or above 1.0 unless
+  the last beat waits over 7 unstalled cycles. A lane that idles one cycle
+  a beat reads 0.67. One lost cycle a line fails once the window spans 8
+  lines or more.
+- Counters. The released ``cfar_config`` adds LANES to PIXELS for each beat
+  counted, which is one at one lane. The counters are checked against case
+  files written by the model, so run ``registers`` catches a count of one
+  a beat.
+- Sizing. The macros cover 6 x 1,404.48 + 4 x 702.24 = 11,235.8 um² (LEF
+  16.72 x 84.0 and 16.72 x 42.0 um), and (6,300 + 11,236) / 0.62 =
+  28,284 um², 168.2 um square. At cfar's density at freeze (10,334 um² for
+  57,400 cells, 0.180 um² a cell), 36,000 cells give 28,570 um² (169 um)
+  and 39,000 cells 29,100 um² (171 um). The line buffer needs 124.5 um of
+  the width, and 84 + 21 + 42 = 147 um of the height goes to line buffer,
+  hub and column macros. That leaves about 3,500 um² of rows in each of
+  four regions: the south band, the hub, east of the column macros, and
+  the northeast. The lane's cells (about 55% of the estimate, 3,600 um²)
+  fit the two east regions at about 50%. The register file and
+  configuration cones of release 1.2 (9,350 cells, about 1,600 um²) fit
+  the south band.
+- Pins. The west edge takes 36, the east edge 68 and the south edge 107
+  (86 AHB-Lite, 4 clocks and resets, 17 scan), about 1.6 um a pin on the
+  south edge at 168 um.
+- Stall reach. The 256x64 has ``ce_in`` at the top of its pin edge (y 41.4
+  of 42 um). The farthest enable, on the westmost column macro, lies about
+  151 + 22 = 173 um from the stall register at the middle of the east edge,
+  within the plan's 190 um. In ``cfar`` the copies reach their SRAM
+  enables with +229.6 ps (front) and +287.6 ps (middle) at SS.
+- Scan. Chain 7 holds the ``hclk`` flip-flops, 1,270 with the register map
+  unchanged. All eight chains within 10% would need 8,000 to 9,900 ``clk``
+  flip-flops, against about 11,200 estimated, which one set per domain
+  cannot reach. The plan claims the 10% for the ``clk`` chains only, and
+  the strip split gives them within a few flip-flops of each other. The
+  longest chain falls from 2,316 to about 1,600.
+- TIEHI rule. Three NAND2 inputs go on the TIEHI and 32 inputs on five
+  TIELO cells (40 allowed). A bit set as VERSION's were takes two ones, so
+  a TIEHI serves two more bits (3 + 4 = 7 loads). That is what c05 needed
+  in release 1.3.
+- SRAM timing and IR drop. The three fakeram models have the same internal
+  power tables, 50 ps setup and hold and 218 ps clock-to-output. At the
+  same access rate a 256x64 therefore draws what a 128x64 does, and 2 mW is
+  an upper figure. The column macros' power density falls from 4.2 to
+  2.8 uW/um² (1.5 mW over 361 um² against 2 mW over 702 um²). Those
+  macros held cfar's worst drop, 1.39% on VDD. SRAM power falls from 36 to
+  32 mW.
+- Released design. ``rtl/`` shows no change since release 1.1, and the
+  release 1.2 and 1.3 RTL patches apply in order to a copy.
+
+Plan review findings carried into the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 26 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-X1
+     - major
+     - At one lane the output is idle every other cycle, so the released
+       throughput figure (pixels over cycles with ``m_axis_tready`` high)
+       cannot fail. A lane that idles a cycle after every beat reads about
+       1.07.
+     - The bench divides output pixels by LANES times the cycles from the
+       first to the last output beat, less the stalled cycles.
+     - Workload run at one lane reaching 1.0, and a planted fault that
+       idles the lane a cycle a beat failing the throughput goal. To be run.
+   * - DR-X2
+     - major
+     - A ``generate`` on LANES in the released files renames instances, so
+       release 1.1's final DEF changes and release 1.2's frozen table finds
+       renamed macros. Editing released files also moves the context of the
+       1.2 patch.
+     - The released RTL stays frozen. The derivative is a patch series of
+       its own, applied after the released patches to a copy in
+       ``build/x1/src``.
+     - ``make signoff`` from a clean checkout rebuilds release 1.1 to the
+       same final DEF (sha256) and passes releases 1.1 and 1.2, the spare
+       base and release 1.3. To be run. ``rtl/`` shows no change since
+       release 1.1 (checked with ``git diff v1.1``).
+   * - DR-X3
+     - minor
+     - The saturated bit is kept per lane in each output and skid entry. At
+       one lane a beat with both thresholds clamped adds 1 instead of 2,
+       and 0 when only the even one saturates.
+     - Per-pixel bits sized per pixel of a beat. The even pixel's bit is
+       formed in the pairing register.
+     - A one-lane bench run ``saturated`` with both, only the even and only
+       the odd pixel of a beat saturated, against the model. To be run.
+   * - DR-X4
+     - minor
+     - The kit's ``fakeram_256x64`` model ORs a write into the stored word
+       and drives X while disabled.
+     - The project's own model of the 256x64.
+     - Every bench run at one lane bit-exact on the RTL and on the
+       synthesized and final netlists with that model. To be run.
