@@ -581,3 +581,25 @@ saturated-wrap:
 
 clean:
 	rm -rf $(BUILD)
+
+# DERIVATIVE CFAR_X1 SOURCES
+# The one-lane derivative is release 1.3's sources with its own patch series in x1/, applied after the released
+# patches to a copy under $(X1_BUILD)/src, with every release's case files and the derivative's beside them.
+X1_BUILD := build/x1
+X1_SRC := $(X1_BUILD)/src
+X1_PATCHES := $(METAL_PATCHES) $(wildcard x1/rtl.patch x1/model.patch x1/bench.patch)
+
+.PHONY: x1-src
+x1-src:
+	@rm -rf $(X1_SRC).new && mkdir -p $(X1_SRC).new
+	@cp -r rtl model tb tests sim $(X1_SRC).new/
+	@for patch in $(X1_PATCHES); do \
+	    echo "apply $$patch"; \
+	    patch -d $(X1_SRC).new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	@for cases in eco/cases eco/1.3/cases x1/cases; do \
+	    if [ -d $$cases ]; then cp $$cases/* $(X1_SRC).new/tests/cases/; fi; \
+	done
+	@rm -rf $(X1_SRC) && mv $(X1_SRC).new $(X1_SRC)
+
+X1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("x1/design.json"))["files"]))')
