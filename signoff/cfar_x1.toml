@@ -112,3 +112,14 @@ scheme = "reset"
 from = ["rst_n"]
 reason = "outside pin, asserted asynchronously and released through cfar_reset_sync"
 
+# FAULTS
+# Each damages the derivative's patched RTL in the copy, so that the one-lane bench must catch it.
+[[fault]]
+name = "x1_idle_lane"
+build = "make x1-src && python3 tests/faults/x1_idle_lane.py build/x1/src/rtl/cfar_input.sv"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "x1_even_saturated"
+build = "make x1-src && python3 tests/faults/x1_even_saturated.py build/x1/src/rtl/cfar_output.sv"
+fails = "bench:run/test=pairs"

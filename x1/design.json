@@ -62,7 +62,8 @@
       "test=sweep": "+test=sweep +cases=build/x1/src/tests/cases",
       "test=registers": "+test=registers +cases=build/x1/src/tests/cases",
       "test=saturated": "+test=saturated +cases=build/x1/src/tests/cases",
-      "test=version": "+test=version +cases=build/x1/src/tests/cases"
+      "test=version": "+test=version +cases=build/x1/src/tests/cases",
+      "test=pairs": "+test=pairs +cases=build/x1/src/tests/cases"
     }
   },
   "spec": "doc/interface.rst",
