@@ -15,11 +15,11 @@ gds = "$build/5_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/cfar_func.sdc"]
+sdc = ["constraints/cfar_x1_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cfar_shift.sdc"]
+sdc = ["constraints/cfar_x1_shift.sdc"]
 
 # PORTS
 # The specification names no neighbour, so every port gets the SDC's stand-in: a BUFx4 port buffer and 5 fF.

@@ -11,14 +11,19 @@ foreach group {SEQ INVBUF SIMPLE AO OA} {
 foreach group {INVBUF SIMPLE AO OA} {
     read_liberty [lindex [lsort [glob $liberty/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib*]] 0]
 }
-read_liberty $liberty/fakeram_256x128.lib
-read_liberty $liberty/fakeram7_128x64.lib
+# The derivative names its own top and macros in the environment; the release's are the defaults.
+set top [expr {[info exists ::env(CFAR_TOP)] ? $::env(CFAR_TOP) : "cfar"}]
+set macros [expr {[info exists ::env(CFAR_MACROS)] ? $::env(CFAR_MACROS) : "fakeram_256x128 fakeram7_128x64"}]
+foreach macro $macros {
+    read_liberty $liberty/$macro.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_128x64.lef
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
 source $platform/setRC.tcl
 
 # Every flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4 and the negative-edge and multi-bit flops are barred.
@@ -36,7 +41,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ahb_hresetn}
-read_rtl -top cfar {*}$argv
+read_rtl -top $top {*}$argv
 read_sdc -read_dir /opt/signoff $::env(CFAR_SDC)
 
 # SYNTHESIS
