@@ -603,3 +603,85 @@ x1-src:
 	@rm -rf $(X1_SRC) && mv $(X1_SRC).new $(X1_SRC)
 
 X1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("x1/design.json"))["files"]))')
+
+# DERIVATIVE CFAR_X1 LAYOUT
+# The one-lane derivative is a level of its own, synthesized from the sources that x1-src patches and laid out
+# by the release's stages where they serve. Each stage runs from a copy of flow/ under $(X1_BUILD)/flow, where
+# the stages of flow/x1 replace those of the same name and settings.tcl reads the release's settings and then
+# the derivative's. The released stages find settings.tcl beside themselves, so they run unchanged.
+X1_STAMPS = $(X1_BUILD)/stamps
+X1_FLOW = $(X1_BUILD)/flow
+X1_CONSTRAINTS := constraints/cfar_x1_func.sdc constraints/cfar_x1_shift.sdc constraints/cfar_x1_ports.tcl
+X1_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_NETLIST=$(X1_BUILD)/synth.v CFAR_SDC=constraints/cfar_x1_func.sdc \
+  CFAR_SHIFT_SDC=constraints/cfar_x1_shift.sdc
+X1_SETTINGS := flow/settings.tcl flow/x1/settings.tcl
+X1_SCAN := flow/scan.tcl flow/x1/scan.tcl
+
+X1_INPUTS_floorplan = $(X1_BUILD)/synth.v $(X1_SETTINGS) flow/x1/floorplan.tcl flow/x1/spares.tcl flow/pdn.tcl \
+  flow/drive.tcl $(X1_SCAN) $(X1_CONSTRAINTS)
+X1_INPUTS_place = $(X1_BUILD)/1_floorplan.odb $(X1_SETTINGS) flow/place.tcl $(X1_SCAN) $(X1_CONSTRAINTS)
+X1_INPUTS_cts = $(X1_BUILD)/2_place.odb $(X1_SETTINGS) flow/cts.tcl $(X1_SCAN) $(PNR_HOOKS) $(X1_CONSTRAINTS)
+X1_INPUTS_route = $(X1_BUILD)/3_cts.odb $(X1_SETTINGS) flow/route.tcl $(PNR_HOOKS) $(X1_CONSTRAINTS)
+X1_INPUTS_eco = $(X1_BUILD)/4_route.odb $(X1_SETTINGS) flow/eco.tcl flow/vt.tcl $(PNR_HOOKS) $(X1_CONSTRAINTS)
+X1_INPUTS_final = $(X1_BUILD)/4_eco.odb $(X1_SETTINGS) flow/final.tcl $(PNR_HOOKS) $(X1_CONSTRAINTS)
+
+define x1_stage
+	@mkdir -p $(X1_BUILD)/logs
+	@rm -rf $(X1_FLOW) && mkdir -p $(X1_FLOW)
+	@cp flow/*.tcl $(X1_FLOW)/ && cp flow/x1/*.tcl $(X1_FLOW)/
+	@printf 'source flow/settings.tcl\nsource flow/x1/settings.tcl\n' > $(X1_FLOW)/settings.tcl
+	$(X1_ENV) $(PNR) $(X1_FLOW)/$(1).tcl > $(X1_BUILD)/logs/$(1).log 2>&1 || { tail -40 $(X1_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: x1-synth x1-floorplan x1-place x1-cts x1-route x1-eco x1-final x1-early x1-spare-reach
+ifneq ($(BUILD),$(X1_BUILD))
+$(X1_STAMPS)/%.sum: $$(X1_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(X1_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+x1-floorplan: $(X1_BUILD)/1_floorplan.odb
+x1-place: $(X1_BUILD)/2_place.odb
+x1-cts: $(X1_BUILD)/3_cts.odb
+x1-route: $(X1_BUILD)/4_route.odb
+x1-eco: $(X1_BUILD)/4_eco.odb
+x1-final: $(X1_BUILD)/5_final.gds
+
+# x1-synth renews the patched copy and synthesizes it with the release's script and recipe, with the derivative's
+# top, macros and constraints; the content stamp decides whether synthesis runs again.
+$(X1_BUILD)/synth.v: x1-synth ;
+
+$(X1_BUILD)/1_floorplan.odb: $(X1_STAMPS)/floorplan.sum
+	$(call x1_stage,floorplan)
+
+$(X1_BUILD)/2_place.odb: $(X1_STAMPS)/place.sum
+	$(call x1_stage,place)
+
+$(X1_BUILD)/2_place.def: $(X1_BUILD)/2_place.odb ;
+
+$(X1_BUILD)/3_cts.odb: $(X1_STAMPS)/cts.sum
+	$(call x1_stage,cts)
+
+$(X1_BUILD)/4_route.odb: $(X1_STAMPS)/route.sum
+	$(call x1_stage,route)
+
+$(X1_BUILD)/4_eco.odb: $(X1_STAMPS)/eco.sum
+	$(call x1_stage,eco)
+
+$(X1_BUILD)/5_final.gds: $(X1_STAMPS)/final.sum
+	$(call x1_stage,final)
+
+$(X1_BUILD)/5_final.odb $(X1_BUILD)/5_final.def: $(X1_BUILD)/5_final.gds ;
+endif
+
+# Constraints and taps on the placed layout.
+x1-early: $(X1_BUILD)/2_place.def
+	signoff run signoff/cfar_x1.toml --early $(X1_BUILD)/2_place.def -D build=$(X1_BUILD)
+
+# Reach of every spare type from every logic cell, on the placed layout.
+x1-spare-reach: $(X1_BUILD)/2_place.def
+	python3 scripts/spare_report.py $(X1_BUILD)/2_place.def --report $(X1_BUILD)/reports/spares.rpt
+
+x1-synth: x1-src
+	@CFAR_TOP=cfar_x1 CFAR_MACROS="fakeram_256x128 fakeram_256x64" $(MAKE) --no-print-directory synth \
+	    BUILD=$(X1_BUILD) RTL="$(X1_RTL)" CFAR_SDC=constraints/cfar_x1_func.sdc CONSTRAINTS="$(X1_CONSTRAINTS)"
