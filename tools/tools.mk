@@ -46,19 +46,21 @@ endef
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its working folder, so it runs in the real folder with
 # its inputs one level below. Scan outputs are taken off both designs and scan_en is held low.
+# A derivative names its own top and macros.
+EQUIV_TOP ?= cfar
+EQUIV_MACROS ?= fakeram_256x128 fakeram7_128x64
 EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)) \
-             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
-             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+             $(foreach macro,$(EQUIV_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 define equiv_rule
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@echo "reference and netlist for $(1)"
-	@$(SYNTH) ref --top cfar $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	@$(SYNTH) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@$(call netlist_rule,$(1),$(EQUIV_DIR)/in/net.v)
 	@cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
-	@sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
+	@sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' -e 's|@TOP@|$(EQUIV_TOP)|' \
 	    -e 's|@THREADS@|$(THREADS)|' tools/hooks/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -15 equiv.log; exit $$status
@@ -72,6 +74,8 @@ comma := ,
 # A netlist runs on the kit's cell models without timing. The RTL uses the project's own clock gate model.
 XCHECK_DIR = $(BUILD)/xcheck
 XCHECK_LOG = $(XCHECK_DIR)/$(if $(NETLIST),netlist,rtl).log
+XCHECK_BENCH ?= tests/xcheck_tb.sv
+SIM_MACROS ?= sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
 SEED ?= 1
 
 define xcheck_rule
@@ -79,7 +83,7 @@ define xcheck_rule
 	$(if $(NETLIST),tclsh scripts/xcheck_cells.tcl $(XCHECK_DIR)/cells.v)
 	$(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --top xcheck_tb +seed=$(SEED) \
 	    $(if $(NETLIST),-nospecify $(NETLIST) $(XCHECK_DIR)/cells.v,$(RTL) sim/ICGx2_ASAP7_75t_L.sv) \
-	    sim/fakeram_256x128.sv sim/fakeram7_128x64.sv tests/xcheck_tb.sv > $(XCHECK_LOG) 2>&1; \
+	    $(SIM_MACROS) $(XCHECK_BENCH) > $(XCHECK_LOG) 2>&1; \
 	    status=$$?; grep -h "^XCHECK\|^ERROR\|error:" $(XCHECK_LOG) | tail -25; \
 	    [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(XCHECK_LOG)
 endef
@@ -88,6 +92,7 @@ endef
 # The chains are traced in the router, which also writes a database or DEF out as the netlist to simulate.
 SCAN_SHIFT_DIR = $(BUILD)/scan_shift
 SCAN_SHIFT_NETLIST = $(if $(filter %.v,$(NETLIST)),$(NETLIST),$(SCAN_SHIFT_DIR)/netlist.v)
+SCAN_SHIFT_BENCH ?= tests/scan_shift_tb.sv
 
 define scan_shift_rule
 	@mkdir -p $(SCAN_SHIFT_DIR)
@@ -97,7 +102,7 @@ define scan_shift_rule
 	tclsh scripts/xcheck_cells.tcl $(SCAN_SHIFT_DIR)/cells.v
 	$(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --top scan_shift_tb -nospecify +seed=$(SEED) \
 	    -f $(SCAN_SHIFT_DIR)/chains.f $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/cells.v \
-	    sim/fakeram_256x128.sv sim/fakeram7_128x64.sv tests/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
+	    $(SIM_MACROS) $(SCAN_SHIFT_BENCH) > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
 	    status=$$?; grep -h "^SCAN SHIFT\|^ERROR\|error:" $(SCAN_SHIFT_DIR)/shift.log | tail -25; \
 	    [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT_DIR)/shift.log
 endef
@@ -112,20 +117,23 @@ define wrap_rule
 endef
 
 # LANE COUNT AT ELABORATION
-# Two lanes must elaborate; one and three must stop with the top's own message.
+# The supported lane count must elaborate, and every other one must stop with the top's own message.
 LANES_DIR = $(BUILD)/lanes
-ELAB_MODELS = sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
+LANES_TOP ?= cfar
+LANES_SUPPORTED ?= 2
+LANES_REFUSED ?= 1 3
+ELAB_MODELS = sim/ICGx2_ASAP7_75t_L.sv $(SIM_MACROS)
 
 define lanes_rule
 	@mkdir -p $(LANES_DIR)
 	@failed=0; \
-	for lanes in 2 1 3; do \
-	    $(SYNTH) elab --top cfar -G LANES=$$lanes -o $(LANES_DIR)/elab_$$lanes.v $(RTL) $(ELAB_MODELS) \
+	for lanes in $(LANES_SUPPORTED) $(LANES_REFUSED); do \
+	    $(SYNTH) elab --top $(LANES_TOP) -G LANES=$$lanes -o $(LANES_DIR)/elab_$$lanes.v $(RTL) $(ELAB_MODELS) \
 	        > $(LANES_DIR)/elab_$$lanes.log 2>&1; \
 	    status=$$?; \
-	    if [ $$lanes -eq 2 ]; then \
-	        if [ $$status -eq 0 ]; then echo "PASS LANES = 2 elaborates"; \
-	        else echo "FAIL LANES = 2 stops at elaboration (exit $$status)"; failed=1; fi; \
+	    if [ $$lanes -eq $(LANES_SUPPORTED) ]; then \
+	        if [ $$status -eq 0 ]; then echo "PASS LANES = $(LANES_SUPPORTED) elaborates"; \
+	        else echo "FAIL LANES = $(LANES_SUPPORTED) stops at elaboration (exit $$status)"; failed=1; fi; \
 	    elif [ $$status -ne 0 ] && grep -q "LANES = $$lanes is not supported" $(LANES_DIR)/elab_$$lanes.log; then \
 	        echo "PASS LANES = $$lanes stops: $$(grep -o "LANES = $$lanes is not supported[^(]*" $(LANES_DIR)/elab_$$lanes.log | head -1)"; \
 	    else echo "FAIL LANES = $$lanes: exit $$status without the unsupported-lanes message"; failed=1; fi; \
