@@ -685,3 +685,97 @@ x1-spare-reach: $(X1_BUILD)/2_place.def
 x1-synth: x1-src
 	@CFAR_TOP=cfar_x1 CFAR_MACROS="fakeram_256x128 fakeram_256x64" $(MAKE) --no-print-directory synth \
 	    BUILD=$(X1_BUILD) RTL="$(X1_RTL)" CFAR_SDC=constraints/cfar_x1_func.sdc CONSTRAINTS="$(X1_CONSTRAINTS)"
+
+# DERIVATIVE CFAR_X1 CHECKS
+# The project's own checks on the one-lane layout, through the release's rules with the derivative's top, macros,
+# constraints and settings. The benches instantiate cfar, so x1/checks.patch makes copies for cfar_x1 under
+# $(X1_CHECKS).
+X1_CHECKS = $(X1_BUILD)/checks
+X1_MACROS := fakeram_256x128 fakeram_256x64
+X1_LAST_DESIGN = $(lastword $(X1_BUILD)/synth.v $(wildcard $(X1_BUILD)/1_floorplan.odb $(X1_BUILD)/2_place.odb \
+                 $(X1_BUILD)/3_cts.odb $(X1_BUILD)/4_route.odb $(X1_BUILD)/4_eco.odb $(X1_BUILD)/5_final.odb))
+X1_SUB = CFAR_TOP=cfar_x1 CFAR_MACROS="$(X1_MACROS)" CFAR_LEVEL=cfar_x1 CFAR_LEVEL_SETTINGS=flow/x1/settings.tcl \
+  $(MAKE) --no-print-directory BUILD=$(X1_BUILD) RTL="$(X1_RTL)" CFAR_SDC=constraints/cfar_x1_func.sdc \
+  CFAR_SHIFT_SDC=constraints/cfar_x1_shift.sdc SIM_MACROS="$(X1_MACROS:%=sim/%.sv)" \
+  XCHECK_BENCH=$(X1_CHECKS)/tests/xcheck_tb.sv SCAN_SHIFT_BENCH=$(X1_CHECKS)/tests/scan_shift_tb.sv \
+  LANES_TOP=cfar_x1 LANES_SUPPORTED=1 LANES_REFUSED="2 3"
+X1_FLOORPLAN_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_SDC=constraints/cfar_x1_func.sdc
+
+.PHONY: x1-checks x1-benches x1-xcheck x1-scan-shift x1-vt-share x1-check-flow x1-closure x1-clock-tree x1-lanes \
+  x1-floorplan-check x1-check-floorplan x1-reach x1-equiv
+
+x1-checks:
+	@mkdir -p $(X1_BUILD)/logs
+	@status=0; \
+	$(MAKE) --no-print-directory x1-xcheck || status=1; \
+	$(MAKE) --no-print-directory x1-scan-shift || status=1; \
+	$(MAKE) --no-print-directory x1-vt-share || status=1; \
+	$(X1_SUB) check-flow || status=1; \
+	$(MAKE) --no-print-directory x1-closure || status=1; \
+	$(MAKE) --no-print-directory x1-clock-tree || status=1; \
+	$(MAKE) --no-print-directory x1-lanes || status=1; \
+	$(MAKE) --no-print-directory x1-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory x1-reach || status=1; \
+	exit $$status
+
+x1-benches:
+	@rm -rf $(X1_CHECKS)/tests && mkdir -p $(X1_CHECKS)/tests
+	@cp tests/xcheck_tb.sv tests/scan_shift_tb.sv $(X1_CHECKS)/tests/
+	@patch -d $(X1_CHECKS) -p1 --no-backup-if-mismatch -s < x1/checks.patch
+
+x1-xcheck: x1-benches
+	@status=0; \
+	$(X1_SUB) xcheck || status=1; \
+	$(X1_SUB) xcheck NETLIST=$(X1_BUILD)/synth.v || status=1; \
+	exit $$status
+
+x1-scan-shift: x1-benches
+	@$(X1_SUB) scan-shift NETLIST=$(X1_BUILD)/5_final.def
+
+x1-vt-share:
+	@$(X1_SUB) vt-share DB=$(X1_BUILD)/5_final.odb
+
+x1-closure:
+	@mkdir -p $(X1_BUILD)/logs
+	@$(X1_SUB) closure
+
+x1-clock-tree:
+	@$(X1_SUB) clock-tree
+
+x1-lanes:
+	@$(X1_SUB) lanes
+
+# The floorplan and scan check reads the layout alone and needs no build step, so that a planted fault can run it
+# on a damaged copy. DB=path checks another database.
+x1-floorplan-check:
+	@mkdir -p $(X1_BUILD)/logs
+	$(X1_FLOORPLAN_ENV) CFAR_CHECK_DB=$(or $(DB),$(X1_BUILD)/5_final.odb) $(PNR) scripts/check_floorplan_x1.tcl \
+	    > $(X1_BUILD)/logs/check_floorplan_x1.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|Floorplan check)" $(X1_BUILD)/logs/check_floorplan_x1.log; \
+	    grep -q "^Floorplan check: all passed" $(X1_BUILD)/logs/check_floorplan_x1.log && [ $$status -eq 0 ]
+
+x1-reach:
+	@mkdir -p $(X1_BUILD)/reports
+	python3 scripts/spare_report.py $(X1_BUILD)/5_final.def --report $(X1_BUILD)/reports/spares_final.rpt
+
+# CI steps, which follow the layout steps and build nothing themselves. The flow check takes the last stage that
+# the layout reached, and the floorplan check the placed one.
+x1-check-flow:
+	@mkdir -p $(X1_BUILD)/logs
+	@$(X1_SUB) check-flow CFAR_CHECK_STAGE=$(or $(basename $(notdir $(lastword $(wildcard $(X1_BUILD)/4_route.odb \
+	    $(X1_BUILD)/4_eco.odb $(X1_BUILD)/5_final.odb)))),4_route)
+
+x1-check-floorplan:
+	@$(MAKE) --no-print-directory x1-floorplan-check DB=$(X1_BUILD)/2_place.odb
+
+# The last database that the layout reached is proved against the derivative's RTL.
+x1-equiv: $(X1_BUILD)/synth.v
+	@$(MAKE) --no-print-directory x1-equiv-proof
+
+.PHONY: x1-equiv-proof
+x1-equiv-proof: BUILD = $(X1_BUILD)
+x1-equiv-proof: RTL = $(X1_RTL)
+x1-equiv-proof: EQUIV_TOP = cfar_x1
+x1-equiv-proof: EQUIV_MACROS = $(X1_MACROS)
+x1-equiv-proof:
+	$(call equiv_rule,$(X1_LAST_DESIGN))

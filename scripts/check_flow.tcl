@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(CFAR_LEVEL_SETTINGS)]} {
+  source $::env(CFAR_LEVEL_SETTINGS)
+}
 source $::env(CFAR_PNR_HOOKS)
 
 set stage [expr {[info exists ::env(CFAR_CHECK_STAGE)] ? $::env(CFAR_CHECK_STAGE) : "5_final"}]
@@ -12,7 +15,9 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set failures 0
 
-# Items that signoff/pending lists may fail here without failing the gate.
+# Items that signoff/pending lists may fail here without failing the gate. A derivative's items carry its own
+# level name.
+set level [expr {[info exists ::env(CFAR_LEVEL)] ? $::env(CFAR_LEVEL) : "cfar"}]
 set pending {}
 set pending_file [file join [file dirname [info script]] .. signoff pending]
 if {[file exists $pending_file]} {
@@ -49,10 +54,10 @@ foreach inst [$block getInsts] {
     lappend misplaced [$inst getName]
   }
 }
-judge [expr {[llength $misplaced] == 0}] cfar:macros "every macro placed inside the die ([llength $misplaced] outside: [lrange $misplaced 0 4])"
+judge [expr {[llength $misplaced] == 0}] $level:macros "every macro placed inside the die ([llength $misplaced] outside: [lrange $misplaced 0 4])"
 
 set illegal [catch {check_placement} message]
-judge [expr {!$illegal}] cfar:placement "placement legal"
+judge [expr {!$illegal}] $level:placement "placement legal"
 
 # SUPPLIES
 set unconnected {}
@@ -64,7 +69,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-judge [expr {[llength $unconnected] == 0}] cfar:grid "every supply pin on a supply net ([llength $unconnected] open: [lrange $unconnected 0 4])"
+judge [expr {[llength $unconnected] == 0}] $level:grid "every supply pin on a supply net ([llength $unconnected] open: [lrange $unconnected 0 4])"
 
 # ROUTING
 set unrouted {}
@@ -79,7 +84,7 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-judge [expr {[llength $unrouted] == 0}] cfar:routing "every signal net routed ([llength $unrouted] unrouted: [lrange $unrouted 0 4])"
+judge [expr {[llength $unrouted] == 0}] $level:routing "every signal net routed ([llength $unrouted] unrouted: [lrange $unrouted 0 4])"
 
 # Both router reports count every marker, including those against the notch's
 # obstructions. A line of either report that is not part of a marker fails it.
@@ -99,7 +104,7 @@ foreach drc_report [list $report_dir/4_route_drc.rpt $report_dir/4_eco_drc.rpt] 
     }
   }
   set state [expr {[file exists $drc_report] ? "present with $markers violations ($unread lines unread)" : "missing"}]
-  judge [expr {[file exists $drc_report] && $markers == 0 && $unread == 0}] cfar:routing \
+  judge [expr {[file exists $drc_report] && $markers == 0 && $unread == 0}] $level:routing \
     "router DRC report [file tail $drc_report] $state"
 }
 
@@ -107,7 +112,7 @@ foreach drc_report [list $report_dir/4_route_drc.rpt $report_dir/4_eco_drc.rpt] 
 extract_for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 foreach {kind check} {max setup min hold} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
-  judge [expr {$slack >= 0.0}] cfar:slack [format "worst %s slack over the corners %.2f ps" $check $slack]
+  judge [expr {$slack >= 0.0}] $level:slack [format "worst %s slack over the corners %.2f ps" $check $slack]
 }
 
 if {$failures > 0} {

@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(CFAR_LEVEL_SETTINGS)]} {
+  source $::env(CFAR_LEVEL_SETTINGS)
+}
 source $::env(CFAR_PNR_HOOKS)
 set_thread_count $threads
 

@@ -1,6 +1,8 @@
 set design $::env(CFAR_NETLIST)
 set chains_file $::env(CFAR_CHAINS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set top [expr {[info exists ::env(CFAR_TOP)] ? $::env(CFAR_TOP) : "cfar"}]
+set macros [expr {[info exists ::env(CFAR_MACROS)] ? $::env(CFAR_MACROS) : "fakeram_256x128 fakeram7_128x64"}]
 
 # DESIGN
 # A database or DEF is written out as a netlist for the simulation.
@@ -11,13 +13,14 @@ if {[string match *.odb $design]} {
   foreach flavour {R L SL SRAM} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
-  read_lef $platform_dir/lef/fakeram_256x128.lef
-  read_lef $platform_dir/lef/fakeram7_128x64.lef
+  foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
   if {[string match *.def $design]} {
     read_def $design
   } else {
     read_verilog $design
-    link_design cfar
+    link_design $top
   }
 }
 if {![string match *.v $design]} {

@@ -123,3 +123,182 @@ fails = "bench:run/test=workload"
 name = "x1_even_saturated"
 build = "make x1-src && python3 tests/faults/x1_even_saturated.py build/x1/src/rtl/cfar_output.sv"
 fails = "bench:run/test=pairs"
+
+# The reset check runs on sources that x1-src makes again, damaged in the copy.
+[[fault]]
+name = "x1_xcheck_output_valid_reset"
+build = "make x1-src && python3 tests/faults/x1_output_valid_reset.py build/x1/src/rtl/cfar_output.sv"
+command = "make x1-xcheck"
+says = "XCHECK FAIL"
+needs = ["build/x1/synth.v"]
+
+[[fault]]
+name = "x1_lanes_guard_two_lanes"
+build = "make x1-src && python3 tests/faults/x1_lanes_guard.py build/x1/src/rtl/cfar.sv"
+command = "make x1-lanes"
+says = "LANES CHECK FAIL"
+
+# The build damages the copy's final layout in place, so that the same command passes on a clean copy.
+[[fault]]
+name = "x1_scan_shift_swapped_inputs"
+build = "tclsh tests/faults/scan_swap.tcl build/x1/5_final.def build/x1/5_final.def"
+command = "make x1-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/x1/5_final.def"]
+
+[[fault]]
+name = "x1_clock_tree_open_hclk"
+build = "make plant DB=build/x1/5_final.odb SCRIPT=tests/faults/open_hclk_port.tcl"
+command = "make x1-clock-tree"
+says = "clock hclk has no net at its source"
+needs = ["build/x1/5_final.odb"]
+
+[[fault]]
+name = "x1_flow_router_marker"
+build = "tclsh tests/faults/router_marker.tcl build/x1/reports/4_eco_drc.rpt"
+command = "make x1-check-flow"
+says = "FLOW CHECK FAIL"
+needs = ["build/x1/5_final.odb", "build/x1/reports/4_route_drc.rpt", "build/x1/reports/4_eco_drc.rpt"]
+
+[[fault]]
+name = "x1_closure_sram_as_register"
+patch = "tests/faults/closure_sram_as_register.patch"
+command = "make x1-closure"
+says = "endpoint is an SRAM pin, not a register data pin"
+needs = ["build/x1/5_final.odb"]
+
+# One cluster left out of the final DEF puts the cells around its grid point out of the spares' reach.
+[[fault]]
+name = "x1_spare_cluster_missing"
+build = "python3 tests/faults/spare_drop_cluster.py build/x1/5_final.def c10"
+command = "make x1-reach"
+says = "SPARE REACH FAIL"
+needs = ["build/x1/5_final.def"]
+
+# The floorplan and scan check of the rectangle. Each build damages the copy's placed database, or its final one
+# for the wiring, in place. The start utilization reads the synthesized netlist beside it.
+[[fault]]
+name = "x1_floorplan_turned_column_macro"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_turn_column_macro.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL 4 of 4 fakeram_256x64 macros upright in pairs"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_line_buffer_clock_away"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_flip_line_buffer.tcl"
+command = "make x1-check-floorplan"
+says = "1 with the clock pin away from the hub"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_short_hub"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_raise_column_macros.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL column macros at the west edge below the line buffer"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_macro_off_grid"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_off_grid_macro.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL fakeram_256x128 macros on the row grid (1 off the grid)"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_pin_wrong_edge"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_pin_wrong_edge.tcl"
+command = "make x1-check-floorplan"
+says = "1 misplaced: m_axis_tvalid"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_unplaced_pin"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_unplaced_pin.tcl"
+command = "make x1-check-floorplan"
+says = "0 without an edge, 1 unplaced"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_unbalanced_chain"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_unbalanced_chain.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL chains from"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_cross_domain_chain"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_cross_domain_chain.tcl"
+command = "make x1-check-floorplan"
+says = "in the order clk then hclk then clk"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_tiehi_open"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_tiehi_open.tcl"
+command = "make x1-check-floorplan"
+says = "1 unconnected: c05"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_loose_spare"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_loose_spare.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL every spare cell fixed and dont_touch (1 not)"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_cell_over_macro"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_cell_over_macro.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL 1 cells over a macro"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_cell_in_halo"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_cell_in_halo.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL 1 cells inside the 1.0 um macro halo"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_untapped_row"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_untapped_row.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL 1 of 627 rows without a TAPCELL"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_placed_utilization"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_extra_cells.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL placed utilization"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_start_utilization"
+build = "python3 tests/faults/x1_netlist_growth.py build/x1/synth.v"
+command = "make x1-check-floorplan"
+says = "FAIL start utilization"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_moved_outline"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_grow_outline.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL die"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_notch_blockage"
+build = "make plant DB=build/x1/2_place.odb SCRIPT=tests/faults/x1_notch_blockage.tcl"
+command = "make x1-check-floorplan"
+says = "FAIL rectangle without a notch"
+needs = ["build/x1/2_place.odb", "build/x1/synth.v"]
+
+[[fault]]
+name = "x1_floorplan_signal_on_m8"
+build = "make plant DB=build/x1/5_final.odb SCRIPT=tests/faults/x1_signal_on_m8.tcl"
+command = "make x1-floorplan-check"
+says = "FAIL 1 signal nets wired above M7"
+needs = ["build/x1/5_final.odb", "build/x1/synth.v"]

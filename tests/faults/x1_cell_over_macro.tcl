@@ -1,0 +1,19 @@
+# deliberate test bug: one logic cell is moved onto the middle of a column
+# macro.
+read_db $::env(CFAR_DB)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
+    $inst setLocation $x $y
+    break
+  }
+}
+write_db $::env(CFAR_DB)
