@@ -20,7 +20,7 @@ include tools/tools.mk
 .PHONY: tools all synth floorplan place cts route eco final views picture signoff early equiv ci model cases clean FORCE
 .DEFAULT_GOAL := final
 
-all: final views eco-final eco-views metal-final metal-views
+all: final views eco-final eco-views metal-final metal-views x1-final
 
 # STAGE INPUTS
 INPUTS_synth := design.json $(RTL) tools/synth.tcl $(CONSTRAINTS)
@@ -157,6 +157,9 @@ signoff: final views
 	$(MAKE) metal-final metal-layers || status=1; \
 	signoff run signoff/cfar_metal.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) metal-checks || status=1; \
+	$(MAKE) x1-final || status=1; \
+	signoff run signoff/cfar_x1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) x1-checks || status=1; \
 	exit $$status
 
 early: place
@@ -175,7 +178,8 @@ cases:
 # Each step runs in turn and is counted; a layout step that fails stops the steps that need its database.
 CI_STEPS := model cases lanes ci-signoff place early final check-flow equiv check-floorplan \
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
-  saturated-wrap metal-check-flow metal-equiv
+  saturated-wrap metal-check-flow metal-equiv x1-ci-signoff x1-place x1-early x1-route x1-check-flow \
+  x1-check-floorplan x1-equiv
 
 ci: tools
 	@passed=0; failed=0; \
@@ -183,7 +187,7 @@ ci: tools
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; \
-	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout) break;; esac; fi; \
+	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout|x1-place|x1-route) break;; esac; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -779,3 +783,15 @@ x1-equiv-proof: EQUIV_TOP = cfar_x1
 x1-equiv-proof: EQUIV_MACROS = $(X1_MACROS)
 x1-equiv-proof:
 	$(call equiv_rule,$(X1_LAST_DESIGN))
+
+# DERIVATIVE CFAR_X1 SIGN-OFF AND CI
+# Sign-off of the derivative's lock, design and bench, with coverage and mutants from its RTL freeze on.
+.PHONY: x1-ci-signoff x1-picture
+x1-ci-signoff: x1-src
+	signoff run signoff/cfar_x1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-x1-ci
+
+# The picture of the derivative's final layout.
+x1-picture: x1-final
+	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(X1_BUILD) CFAR_PICTURE=$(X1_BUILD)/picture_large.png \
+	    openroad -exit -no_splash $(X1_FLOW)/picture.tcl
+	magick $(X1_BUILD)/picture_large.png -resize 520x520 -strip doc/images/cfar_x1_layout.png

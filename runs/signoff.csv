@@ -60,3 +60,15 @@ cfar_spare,setup_slack_ns,0.029732
 cfar_spare,synth_cells,59430
 cfar_spare,timed_endpoints,71872
 cfar_spare,wire_length_um,420705
+cfar_x1,bench_latency_cycles,40
+cfar_x1,bench_pixels_per_lane_cycle,1.0003
+cfar_x1,excepted_endpoints,4915
+cfar_x1,exceptions,9
+cfar_x1,hold_slack_ns,0.007189
+cfar_x1,max_delays_ns,5.7092
+cfar_x1,period_ns,0.7092
+cfar_x1,power_mw,101.886
+cfar_x1,setup_slack_ns,0.032297
+cfar_x1,synth_cells,37829
+cfar_x1,timed_endpoints,51852
+cfar_x1,wire_length_um,316478
