@@ -1041,3 +1041,70 @@ Plan review findings carried into the derivative
      - The project's own model of the 256x64.
      - Every bench run at one lane bit-exact on the RTL and on the
        synthesized and final netlists with that model. To be run.
+
+Status at the derivative's RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What ran for each row by the RTL freeze (the plan, section RTL freeze), and
+what did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Status
+   * - DR-55
+     - Partly covered. The one-lane bench reads stalled cycles from the
+       ports by the rule of the interface document and corrects a guess a
+       few cycles later; in the workload run the 831 stalled cycles it
+       reads equal STALLS, and every run measures latency 40. The
+       cycle-by-cycle comparison with ``u_output``'s stall register was
+       not built, since sign-off's bench may not reach inside the design,
+       and the planted bench fault for it does not exist. Open.
+   * - DR-56
+     - Done. ``constraints/cfar_x1_func.sdc``, ``cfar_x1_shift.sdc`` and
+       ``cfar_x1_ports.tcl`` derate both macro types; the sign-off
+       configuration, the design description and the flow name them.
+       Sign-off's ``sdc``, ``constrained``, ``exceptions`` and ``slack``
+       passed on the first whole run. The derate on a 256x64 enable path
+       in the closure report was not looked at.
+   * - DR-57
+     - Done as a decision: without the operand stage the digit products
+       kept +45.6 ps and the window-sum loop +62.7 ps at placement, but the
+       placement missed the aim in the column unit, so the stage stays
+       (run record of the derivative's first pass). The reciprocal-change
+       runs that the removal would need do not apply.
+   * - DR-58
+     - Partly covered. The derivative's floorplan keeps each layer's notch
+       clearance along the east edge during the grid, routing and repair
+       (output pins on M4 excepted); on the final layout signal wires stay
+       1.80 um and power 2.02 um from the edge. The floorplan check does not
+       measure the east edge, and the planted M4 wire was not built. Open.
+   * - DR-59
+     - Done but for the last case. The derivative's spare step places 29
+       clusters before global placement, fixed and dont_touch, with each
+       TIEHI on the first NAND2 of its cluster (one load, not three); the
+       spare report passes (reach at most 28.6 um, at most 8 loads a tie),
+       and the floorplan check fails on the planted fault
+       ``x1_tiehi_open``. That sign-off counts no added cell when a change
+       takes a connected TIEHI is untested until a metal-only change of
+       ``cfar_x1``.
+   * - DR-60
+     - Done. The floorplan check prints every chain's length and fails when
+       the eight chains are more than 10% apart; planted fault
+       ``x1_unbalanced_chain`` (1,228 against 1,828) fails it.
+   * - DR-X1
+     - Done. Workload run at one lane: 1.0003. Planted fault
+       ``x1_idle_lane`` fails the workload run at 0.7245.
+   * - DR-X2
+     - ``rtl/`` shows no change since release 1.1 (``git diff v1.1 --
+       rtl/`` is empty). The clean-checkout ``make signoff`` is recorded in
+       runs/release-1.3-with-x1.rst.
+   * - DR-X3
+     - Done. Run ``pairs`` at one lane: 504 beats left with both, 26 with
+       only the even and 30 with only the odd pixel saturated, against the
+       model. Planted fault ``x1_even_saturated`` fails it.
+   * - DR-X4
+     - Done. All twelve bench runs pass on the RTL, and sign-off's
+       ``gatesim`` (24 of 24) on the synthesized and final netlists, with
+       the project's 256x64 model.

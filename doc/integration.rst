@@ -102,9 +102,10 @@ not a drop-in for ``cfar``, because its outline differs.
   decides one pixel a cycle, with the same latency bound of 40 cycles. The
   interface document's section One-lane build gives the differences.
 - Outline: a rectangle without a notch, with the clustering block abutting
-  its east edge. Its size is fixed at the derivative's RTL freeze from its
-  first synthesis. The plan estimates a core of about 28,300 um² (about
-  168 um square) and a die of about 172 um square.
+  its east edge. It was fixed at the derivative's RTL freeze from its first
+  synthesis: a die of 173.286 x 173.610 um and a core of 168.966 x
+  169.290 um. Our metal keeps the released notch edge's clearances from the
+  east edge on every layer, except the output pins on M4.
 - Pins: the input stream on the west edge, the output stream at the middle
   of the east edge, and AHB-Lite, clocks, resets and scan on the south edge.
   Signals route on M1 to M7.
@@ -116,8 +117,10 @@ not a drop-in for ``cfar``, because its outline differs.
 - Clocks, resets and budgets: as for ``cfar`` (Clocks and resets below).
   Its clock trees are its own, so its insertion delays come with its
   release and are not balanced against ``cfar``.
-- Scan: eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, as in
-  ``cfar``. The chain lengths come with its release.
+- Scan: eight chains of 1,528 flip-flops at the RTL freeze. Chains 0 to 6
+  are on ``clk``; chain 7 starts with 258 ``clk`` flip-flops and ends with the
+  1,270 ``hclk`` ones, so in shift mode both clock ports take the tester's
+  clock, as in ``cfar``, and ``scan_out[7]`` is timed against ``hclk``.
 
 No view of ``cfar_x1`` exists yet. Its release will bring the same set as
 ``cfar`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC), with the

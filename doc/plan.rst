@@ -1119,6 +1119,11 @@ with no margin, so we plan one stage less:
   digit-product stage fed straight from the window register, and is
   recorded in that run's record and under RTL freeze below. If the stage
   stays, latency is 40.
+- At the first placement the stage stayed (RTL freeze below): without it
+  the digit products and the window-sum loop kept +45.6 and +62.7 ps, but
+  the placements missed the placed-timing aim in the column unit (-196.1
+  and -77.2 ps), where the committed RTL placed at +8.1 ps. Latency is
+  therefore 40 cycles at the right edge and 35 in the interior.
 
 Stall and broadcast
 ~~~~~~~~~~~~~~~~~~~
@@ -1220,8 +1225,9 @@ clusters (525 cells, about 57 um² of cell area), an estimate until the
 floorplan is fixed.
 
 One rule differs. Each cluster's TIEHI is connected in the base layout,
-where it drives one input of each of the cluster's three NAND2 spares, whose
-other input stays on a TIELO. Sign-off counts a tie cell that had no
+where it drives one input of the cluster's first NAND2 spare, whose other
+input stays on a TIELO; the other two NAND2 spares have both inputs on a
+TIELO. Sign-off counts a tie cell that had no
 connection in the base as an added cell, so in release 1.3 a patch could not
 take its logic one from the TIEHI (see Release 1.3 VERSION). With the TIEHI
 connected, a patch takes its one from that net, and a NAND2 used as an
@@ -1231,10 +1237,15 @@ Scan, clocks and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The scan ports keep their widths. Chains are stitched by location after
-  global placement, one set per clock domain, so no chain needs a lockup
-  latch: chains 0 to 6 hold ``clk`` flip-flops and chain 7 the ``hclk``
-  ones. The ``clk`` chains are balanced within 10% of each other (about
-  1,600 flip-flops each on the estimate).
+  global placement. With one set a clock domain the ``hclk`` chain (1,270
+  flip-flops) and seven ``clk`` chains (about 1,564 each) would stay 23%
+  apart, so chains 0 to 6 hold ``clk`` flip-flops and chain 7 takes the
+  ``clk`` flip-flops left over ahead of the ``hclk`` ones. All eight are
+  balanced within 10% (1,528 each at the RTL freeze). The one link from
+  ``clk`` to ``hclk`` runs from the later tree to the earlier one and needs
+  no lockup latch; the shift-mode constraints time its hold, which the
+  ``clk`` to ``hclk`` exception leaves in for the scan inputs of the
+  ``hclk`` registers.
 - One tree from ``clk`` on the south edge drives the core registers, and one
   from ``hclk`` the fabric registers. Each SRAM has its own branch from an
   early tap of the register tree, so its clock pin is about 40 ps ahead of
@@ -1318,4 +1329,13 @@ about 1.07 there (DR-X1).
 RTL freeze
 ~~~~~~~~~~
 
-Not yet declared.
+The derivative's RTL is frozen at commit 33a9836: the patch series of
+x1/ (RTL patch sha256 918aa266...) on the sources of release 1.3, with the
+released stage count, so latency is 40 cycles at the right edge and 35 in
+the interior. Its first whole sign-off run (commit 7d30642, the same RTL)
+passed every check that judges the design and failed only the record of the
+new level, whose figures were then recorded. The outline was sized from the
+first synthesis (37,847 cells; 6,497 um² after the scan swap and 11,236 um²
+of macros need 28,602 um² of core at 62%) and is fixed at a die of
+173.286 x 173.610 um and a core of 168.966 x 169.290 um. A later RTL change
+needs a reason from a report, a review or a failing test.

@@ -45,3 +45,12 @@ spare-base-review-signoff-partial,c9f30d5-dirty,signoff-partial,29.7,0.0,6.0,,0,
 metal-only-eco-signoff-working,79594fa,signoff,29.7,0.0,6.3,0,0,10419,59450
 release-1.3-spare-base,da01b24,signoff,29.7,0.0,6.0,0,0,10419,59430
 release-1.3,da01b24,signoff,29.7,0.0,6.3,0,0,10419,59450
+x1-synth-1,57e12d64-patch,synth,-73.0,,,,,,37847
+x1-place-1,57e12d64-patch,place,-126.4,,,,,,
+x1-place-2,57e12d64-patch,place,-235.7,,,,,,
+x1-place-3,2ca9edc,place,8.1,0.0,,,,,37839
+x1-place-stage-removed,2ca9edc-dirty,place,-196.1,,,,,,37638
+x1-place-stage-removed-selects,2ca9edc-dirty,place,-77.2,,,,,,37524
+x1-route-1,2ca9edc,route,15.9,0.0,,4,0,,
+x1-final-1,2ca9edc,final,23.8,0.0,8.1,4,0,7033,37839
+x1-signoff-1,7d30642,signoff,32.3,0.0,7.2,,0,7033,37829

@@ -68,6 +68,33 @@ rebuilds all of them from the committed files and signs each one off.
 - **Release 1.0** (commit 53f12e8, tag `v1.0`) is the first signed-off
   layout (`runs/release-1.0.rst`).
 
+## One-lane derivative `cfar_x1`
+
+`cfar_x1` is the same detector at one lane, hardened as a macro of its own:
+the release 1.3 sources with the patch series in `x1/` applied to a copy,
+four 256x64 column macros in place of the eight 128x64, ten SRAMs in all, and
+a rectangle of 173.286 x 173.610 um with the input stream on the west edge
+and the output stream on the east edge (plan, section One-lane derivative).
+Its RTL is frozen at commit 33a9836 (plan, RTL freeze). The first whole
+sign-off run (`signoff/cfar_x1.toml`, commit 7d30642, `runs/x1-first-pass.rst`)
+passed every check that judges the design, 29 of them, and failed only the
+record of the new level, whose figures were then recorded:
+
+| Figure | `cfar_x1` at its RTL freeze |
+|---|---|
+| Timing | setup +32.3 ps at SS, hold +7.2 ps at FF, every mode and corner |
+| Latency, throughput | 40 cycles (the bound; the operand stage stayed); 1.0003 pixels a lane a cycle |
+| Size | 37,829 synthesized cells (plan: 36,000); 42,546 logic cells and 609 spares in the layout; 62% at the floorplan |
+| Power, IR drop | 101.9 mW on the workload at TT; 1.44% (estimates) |
+| Verification | 12 bench runs at one lane bit-exact on RTL and netlists; 99.29% lines, 98.99% branches; mutants 30 of 30 and 20 of 20 |
+| Scan | eight chains of 1,528 flip-flops |
+
+![cfar_x1 layout](doc/images/cfar_x1_layout.png)
+
+The final layout of `cfar_x1` at commit 33a9836 (`make x1-picture`): the
+line-buffer macros along the north edge, the column macros below their west
+end with the hub and the read-path band between, and the lane to the east.
+
 ## Open
 
 None of these is a sign-off check.
@@ -88,17 +115,25 @@ None of these is a sign-off check.
 - The SATURATED wrap at 2^32 runs only in the project's preloaded copy of
   the bench (`make saturated-wrap`), since sign-off's bench may not reach
   inside the design.
-- The project's own simulator fails four runs of the bench (`guards`,
-  `extremes`, `framing`, `resets`) that pass in sign-off's simulator, on
-  release 1.2's RTL as well; the cause is not found.
+- The locked bench starts each configuration write as a forked call that
+  reads the next stimulus record in the project's own simulator, and the
+  released assertions judge state before the first reset, so `guards`,
+  `extremes`, `framing` and `resets` fail there on every release and pass in
+  sign-off's simulator (`tools/README.rst`). The derivative's copies fix
+  both; the released bench and RTL stay as locked and released.
 - Scan chain 4 holds 2,316 flip-flops and chain 7 holds 1,270 since release
   1.2.
 - The kit's technology LEF defines no OVERLAP layer, so the abstract cannot
   mark the L; the SoC team keeps the notch clear by hand. A via at
   `m_axis_tdata[5]` stands 0.079 um (M3) and 0.084 um (M4) from the notch,
   outside the promised clearances but nearer than any shape of release 1.0.
-- The one-lane configuration is not built; the top stops at elaboration for
-  any lane count but two.
+- `cfar_x1`: the right-edge latency is 40 cycles, at the bound, since the
+  operand stage stayed at the freeze; the bench's latency is read from the
+  ports and not compared with the stall register inside (DR-55); the
+  floorplan check does not measure the east-edge clearance (DR-58); SRAM
+  clock leads are 34.7 to 41.0 ps at SS but 12.2 to 18.2 ps at FF; `hclk`
+  spread is 31.6 ps at SS; a metal-only change on its connected TIEHIs is
+  untried; it has no views yet (they come with its release).
 - Figures that rest on the SRAM models are estimates (typical Liberty only,
   derated 10%; power and IR drop). Power comes from a run without cell
   delays, so glitch power is left out.
@@ -140,6 +175,7 @@ in `tools/README.rst`. Results go to `build/`: release 1.1 in `build/cfar`,
 | `make views` | every release's LEF, Liberty, netlist, SPEF and SDC, with the abstract, Liberty and drop-in checks |
 | `make signoff` | every release's sign-off and the project's own checks on each layout |
 | `make metal-layers`, `make metal-picture`, `make spare-picture` | the layers that release 1.3 changed; the pictures |
+| `make x1-src`, `make x1-synth`, `make x1-final`, `make x1-checks` | `cfar_x1`: patched sources, netlist, layout to GDS in `build/x1`, own checks |
 | `make saturated-wrap` | the SATURATED wrap at 2^32 in a preloaded copy of the bench |
 | `make ci` | the test command that CI runs |
 
@@ -154,6 +190,8 @@ with each later layout through detailed routing: release 1.2's ECO, the
 spare base (with fill) and release 1.3's metal-only change. Releases 1.2 and
 1.3 each get sign-off's lock, design and bench checks of their
 configuration, the flow check and the equivalence proof, and the SATURATED
-wrap runs too. The last line counts the passed and failed steps. `.ci/run`
+wrap runs too. `cfar_x1` then gets sign-off's lock, design, bench, coverage
+and mutant checks, its flow through detailed routing, the early check, the
+flow and floorplan checks and the equivalence proof. The last line counts the passed and failed steps. `.ci/run`
 installs what it needs and calls it; on a fresh clone of da01b24 with an
 empty HOME it gave "21 passed, 0 failed" in 8 min 40 s on eight threads.
