@@ -1296,8 +1296,11 @@ interface document, counts the counters by pixel, and prints the throughput
 figure below. Every released run (``workload``, ``guards``, ``extremes``,
 ``gaps``, ``framing``, ``errors``, ``resets``, ``sweep``, ``registers``,
 ``saturated`` and ``version``) runs at one lane, on the RTL and on the
-synthesized and final netlists with our 256x64 model. Coverage and mutants
-run at one lane too.
+synthesized and final netlists with our 256x64 model, and a twelfth run,
+``pairs``, holds beats with both, only the even and only the odd pixel
+saturated. Coverage and mutants run at one lane too. The bench copy also
+takes each configuration number when its fork is reached, so all twelve runs
+pass in the project's simulator as well as in sign-off's.
 
 The throughput figure (``FIGURE pixels_per_lane_cycle``) divides the output
 pixels by the lane count times the cycles from the first output beat to the
@@ -1317,7 +1320,7 @@ about 1.07 there (DR-X1).
      - workload run; a planted fault that idles the lane a cycle a beat
        fails the goal
    * - saturated pixels counted by pixel
-     - saturated run with both, only the even and only the odd pixel of a
+     - run ``pairs`` with both, only the even and only the odd pixel of a
        beat saturated, against the model
    * - 256x64 model
      - every run bit-exact on the RTL and the netlists
