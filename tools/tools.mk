@@ -116,6 +116,15 @@ define wrap_rule
 	    status=$$?; grep -h "^WRAP preload\|^BENCH\|^ERROR\|error:" $(WRAP_DIR)/wrap.log | tail -8; [ $$status -eq 0 ]
 endef
 
+# ONE-LANE STALL MARK
+# One run of the one-lane bench copy that compares its stall mark with the stall register. $(1) is the run. An exit
+# of the simulator is written into the log, so that the check reads it as a failure.
+define stall_mark_rule
+	$(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --top cfar_tb +test=$(1) +cases=$(X1_SRC)/tests/cases \
+	    $(X1_RTL) sim/ICGx2_ASAP7_75t_L.sv $(X1_MACROS:%=sim/%.sv) $(X1_STALL_DIR)/cfar_stall_tb.sv \
+	    > $(X1_STALL_DIR)/$(1).log 2>&1 || echo "STALL MARK FAIL: simulator exit $$?" >> $(X1_STALL_DIR)/$(1).log
+endef
+
 # LANE COUNT AT ELABORATION
 # The supported lane count must elaborate, and every other one must stop with the top's own message.
 LANES_DIR = $(BUILD)/lanes
