@@ -706,7 +706,7 @@ X1_SUB = CFAR_TOP=cfar_x1 CFAR_MACROS="$(X1_MACROS)" CFAR_LEVEL=cfar_x1 CFAR_LEV
 X1_FLOORPLAN_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_SDC=constraints/cfar_x1_func.sdc
 
 .PHONY: x1-checks x1-benches x1-xcheck x1-scan-shift x1-vt-share x1-check-flow x1-closure x1-clock-tree x1-lanes \
-  x1-floorplan-check x1-check-floorplan x1-reach x1-equiv
+  x1-floorplan-check x1-check-floorplan x1-reach x1-equiv x1-stall-mark
 
 x1-checks:
 	@mkdir -p $(X1_BUILD)/logs
@@ -720,6 +720,7 @@ x1-checks:
 	$(MAKE) --no-print-directory x1-lanes || status=1; \
 	$(MAKE) --no-print-directory x1-floorplan-check || status=1; \
 	$(MAKE) --no-print-directory x1-reach || status=1; \
+	$(MAKE) --no-print-directory x1-stall-mark || status=1; \
 	exit $$status
 
 x1-benches:
@@ -761,6 +762,27 @@ x1-floorplan-check:
 x1-reach:
 	@mkdir -p $(X1_BUILD)/reports
 	python3 scripts/spare_report.py $(X1_BUILD)/5_final.def --report $(X1_BUILD)/reports/spares_final.rpt
+
+# Sign-off's bench may not reach inside the design, so the one-lane bench's stall mark is compared with u_output's
+# stall register in a copy written by scripts/stall_bench.py, on the sources of the last x1-src, in the runs with
+# random backpressure. The copy is remade only when its source or script changes, so that a planted fault can
+# damage it in place.
+X1_STALL_DIR := $(X1_BUILD)/stall
+X1_STALL_RUNS := workload saturated version pairs
+
+$(X1_SRC)/tb/cfar_tb.sv:
+	@echo "x1-stall-mark: run make x1-src first"; exit 1
+
+$(X1_STALL_DIR)/cfar_stall_tb.sv: $(X1_SRC)/tb/cfar_tb.sv scripts/stall_bench.py
+	@mkdir -p $(X1_STALL_DIR)
+	python3 scripts/stall_bench.py make $< $@
+
+x1-stall-mark: $(X1_STALL_DIR)/cfar_stall_tb.sv
+	@rm -f $(X1_STALL_RUNS:%=$(X1_STALL_DIR)/%.log)
+	@for run in $(X1_STALL_RUNS); do \
+	    $(call stall_mark_rule,$$run); \
+	done
+	python3 scripts/stall_bench.py check $(X1_STALL_RUNS:%=$(X1_STALL_DIR)/%.log)
 
 # CI steps, which follow the layout steps and build nothing themselves. The flow check takes the last stage that
 # the layout reached, and the floorplan check the placed one.

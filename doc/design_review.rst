@@ -1054,13 +1054,35 @@ what did not.
    * - ID
      - Status
    * - DR-55
-     - Partly covered. The one-lane bench reads stalled cycles from the
-       ports by the rule of the interface document and corrects a guess a
-       few cycles later; in the workload run the 831 stalled cycles it
-       reads equal STALLS, and every run measures latency 40. The
-       cycle-by-cycle comparison with ``u_output``'s stall register was
-       not built, since sign-off's bench may not reach inside the design,
-       and the planted bench fault for it does not exist. Open.
+     - Done. The one-lane bench reads stalled cycles from the ports by the
+       rule of the interface document and corrects a guess a few cycles
+       later. In sign-off's workload run the 831 stalled cycles it reads
+       equal STALLS, and every run measures latency 40. Sign-off's bench may not
+       reach inside the design, so ``make x1-stall-mark`` (part of
+       ``x1-checks``) runs a copy of it in the simulator. The copy records
+       ``u_output``'s stall register (``stall_copy_local``) in every cycle
+       and compares it at the end of the run with the bench's settled mark,
+       in every cycle that the bench reads. Stalled cycles with no beat
+       offered lie outside that reading and are not compared (215 in
+       ``workload``, 214 of them during flush lines). The simulator draws
+       other backpressure than sign-off's, and its four runs with random
+       backpressure pass with these figures:
+
+       - ``workload``: 25,339 cycles compared, 778 stalled
+       - ``saturated``: 70,796 compared, 1,889 stalled
+       - ``version``: 31,270 compared, 606 stalled
+       - ``pairs``: 26,430 compared, 848 stalled
+
+       Built by hand in sign-off's simulator, the copy also passes these
+       four runs with sign-off's backpressure (831 stalled cycles compared
+       in ``workload``).
+
+       Planted fault ``x1_stall_mark_first_unstalled`` takes the first low
+       cycle after each take as the unstalled one. It fails all four runs
+       at the first low-ready run whose first cycle follows a held beat
+       (cycle 6,561 of ``workload``). STALLS still agrees with the count read at the
+       ports (778), and the measured latency rises to 41, which the
+       bench's bound also fails.
    * - DR-56
      - Done. ``constraints/cfar_x1_func.sdc``, ``cfar_x1_shift.sdc`` and
        ``cfar_x1_ports.tcl`` derate both macro types; the sign-off
@@ -1075,11 +1097,17 @@ what did not.
        (run record of the derivative's first pass). The reciprocal-change
        runs that the removal would need do not apply.
    * - DR-58
-     - Partly covered. The derivative's floorplan keeps each layer's notch
-       clearance along the east edge during the grid, routing and repair
-       (output pins on M4 excepted); on the final layout signal wires stay
-       1.80 um and power 2.02 um from the edge. The floorplan check does not
-       measure the east edge, and the planted M4 wire was not built. Open.
+     - Done. The floorplan check of ``cfar_x1`` measures every wire, via,
+       special wire, pin and macro against the east edge on each layer, with
+       the output pins on M4 excused. A router end on M4 whose part within
+       the clearance lies inside its own output pin counts as that pin (136
+       wire and via boxes on the final layout). On the final layout the
+       output nets' pin access comes nearest, at 0.067 um on M2, 0.072 um on
+       M3 and 0.072 um on V2 and V3. Every other layer keeps at least
+       1.939 um (M4), and M8 and M9 keep 4.626 um. The placed layout keeps
+       at least 2.160 um on every layer. The planted fault
+       ``x1_wire_at_east_edge`` (an M4 wire 0.05 um from the edge) fails
+       the check with M4 at 0.050 um against 0.072.
    * - DR-59
      - Done but for the last case. The derivative's spare step places 29
        clusters before global placement, fixed and dont_touch, with each

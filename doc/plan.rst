@@ -1166,6 +1166,10 @@ floorplan follows the data from west to east.
 - The AHB-Lite slave sits along the south edge with its pins. The active
   configuration and the table sit between the slave and the lane's table
   read.
+- The clustering block abuts the east edge with metal of any width, so our
+  shapes keep there each layer's clearance of the released notch edge. The
+  output pins on M4 reach the edge, and the router's wire inside a pin
+  counts as part of it.
 
 Sizing
 ~~~~~~

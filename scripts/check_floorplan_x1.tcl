@@ -427,6 +427,165 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {[lsort -unique $pin_layers] eq $supply_pin_layer}] "supply pins on [lsort -unique $pin_layers]"
 
+# EAST EDGE
+# The clustering block abuts the east edge with metal of any width, so every shape keeps its layer's notch
+# clearance from the edge. Only the output pins on the horizontal pin layer are excused, because they must reach
+# it. A via counts with each of its boxes on that box's own layer, and a macro's outline on every layer of its
+# pins and obstructions.
+set east_edge [$die xMax]
+set nearest [dict create]
+set too_close [dict create]
+set unknown_layers {}
+set measured [dict create special 0 wire 0 pin 0 macro 0 inside 0]
+
+# The router reaches an output pin along it, so its wire and via ends lie on the pin. Such a box counts as part of
+# the pin where all of it that lies within the clearance is inside that net's own pin.
+set pin_boxes [dict create]
+proc inside_pin {layer net x0 y0 x1 y1} {
+  if {$layer ne $::pin_layer_horizontal || ![dict exists $::pin_boxes $net]} {
+    return 0
+  }
+  set band [expr {$::east_edge - round([dict get $::notch_clearance $layer] * $::dbu)}]
+  foreach pin [dict get $::pin_boxes $net] {
+    lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+    if {max($x0, $band) >= $pin_x0 && $x1 <= $pin_x1 && $y0 >= $pin_y0 && $y1 <= $pin_y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc measure {layer owner x0 y0 x1 y1} {
+  if {![dict exists $::notch_clearance $layer]} {
+    lappend ::unknown_layers $layer
+    return
+  }
+  if {[inside_pin $layer $owner $x0 $y0 $x1 $y1]} {
+    dict incr ::measured inside
+    return
+  }
+  set distance [expr {($::east_edge - $x1) / double($::dbu)}]
+  if {![dict exists $::nearest $layer] || $distance < [lindex [dict get $::nearest $layer] 0]} {
+    dict set ::nearest $layer [list $distance $owner]
+  }
+  if {$distance < [dict get $::notch_clearance $layer] - 0.5 / $::dbu} {
+    dict lappend ::too_close $layer $owner
+  }
+}
+
+set via_boxes [dict create]
+proc measure_via {via owner x y} {
+  if {![dict exists $::via_boxes $via]} {
+    set origin [$via getBBox]
+    dict set ::via_boxes $via [lmap box [$via getBoxes] {
+      list [[$box getTechLayer] getName] [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}] \
+        [expr {[$box xMax] - [$origin xMin]}] [expr {[$box yMax] - [$origin yMin]}]
+    }]
+  }
+  foreach box [dict get $::via_boxes $via] {
+    lassign $box layer x0 y0 x1 y1
+    measure $layer $owner [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  }
+}
+
+# Pins
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set excused 0
+  foreach pattern [dict get $edge_ports east] {
+    if {[string match $pattern $name]} {
+      set excused 1
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$excused && $layer eq $pin_layer_horizontal} {
+        if {[$bterm getNet] ne "NULL"} {
+          dict lappend pin_boxes [[$bterm getNet] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      dict incr measured pin
+      measure $layer "pin $name" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+# Special and signal wiring
+foreach net [$block getNets] {
+  set name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      dict incr measured special
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        measure_via $via $name [$box xMin] [$box yMin]
+      } else {
+        measure [[$box getTechLayer] getName] $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    dict incr measured wire
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      measure_via $via $name [$shape xMin] [$shape yMin]
+    } else {
+      measure [[$shape getTechLayer] getName] $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+}
+
+# Macros
+foreach macro $macros {
+  set master [$macro getMaster]
+  set layers {}
+  foreach box [$master getObstructions] {
+    lappend layers [[$box getTechLayer] getName]
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set box [$macro getBBox]
+  foreach layer [lsort -unique $layers] {
+    dict incr measured macro
+    measure $layer "macro [$macro getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+set unknown_layers [lsort -unique $unknown_layers]
+judge [expr {[dict get $measured special] > 0 && [dict size $pin_boxes] > 0 && [llength $unknown_layers] == 0}] \
+  [format "%d special wire and via boxes, %d wire shapes, %d pin boxes and %d macro layers measured against the\
+    east edge, %d wire and via boxes inside the %d output pins (%d layers without a clearance%s)" \
+    [dict get $measured special] [dict get $measured wire] [dict get $measured pin] [dict get $measured macro] \
+    [dict get $measured inside] [dict size $pin_boxes] [llength $unknown_layers] [examples $unknown_layers]]
+foreach {layer clearance} $notch_clearance {
+  if {![dict exists $nearest $layer]} {
+    judge 1 [format "%s has no shapes, clearance %.3f" $layer $clearance]
+    continue
+  }
+  lassign [dict get $nearest $layer] distance owner
+  set closer [expr {[dict exists $too_close $layer] ? [llength [dict get $too_close $layer]] : 0}]
+  judge [expr {$closer == 0}] [format "%s keeps %.3f um from the east edge, clearance %.3f (nearest %s, %d shapes closer)" \
+    $layer $distance $clearance $owner $closer]
+}
+
 # SCAN CHAINS
 set domain [dict create]
 foreach clock [list $scan_core_clock $scan_fabric_clock] {

@@ -302,3 +302,18 @@ build = "make plant DB=build/x1/5_final.odb SCRIPT=tests/faults/x1_signal_on_m8.
 command = "make x1-floorplan-check"
 says = "FAIL 1 signal nets wired above M7"
 needs = ["build/x1/5_final.odb", "build/x1/synth.v"]
+
+# The stall mark runs in the project's own copy of the one-lane bench (make x1-stall-mark), written first and then
+# damaged in place.
+[[fault]]
+name = "x1_stall_mark_first_unstalled"
+build = "make x1-src && make build/x1/stall/cfar_stall_tb.sv && python3 tests/faults/x1_stall_first_unstalled.py build/x1/stall/cfar_stall_tb.sv"
+command = "make x1-stall-mark"
+says = "STALL MARK FAIL"
+
+[[fault]]
+name = "x1_floorplan_wire_at_east_edge"
+build = "make plant DB=build/x1/5_final.odb SCRIPT=tests/faults/x1_wire_at_east_edge.tcl"
+command = "make x1-floorplan-check"
+says = "FAIL M4 keeps 0.050 um from the east edge"
+needs = ["build/x1/5_final.odb", "build/x1/synth.v"]
