@@ -128,12 +128,12 @@ None of these is a sign-off check.
   `m_axis_tdata[5]` stands 0.079 um (M3) and 0.084 um (M4) from the notch,
   outside the promised clearances but nearer than any shape of release 1.0.
 - `cfar_x1`: the right-edge latency is 40 cycles, at the bound, since the
-  operand stage stayed at the freeze; the bench's latency is read from the
-  ports and not compared with the stall register inside (DR-55); the
-  floorplan check does not measure the east-edge clearance (DR-58); SRAM
-  clock leads are 34.7 to 41.0 ps at SS but 12.2 to 18.2 ps at FF; `hclk`
-  spread is 31.6 ps at SS; a metal-only change on its connected TIEHIs is
-  untried; it has no views yet (they come with its release).
+  operand stage stayed at the freeze; SRAM clock leads are 34.7 to 41.0 ps
+  at SS but 12.2 to 18.2 ps at FF; `hclk` spread is 31.6 ps at SS, over the
+  flow's 30 ps aim; the stall-mark check runs only in the project's
+  simulator, whose random backpressure differs from sign-off's; a
+  metal-only change on its connected TIEHIs is untried; it has no views yet
+  (they come with its release).
 - Figures that rest on the SRAM models are estimates (typical Liberty only,
   derated 10%; power and IR drop). Power comes from a run without cell
   delays, so glitch power is left out.
