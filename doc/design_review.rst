@@ -1127,7 +1127,7 @@ what did not.
    * - DR-X2
      - ``rtl/`` shows no change since release 1.1 (``git diff v1.1 --
        rtl/`` is empty). The clean-checkout ``make signoff`` is recorded in
-       runs/release-1.3-with-x1.rst.
+       runs/x1-freeze-clean-signoff.rst.
    * - DR-X3
      - Done. Run ``pairs`` at one lane: 504 beats left with both, 26 with
        only the even and 30 with only the odd pixel saturated, against the
