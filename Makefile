@@ -178,7 +178,7 @@ cases:
 # Each step runs in turn and is counted; a layout step that fails stops the steps that need its database.
 CI_STEPS := model cases lanes ci-signoff place early final check-flow equiv check-floorplan \
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
-  saturated-wrap metal-check-flow metal-equiv x1-ci-signoff x1-place x1-early x1-route x1-check-flow \
+  saturated-wrap metal-check-flow metal-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
   x1-check-floorplan x1-equiv
 
 ci: tools
@@ -187,7 +187,7 @@ ci: tools
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; \
-	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout|x1-place|x1-route) break;; esac; fi; \
+	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout|x1-place|x1-eco) break;; esac; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -191,7 +191,7 @@ spare base (with fill) and release 1.3's metal-only change. Releases 1.2 and
 1.3 each get sign-off's lock, design and bench checks of their
 configuration, the flow check and the equivalence proof, and the SATURATED
 wrap runs too. `cfar_x1` then gets sign-off's lock, design, bench, coverage
-and mutant checks, its flow through detailed routing, the early check, the
+and mutant checks, its flow through detailed routing and the repair step, the early check, the
 flow and floorplan checks and the equivalence proof. The last line counts the passed and failed steps. `.ci/run`
 installs what it needs and calls it; on a fresh clone of da01b24 with an
 empty HOME it gave "21 passed, 0 failed" in 8 min 40 s on eight threads.
