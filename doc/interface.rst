@@ -522,8 +522,11 @@ each stream, even column in the low half. The table gives what differs.
      - 2
      - 1
 
-- ``s_axis_tready`` is low in the first unstalled cycle after each transfer,
-  so the next beat can transfer in the cycle after that at the earliest.
+- ``s_axis_tready`` is low in the first unstalled cycle after each cycle in
+  which it was high, whether or not a beat transferred there, so the next
+  beat can transfer in the cycle after that at the earliest. A beat offered
+  after an idle cycle with the ready high may therefore wait one cycle; this
+  never lowers the rate of one pixel a cycle while beats are offered.
 - The five right-edge beats leave one a cycle right after the beat of
   columns 500 and 501, as in ``cfar``. Their decisions need no later pixel
   and the next line's first five beats decide none, so they meet nothing.
@@ -548,9 +551,9 @@ A stalled cycle starts with both output entries full, as in ``cfar``, and
 first unstalled cycle after each transfer, so a low ready alone does not
 mark a stall. While ENABLE has reached the core, the core is out of reset,
 no pad or flush runs and a beat is offered, each run of cycles with
-``s_axis_tready`` low that starts right after a transfer holds exactly one
-unstalled cycle, and every other cycle with ``s_axis_tready`` low is
-stalled. STALLS counts the stalled cycles.
+``s_axis_tready`` low that starts right after a cycle with the ready high
+holds exactly one unstalled cycle, and every other cycle with
+``s_axis_tready`` low is stalled. STALLS counts the stalled cycles.
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~
