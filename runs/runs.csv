@@ -54,3 +54,4 @@ x1-place-stage-removed-selects,2ca9edc-dirty,place,-77.2,,,,,,37524
 x1-route-1,2ca9edc,route,15.9,0.0,,4,0,,
 x1-final-1,2ca9edc,final,23.8,0.0,8.1,4,0,7033,37839
 x1-signoff-1,7d30642,signoff,32.3,0.0,7.2,,0,7033,37829
+x1-freeze-clean-signoff,b7f4c7e,signoff,32.3,0.0,7.2,,0,7033,37829

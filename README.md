@@ -78,7 +78,11 @@ and the output stream on the east edge (plan, section One-lane derivative).
 Its RTL is frozen at commit 33a9836 (plan, RTL freeze). The first whole
 sign-off run (`signoff/cfar_x1.toml`, commit 7d30642, `runs/x1-first-pass.rst`)
 passed every check that judges the design, 29 of them, and failed only the
-record of the new level, whose figures were then recorded:
+record of the new level, whose figures were then recorded. From a fresh
+clone of b7f4c7e, `make signoff` then gave SIGNOFF PASS for `cfar`,
+`cfar_eco`, `cfar_spare`, `cfar_metal` and `cfar_x1` and passed every own
+check in 63 minutes, with release 1.1's final DEF the same byte for byte
+(`runs/x1-freeze-clean-signoff.rst`):
 
 | Figure | `cfar_x1` at its RTL freeze |
 |---|---|
