@@ -1125,9 +1125,11 @@ what did not.
      - Done. Workload run at one lane: 1.0003. Planted fault
        ``x1_idle_lane`` fails the workload run at 0.7245.
    * - DR-X2
-     - ``rtl/`` shows no change since release 1.1 (``git diff v1.1 --
-       rtl/`` is empty). The clean-checkout ``make signoff`` is recorded in
-       runs/x1-freeze-clean-signoff.rst.
+     - Done. ``rtl/`` shows no change since release 1.1 (``git diff v1.1
+       -- rtl/`` is empty). ``make signoff`` on a fresh clone of b7f4c7e
+       gave SIGNOFF PASS for ``cfar``, ``cfar_eco``, ``cfar_spare``,
+       ``cfar_metal`` and ``cfar_x1``, with release 1.1's final DEF the same
+       byte for byte (sha256 08461981...; runs/x1-freeze-clean-signoff.rst).
    * - DR-X3
      - Done. Run ``pairs`` at one lane: 504 beats left with both, 26 with
        only the even and 30 with only the odd pixel saturated, against the

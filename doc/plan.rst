@@ -1341,7 +1341,9 @@ x1/ (RTL patch sha256 918aa266...) on the sources of release 1.3, with the
 released stage count, so latency is 40 cycles at the right edge and 35 in
 the interior. Its first whole sign-off run (commit 7d30642, the same RTL)
 passed every check that judges the design and failed only the record of the
-new level, whose figures were then recorded. The outline was sized from the
+new level, whose figures were then recorded; the clean-checkout
+``make signoff`` of commit b7f4c7e then signed it off (SIGNOFF PASS, 29
+checks) with the released configurations. The outline was sized from the
 first synthesis (37,847 cells; 6,497 um² after the scan swap and 11,236 um²
 of macros need 28,602 um² of core at 62%) and is fixed at a die of
 173.286 x 173.610 um and a core of 168.966 x 169.290 um. A later RTL change
