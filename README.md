@@ -88,7 +88,7 @@ check in 63 minutes, with release 1.1's final DEF the same byte for byte
 |---|---|
 | Timing | setup +32.3 ps at SS, hold +7.2 ps at FF, every mode and corner |
 | Latency, throughput | 40 cycles (the bound; the operand stage stayed); 1.0003 pixels a lane a cycle |
-| Size | 37,829 synthesized cells (plan: 36,000); 42,546 logic cells and 609 spares in the layout; 62% at the floorplan |
+| Size | 37,829 synthesized cells (plan: 36,000); 42,546 cells in the layout without taps and fill, 609 spares among them; 62% at the floorplan |
 | Power, IR drop | 101.9 mW on the workload at TT; 1.44% (estimates) |
 | Verification | 12 bench runs at one lane bit-exact on RTL and netlists; 99.29% lines, 98.99% branches; mutants 30 of 30 and 20 of 20 |
 | Scan | eight chains of 1,528 flip-flops |
