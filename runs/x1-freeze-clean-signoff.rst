@@ -65,3 +65,12 @@ the eight chains, SLVT 2.45%, flow check, closure paths, clock tree, lane
 count, floorplan and scan check (east edge included), spare reach and the
 stall mark, all passed. The released RTL shows no change since release 1.1
 (``git diff v1.1 -- rtl/`` is empty).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 326cdeb (the freeze with the recorded
+figures) with an empty HOME: "28 passed, 0 failed" in 11 min 27 s on eight
+threads, the derivative's lock, design, bench, coverage and mutants, its
+flow through detailed routing and the repair step, the early, flow and
+floorplan checks and its equivalence proof included.

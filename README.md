@@ -197,5 +197,5 @@ configuration, the flow check and the equivalence proof, and the SATURATED
 wrap runs too. `cfar_x1` then gets sign-off's lock, design, bench, coverage
 and mutant checks, its flow through detailed routing and the repair step, the early check, the
 flow and floorplan checks and the equivalence proof. The last line counts the passed and failed steps. `.ci/run`
-installs what it needs and calls it; on a fresh clone of da01b24 with an
-empty HOME it gave "21 passed, 0 failed" in 8 min 40 s on eight threads.
+installs what it needs and calls it; on a fresh clone of 326cdeb with an
+empty HOME it gave "28 passed, 0 failed" in 11 min 27 s on eight threads.
