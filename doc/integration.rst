@@ -41,6 +41,18 @@ no cell; VERSION then uses eight of them. For the SoC:
   section Spare cells gives their places, reach and capacity. The VERSION
   value itself changes by rewiring ties (plan, Release 1.3 VERSION).
 
+.. image:: images/cfar_metal_layout.png
+   :width: 360
+
+The final layout of release 1.3 (``make metal-picture``), drawn from the
+working build of commit 79594fa, whose final DEF is the same byte for byte
+as that of the release run at da01b24. The six line-buffer macros stand in
+the north arm and the eight column-sum macros below them, with the placed
+cells in grey, the notch in olive and the 34 spare clusters marked. The
+eight spares that carry VERSION are highlighted, and
+``images/cfar_metal_layout_detail.png`` shows them near the register file.
+``images/cfar_spare_layout.png`` shows the spare base.
+
 Release 1.2
 -----------
 
@@ -95,32 +107,235 @@ One-lane macro ``cfar_x1``
 ``cfar_x1`` is the same detector at one lane. It is a separate macro from
 ``cfar``, not a setting of it. Its LEF macro, Liberty cell and netlist module
 are named ``cfar_x1``, so both macros can sit in one library of the SoC. It is
-not a drop-in for ``cfar``, because its outline differs.
+not a drop-in for ``cfar``, because its outline and pins differ.
 
-- Function: the ports, port widths and registers of ``cfar`` release 1.3,
-  with ID bits 7:0 reading 1. It takes a beat at most every other cycle and
-  decides one pixel a cycle, with the same latency bound of 40 cycles. The
-  interface document's section One-lane build gives the differences.
-- Outline: a rectangle without a notch, with the clustering block abutting
-  its east edge. It was fixed at the derivative's RTL freeze from its first
-  synthesis: a die of 173.286 x 173.610 um and a core of 168.966 x
-  169.290 um. Our metal keeps the released notch edge's clearances from the
-  east edge on every layer, except the output pins on M4.
-- Pins: the input stream on the west edge, the output stream at the middle
-  of the east edge, and AHB-Lite, clocks, resets and scan on the south edge.
-  Signals route on M1 to M7.
-- Power: the same grid as ``cfar``, with a mesh on M8 and M9 and the block's
-  supply pins on M9. Static IR drop is held within 2.5% of each rail, with
-  4 mW for each of the six 256x128 macros and 2 mW for each of the four
-  256x64 macros (32 mW in all). The SoC's budget must leave the block that
-  share.
-- Clocks, resets and budgets: as for ``cfar`` (Clocks and resets below).
+The figures in this section come from the layout at the derivative's RTL
+freeze (commit 33a9836), which the clean-checkout ``make signoff`` of commit
+b7f4c7e signed off (run record Clean-checkout sign-off at the derivative's
+RTL freeze), and from the run record of its first pass (One-lane
+derivative: first synthesis, placement, route and sign-off). Its release
+renews the figures that rest on the layout.
+
+.. image:: images/cfar_x1_layout.png
+   :width: 360
+
+The final layout at the RTL freeze (``make x1-picture``): the line-buffer
+macros along the north edge, the column macros below their west end with the
+hub and the read-path band between, and the lane to the east.
+
+.. list-table:: What differs from ``cfar``
+   :header-rows: 1
+
+   * - Item
+     - ``cfar`` (release 1.3)
+     - ``cfar_x1``
+   * - lanes, pixels decided a cycle between stalls
+     - 2
+     - 1
+   * - beats taken on ``s_axis``
+     - one a cycle
+     - at most every other cycle
+   * - decided beats presented on ``m_axis``
+     - one a cycle
+     - at most every other cycle, the right-edge beats one a cycle
+   * - ID bits 7:0
+     - 2
+     - 1
+   * - latency at the right edge, bound 40 cycles
+     - 39 cycles
+     - 40 cycles
+   * - outline
+     - L, die 211.842 x 209.52 um, notch from (126.684, 115.02)
+     - rectangle, die 173.286 x 173.610 um
+   * - edge where the clustering block abuts
+     - the two notch edges
+     - the east edge
+   * - input stream pins
+     - M4, west edge
+     - M4, west edge, centred on the hub
+   * - output stream pins
+     - M5, inner edge below the notch, 0.1 um short of it
+     - M4, middle of the east edge, reaching the edge
+   * - SRAMs
+     - six ``fakeram_256x128``, eight ``fakeram7_128x64``
+     - six ``fakeram_256x128``, four ``fakeram_256x64``
+   * - SRAM power for IR analysis
+     - 36 mW
+     - 32 mW
+   * - scan chains
+     - eight, one clock each, longest 2,316
+     - eight of 1,528, chain 7 from ``clk`` into ``hclk``
+   * - spares
+     - 714 in 34 clusters, added in release 1.2's fill, TIEHI unconnected
+     - 609 in 29 clusters, placed with the first layout, each TIEHI on a NAND2
+   * - synthesized cells
+     - 59,450
+     - 37,829
+   * - power at TT on the workload (estimate)
+     - 133.73 mW
+     - 101.89 mW
+   * - clock trees
+     - mean arrivals held to release 1.0's
+     - its own, not balanced against ``cfar``
+
+Function and rates
+~~~~~~~~~~~~~~~~~~
+
+The ports, port widths, registers, formats, clocks, modes, reset rules and
+port budgets are those of ``cfar`` release 1.3. A beat still carries two
+pixels on each stream, even column in the low half. ID bits 7:0 read 1, and
+VERSION reads 0x00000103 as in release 1.3, so software tells the two macros
+apart by ID. The interface document's section One-lane build specifies the
+ports. In normal operation:
+
+- The block takes a beat on ``s_axis`` at most every other cycle.
+  ``s_axis_tready`` is low in the first unstalled cycle after each cycle in
+  which it was high, so a stream of one beat every two cycles runs at the
+  full rate of one pixel a cycle.
+- Decided beats are presented on ``m_axis`` at most every other cycle. The
+  five right-edge beats (columns 502 to 511) leave one a cycle right after
+  the beat of columns 500 and 501. After backpressure, a beat held in the
+  second output entry follows the one ahead of it in the next cycle.
+- Latency is counted as for ``cfar`` and is at most 40 cycles. The decisions
+  for columns 500 and 501 reach the output register 35 cycles after the last
+  beat of their line, and the last right-edge beat follows at 40, the bound.
+  The threshold lane's operand stage was kept at the RTL freeze, because the
+  placements without it missed the placed-timing aim in the column unit
+  (first-pass record, One stage less). The bench measured 40 cycles.
+- The derivative's testbench reports throughput on its workload run, under
+  random output backpressure, as ``FIGURE pixels_per_lane_cycle``. It
+  divides the output pixels (two a beat) by the lane count times the cycles
+  from the first output beat that transfers to the last, less the stalled
+  cycles among them. A stalled cycle is read by the rule of the interface
+  document's section Stalled cycles. The run must reach 1.0, and gave 1.0003.
+  The released bench divides by the cycles with ``m_axis_tready`` high
+  instead, which cannot fail at one lane, so the two figures do not compare.
+
+Outline and pin edges
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle without a notch. It was sized once from the
+first synthesis and fixed at the RTL freeze: 37,847 cells, whose 6,497 um²
+after the scan swap and the 11,236 um² of the ten macros need 28,602 um² of
+core at 62%. The die is 173.286 x 173.610 um (30,084 um², within the limit of
+30,100 um²) and the core 168.966 x 169.290 um (3,129 sites by 627 rows),
+2.16 um inside the die on every side. Utilization was 62.0% at the
+floorplan, 63.4% placed and 64.2% on the final layout (first-pass record).
+The die, core, rows, macro places and pin places are fixed in the flow
+settings, so later netlist changes move none of them.
+
+Each pin group sits in port order around a centre on its edge, one pin every
+four routing tracks, 0.084 um deep into the die. Signals route on M1 to M7.
+The pin positions will be read off the release's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Layer
+     - Edge
+     - Centre
+   * - ``s_axis_*``
+     - 36
+     - M4
+     - west
+     - the hub, between the column macros and the line buffer
+   * - ``m_axis_*``
+     - 68
+     - M4
+     - east
+     - the middle of the edge, beside the output stage
+   * - ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``hclk``,
+       ``ahb_hresetn``, the other ``ahb_*``, ``scan_out``, west to east
+     - 107
+     - M5
+     - south
+     - the middle of the edge
+
+East-edge abutment
+~~~~~~~~~~~~~~~~~~
+
+The clustering block abuts the east edge, where ``cfar`` has its notch, and
+may put its own metal of any width on that edge. Every shape of ``cfar_x1``
+therefore keeps the notch's clearance from the east edge on each layer
+(Notch abutment below). The output pins on M4 are the one exception: they
+reach the edge, so the clustering block joins them there, and the router's
+wire inside a pin counts as part of it. Each flow step that draws metal
+holds an obstruction of each layer's clearance along the edge while it runs,
+open on M4 from 0.5 um below the output pins to 0.5 um above them, and
+removes it before it writes the layout. Rows and straps stay 2.16 um inside
+the edge.
+
+The floorplan check measures every wire, via, special wire, pin and macro
+against the east edge on the placed layout in CI and on the final layout,
+and fails below any clearance. On the final layout at the RTL freeze
+(design review, DR-58):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Clearance from the east edge (um)
+     - Nearest shape on the final layout (um)
+   * - M1
+     - 0.031
+     - 1.939 or more
+   * - M2, M3
+     - 0.031
+     - 0.067, 0.072 (pin access of the output nets)
+   * - M4
+     - 0.072
+     - 1.939, besides the output pins and the 136 router wire and via
+       boxes inside them
+   * - M5 to M7
+     - 0.072
+     - 1.939 or more
+   * - M8, M9
+     - 1.0
+     - 4.626
+   * - V1 to V8
+     - 0.018 to 0.057
+     - 0.072 (V2, V3) or more
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+The power grid is that of ``cfar``, built by the same script: rails on M1
+and M2 along the rows, straps on M5, M6 and M7, and a mesh on M8 and M9
+that starts at the core edge. The supply pins ``VDD`` and ``VSS`` lie on
+M9, as in ``cfar``. Static IR drop is held within 2.5% of each rail, with
+4 mW for each of the six 256x128 macros and 2 mW for each of the four
+256x64 macros (32 mW in all). The first whole sign-off run measured 1.29%
+on VDD and 1.44% on VSS (estimates). The SoC's budget must leave the block
+that share.
+
+Power at TT on the workload run is 101.89 mW (estimate), from the
+clean-checkout sign-off. It rests on the SRAM models and leaves out
+glitches, as for ``cfar``.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clocks, resets and budgets are as for ``cfar`` (Clocks and resets below).
   Its clock trees are its own, so its insertion delays come with its
   release and are not balanced against ``cfar``.
 - Scan: eight chains of 1,528 flip-flops at the RTL freeze. Chains 0 to 6
-  are on ``clk``; chain 7 starts with 258 ``clk`` flip-flops and ends with the
-  1,270 ``hclk`` ones, so in shift mode both clock ports take the tester's
-  clock, as in ``cfar``, and ``scan_out[7]`` is timed against ``hclk``.
+  are on ``clk``. Chain 7 starts with 258 ``clk`` flip-flops and ends with
+  the 1,270 ``hclk`` ones, so in shift mode both clock ports take the
+  tester's clock, as in ``cfar``, and ``scan_out[7]`` is timed against
+  ``hclk``. The one link from ``clk`` to ``hclk`` runs from the later tree
+  to the earlier one and needs no lockup latch. It holds by +41.7 ps at FF
+  and +102.8 ps at SS in shift mode.
+- Spares: 29 clusters of 21 LVT cells (609) were placed with the first
+  layout, each TIEHI driving one input of its cluster's first NAND2, so a
+  later change of ``cfar_x1`` can be made in metal alone (plan, Spares from
+  the first layout).
+
+Views
+~~~~~
+
+(to be filled with the release's views)
 
 No view of ``cfar_x1`` exists yet. Its release will bring the same set as
 ``cfar`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC), with the
