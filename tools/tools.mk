@@ -168,3 +168,51 @@ define difference_rule
 	@mv $(3).new $(3)
 	@grep -c "^input" $(3) | xargs echo "register inputs that differ:"
 endef
+
+# RELEASED BENCH RUNS
+# Every run that sign-off makes of each released level's bench, here in four states on the level's own sources,
+# four runs at a time. The run lists come from each level's design.json, and each log ends with the simulator's
+# exit, so that the summary can tell a run that stopped short from one that finished. Times are read in ticks of
+# the 1 ps precision.
+SIM_RELEASED_DIR := build/sim
+SIM_RELEASED_LEVELS := cfar cfar_eco cfar_metal
+SIM_RELEASED_DESIGN_cfar := design.json
+SIM_RELEASED_DESIGN_cfar_eco := eco/design.json
+SIM_RELEASED_DESIGN_cfar_metal := eco/1.3/design.json
+SIM_RELEASED_JOBS := 4
+SIM_RELEASED_TIMEOUT := 600
+SIM_TICKS_PER_NS := 1000
+
+# Expected failures
+# The resets run drives traffic with rst_n high from time zero, and the released assertions one_access_a_macro
+# (cfar_line_buffer) and edge_slots_empty (cfar_output) judge the pipeline before its first reset, so in four
+# states they fail at every clk edge until rst_n falls. The released RTL stays frozen. A listed run passes the
+# summary only when these assertions are its sole failures and the bench itself ends with BENCH PASS.
+SIM_EXPECTED_FAILURES := cfar/resets cfar_eco/resets cfar_metal/resets
+SIM_EXPECTED_ASSERTIONS := one_access_a_macro edge_slots_empty
+
+.PHONY: sim-released sim-released-summary
+sim-released: eco-src metal-src
+	@rm -rf $(SIM_RELEASED_DIR)
+	@$(foreach level,$(SIM_RELEASED_LEVELS),\
+	    python3 scripts/bench_runs.py $(SIM_RELEASED_DESIGN_$(level)) $(SIM_RELEASED_DIR)/$(level) || exit 1;)
+	@logs=$$(for level in $(SIM_RELEASED_LEVELS); do \
+	    cut -f1 $(SIM_RELEASED_DIR)/$$level/runs.txt | sed "s|^|$(SIM_RELEASED_DIR)/$$level/|; s|\$$|.log|"; done); \
+	[ -n "$$logs" ] || { echo "sim-released: no runs listed"; exit 1; }; \
+	$(MAKE) --no-print-directory -j $(SIM_RELEASED_JOBS) $$logs
+	@$(MAKE) --no-print-directory sim-released-summary
+
+# The command is kept beside the log to repeat the run. Its exit is written into the log and never stops make.
+$(SIM_RELEASED_DIR)/%.log:
+	@plusargs=$$(awk -F'\t' -v run=$(*F) '$$1 == run {print $$3}' $(@D)/runs.txt); \
+	echo "timeout $(SIM_RELEASED_TIMEOUT) $(SIM) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top $$(cat $(@D)/top.txt)" \
+	    "-f $(@D)/files.f sim/ICGx2_ASAP7_75t_L.sv $$plusargs" > $(@:.log=.cmd); \
+	start=$$(date +%s%N); \
+	sh $(@:.log=.cmd) > $@ 2>&1; \
+	status=$$?; \
+	echo "simulator exit $$status, $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $@; \
+	echo "$*: simulator exit $$status"
+
+sim-released-summary:
+	tclsh tools/hooks/sim_summary.tcl $(SIM_RELEASED_DIR) "$(SIM_RELEASED_LEVELS)" "$(SIM_EXPECTED_FAILURES)" \
+	    "$(SIM_EXPECTED_ASSERTIONS)" $(SIM_TICKS_PER_NS)
