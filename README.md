@@ -91,12 +91,12 @@ None of these is a sign-off check.
 - The SATURATED wrap at 2^32 runs only in a preloaded copy of the bench
   (`make saturated-wrap`), since sign-off's bench may not reach inside the
   design.
-- The locked bench starts each configuration write as a forked call that
-  reads the next stimulus record in the project's own simulator, and the
-  released assertions judge state before the first reset, so `guards`,
-  `extremes`, `framing` and `resets` fail there on every release and pass in
-  sign-off's simulator (tools, Simulator). The derivative's copies fix
-  both; the released bench and RTL stay as locked and released.
+- In the project's own four-state simulator (`make sim-released`, tools,
+  Simulator) every released bench run passes except `resets`, whose released
+  assertions judge the pipeline before its first reset and fail until
+  `rst_n` falls. The released RTL stays frozen, so those three runs are listed
+  as expected failures. The derivative's copy of the RTL disables the
+  assertions while their terms are unknown, and all its 12 runs pass there.
 - Scan chain 4 holds 2,316 flip-flops and chain 7 holds 1,270 since release
   1.2.
 - With no OVERLAP layer in the technology LEF, the abstract cannot mark the
