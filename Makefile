@@ -148,6 +148,7 @@ signoff: final views
 	$(MAKE) closure || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) lanes || status=1; \
+	$(MAKE) sim-released || status=1; \
 	CFAR_CHECK_DB=$(BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
 	signoff run signoff/cfar_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
@@ -176,7 +177,7 @@ cases:
 
 # CONTINUOUS INTEGRATION
 # Each step runs in turn and is counted; a layout step that fails stops the steps that need its database.
-CI_STEPS := model cases lanes ci-signoff place early final check-flow equiv check-floorplan \
+CI_STEPS := model cases sim-released lanes ci-signoff place early final check-flow equiv check-floorplan \
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
   saturated-wrap metal-check-flow metal-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
   x1-check-floorplan x1-equiv
