@@ -707,7 +707,7 @@ X1_SUB = CFAR_TOP=cfar_x1 CFAR_MACROS="$(X1_MACROS)" CFAR_LEVEL=cfar_x1 CFAR_LEV
 X1_FLOORPLAN_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_SDC=constraints/cfar_x1_func.sdc
 
 .PHONY: x1-checks x1-benches x1-xcheck x1-scan-shift x1-vt-share x1-check-flow x1-closure x1-clock-tree x1-lanes \
-  x1-floorplan-check x1-check-floorplan x1-reach x1-equiv x1-stall-mark
+  x1-floorplan-check x1-check-floorplan x1-reach x1-density x1-equiv x1-stall-mark
 
 x1-checks:
 	@mkdir -p $(X1_BUILD)/logs
@@ -763,6 +763,18 @@ x1-floorplan-check:
 x1-reach:
 	@mkdir -p $(X1_BUILD)/reports
 	python3 scripts/spare_report.py $(X1_BUILD)/5_final.def --report $(X1_BUILD)/reports/spares_final.rpt
+
+# Placement density by unit on the placed and final layouts, with a picture of the final one. Like the spare
+# reach, it reads the layouts as they are and builds nothing.
+X1_DENSITY_LEFS = $(addprefix --lef=$(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef $(X1_MACROS:%=%.lef))
+
+x1-density:
+	@mkdir -p $(X1_BUILD)/reports
+	python3 scripts/density_map.py $(X1_BUILD)/2_place.def $(X1_DENSITY_LEFS) \
+	    --report $(X1_BUILD)/reports/density_place.rpt > /dev/null
+	python3 scripts/density_map.py $(X1_BUILD)/5_final.def $(X1_DENSITY_LEFS) \
+	    --report $(X1_BUILD)/reports/density_final.rpt --picture $(X1_BUILD)/density.png
 
 # Sign-off's bench may not reach inside the design, so the one-lane bench's stall mark is compared with u_output's
 # stall register in a copy written by scripts/stall_bench.py, on the sources of the last x1-src, in the runs with
