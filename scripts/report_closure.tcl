@@ -60,6 +60,13 @@ proc worst_path {title from to kind {required 1}} {
   set path [lindex $paths 0]
   set slack [sta::time_sta_ui [$path slack]]
   set endpoint [$path pin]
+
+  # Single-cycle check
+  # A row counts only as an ordinary path of one clk period, so an exception that reached it fails the row.
+  set capture [sta::time_sta_ui [$path target_clk_time]]
+  if {[$path is_path_delay] || abs($capture - $::clk_period) > 0.01} {
+    fail "$title: captured at $capture ps, not one clk period ($::clk_period ps) as a single-cycle path"
+  }
   puts $::report [format "%-58s %8.2f ps  %s" $title $slack [get_full_name $endpoint]]
   set endpoint_kind [load_kind $endpoint]
   if {$endpoint_kind ne $kind} {
@@ -70,6 +77,8 @@ proc worst_path {title from to kind {required 1}} {
   }
   return 1
 }
+
+set clk_period [get_property [get_clocks clk] period]
 
 # LOADS
 # The timer counts the SRAM macros among the registers, so their pins are taken out of the register loads.
