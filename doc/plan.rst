@@ -1171,6 +1171,22 @@ floorplan follows the data from west to east.
   output pins on M4 reach the edge, and the router's wire inside a pin
   counts as part of it.
 
+The placer keeps the floorplan's rule but not every detail of the last
+two items. On the final layout of the release, the range unit runs along
+the south edge below the column macros, the lane's stages climb the east
+strip from the square root (155, 37 um) to the compare (164, 129 um), and
+the output stage sits beside its pins at (167, 94 um). The AHB-Lite slave
+and the configuration sit in the middle of the east strip, not along the
+south edge, because the 1,024-bit table path (register file, staged table,
+active table, lane table read, about 3,000 flip-flops) pulls them towards
+the lane's table stage. Cells fill 50.6% of the free sites. At the
+placer's density target of 0.70 about 4,000 um2 of sites stay empty, most
+of it between the column macros and the east strip (x 100 to 115 um,
+y 45 to 70 um), where nothing pulls cells. That area is not the read-path
+band, a spare cluster, a blockage or a halo. A placement at a target of
+0.55 filled it and gained no timing (+18.5 ps against +15.9 ps after
+routing), so the floorplan is kept (``make x1-density``).
+
 Sizing
 ~~~~~~
 
