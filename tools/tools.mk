@@ -30,11 +30,12 @@ define pnr_rule
 endef
 
 # Liberty views are written one corner a session, TT last because it also writes the abstract and the netlist.
+# A derivative gives its environment, its flow copy and its build folder as $(1), $(2) and $(3).
 define views_rule
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(or $(3),$(BUILD))/logs
 	for corner in SS FF TT; do \
-	    CFAR_CORNER=$$corner $(PNR) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
-	        || { tail -40 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	    $(1) CFAR_CORNER=$$corner $(PNR) $(or $(2),flow)/views.tcl > $(or $(3),$(BUILD))/logs/views_$$corner.log 2>&1 \
+	        || { tail -40 $(or $(3),$(BUILD))/logs/views_$$corner.log; exit 1; }; \
 	done
 endef
 
