@@ -20,7 +20,7 @@ include tools/tools.mk
 .PHONY: tools all synth floorplan place cts route eco final views picture signoff early equiv ci model cases clean FORCE
 .DEFAULT_GOAL := final
 
-all: final views eco-final eco-views metal-final metal-views x1-final
+all: final views eco-final eco-views metal-final metal-views x1-final x1-views
 
 # STAGE INPUTS
 INPUTS_synth := design.json $(RTL) tools/synth.tcl $(CONSTRAINTS)
@@ -159,6 +159,7 @@ signoff: final views
 	signoff run signoff/cfar_metal.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	$(MAKE) x1-final || status=1; \
+	$(MAKE) x1-views || status=1; \
 	signoff run signoff/cfar_x1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) x1-checks || status=1; \
 	exit $$status
@@ -630,11 +631,15 @@ X1_INPUTS_route = $(X1_BUILD)/3_cts.odb $(X1_SETTINGS) flow/route.tcl $(PNR_HOOK
 X1_INPUTS_eco = $(X1_BUILD)/4_route.odb $(X1_SETTINGS) flow/eco.tcl flow/vt.tcl $(PNR_HOOKS) $(X1_CONSTRAINTS)
 X1_INPUTS_final = $(X1_BUILD)/4_eco.odb $(X1_SETTINGS) flow/final.tcl $(PNR_HOOKS) $(X1_CONSTRAINTS)
 
-define x1_stage
+define x1_flow
 	@mkdir -p $(X1_BUILD)/logs
 	@rm -rf $(X1_FLOW) && mkdir -p $(X1_FLOW)
 	@cp flow/*.tcl $(X1_FLOW)/ && cp flow/x1/*.tcl $(X1_FLOW)/
 	@printf 'source flow/settings.tcl\nsource flow/x1/settings.tcl\n' > $(X1_FLOW)/settings.tcl
+endef
+
+define x1_stage
+	$(x1_flow)
 	$(X1_ENV) $(PNR) $(X1_FLOW)/$(1).tcl > $(X1_BUILD)/logs/$(1).log 2>&1 || { tail -40 $(X1_BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -818,6 +823,51 @@ x1-equiv-proof: EQUIV_TOP = cfar_x1
 x1-equiv-proof: EQUIV_MACROS = $(X1_MACROS)
 x1-equiv-proof:
 	$(call equiv_rule,$(X1_LAST_DESIGN))
+
+# DERIVATIVE CFAR_X1 VIEWS
+# The one-lane macro's hand-off set comes from its final layout through the release's views stage and scripts, run
+# from the derivative's flow copy, so the files carry its top's name. The outline is a rectangle: nothing is cut
+# back from a notch, and the pins' ways out reach the west, south and east edges. The GDS is the final one.
+# The abstract, Liberty and library checks run on every call, also when the views are up to date.
+X1_VIEWS = $(X1_BUILD)/views
+X1_LIBERTY_VIEWS = $(X1_VIEWS)/cfar_x1_ss.lib $(X1_VIEWS)/cfar_x1_tt.lib $(X1_VIEWS)/cfar_x1_ff.lib
+X1_VIEWS_ENV = $(X1_ENV) CFAR_OUTLINE=rectangle CFAR_VIEWS_TARGET=x1-views
+X1_INPUTS_views = $(X1_BUILD)/5_final.gds $(X1_SETTINGS) flow/views.tcl $(PNR_HOOKS) scripts/finish_abstract.py \
+  scripts/derate_liberty.py scripts/check_liberty.py $(X1_CONSTRAINTS)
+RELEASE_VIEWS := views/cfar.lef views/cfar_ss.lib views/cfar_tt.lib views/cfar_ff.lib
+
+.PHONY: x1-views x1-check-abstract x1-check-liberty x1-check-library x1-update-views
+x1-views: $(X1_VIEWS)/cfar_x1.lef
+	@status=0; \
+	$(MAKE) --no-print-directory x1-check-abstract || status=1; \
+	$(MAKE) --no-print-directory x1-check-liberty || status=1; \
+	$(MAKE) --no-print-directory x1-check-library || status=1; \
+	exit $$status
+
+ifneq ($(BUILD),$(X1_BUILD))
+$(X1_VIEWS)/cfar_x1.lef: $(X1_STAMPS)/views.sum
+	$(x1_flow)
+	$(call views_rule,$(X1_VIEWS_ENV),$(X1_FLOW),$(X1_BUILD))
+	CFAR_VIEWS_TARGET=x1-views python3 scripts/derate_liberty.py $(X1_LIBERTY_VIEWS)
+	CFAR_VIEWS_TARGET=x1-views python3 scripts/finish_abstract.py --rectangle $(X1_BUILD)/5_final.def $(TECH_LEF) $@
+endif
+
+# Pin edges and layers, the die and the east edge's clearances come from the derivative's settings.
+x1-check-abstract:
+	python3 scripts/check_abstract.py --rectangle --settings flow/settings.tcl --settings flow/x1/settings.tcl \
+	    $(X1_VIEWS)/cfar_x1.lef $(X1_BUILD)/5_final.def $(X1_VIEWS)/cfar_x1.v
+
+# The block arrivals are those that each corner's views session writes to the derivative's reports.
+x1-check-liberty:
+	python3 scripts/check_liberty.py $(X1_VIEWS)/cfar_x1.v signoff/cfar_x1.toml $(X1_BUILD)/reports $(X1_LIBERTY_VIEWS)
+
+# Both macros go into one library of the SoC, so their global names must not clash with release 1.3's views.
+x1-check-library:
+	python3 scripts/check_library.py $(TECH_LEF) $(RELEASE_VIEWS) $(X1_VIEWS)/cfar_x1.lef $(X1_LIBERTY_VIEWS)
+
+# The derivative's LEF and Liberty views are committed beside the release's, and its sign-off compares them.
+x1-update-views: x1-views
+	cp $(X1_VIEWS)/cfar_x1.lef $(X1_LIBERTY_VIEWS) views/
 
 # DERIVATIVE CFAR_X1 SIGN-OFF AND CI
 # Sign-off of the derivative's lock, design and bench, with coverage and mutants from its RTL freeze on.

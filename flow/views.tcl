@@ -73,16 +73,17 @@ foreach port [get_ports -filter "direction == output" *] {
 close $report
 
 # LIBERTY
-write_timing_model $views_dir/cfar_$corner.lib
+write_timing_model $views_dir/${top_module}_$corner.lib
 
 # A timing model carries only the earliest and latest clock insertion, while the port budgets count from the
 # register nearest the mean arrival. Its early and late arrival go into the clock pins as two attributes of our own.
 # The writer's first line names the tool and its build, so it gives way to one that names the make target.
-set liberty $views_dir/cfar_$corner.lib
+set make_target [expr {[info exists ::env(CFAR_VIEWS_TARGET)] ? $::env(CFAR_VIEWS_TARGET) : "views"}]
+set liberty $views_dir/${top_module}_$corner.lib
 set source [open $liberty]
 set text [read $source]
 close $source
-if {![regsub {^/\*[^\n]*\*/\n} $text "/* Written by make views from the final layout. */\n" text]} {
+if {![regsub {^/\*[^\n]*\*/\n} $text "/* Written by make $make_target from the final layout. */\n" text]} {
   error "views: no header line in [file tail $liberty]"
 }
 set insertions [list "\n  define (" "  define (reference_arrival_early, pin, float);\n  define (reference_arrival_late, pin, float);"]
@@ -108,24 +109,29 @@ close $target
 # NETLIST, ABSTRACT AND PARASITICS
 # These are the same at every corner and are written in the typical session.
 if {$corner eq "tt"} {
-  write_verilog $views_dir/cfar.v
-  write_sdc $views_dir/cfar.sdc
+  write_verilog $views_dir/$top_module.v
+  write_sdc $views_dir/$top_module.sdc
 
   # The notch carries routing obstructions on every layer, and the abstract writer would copy them into OBS.
   # They are removed in this session only, because the notch is the clustering block's area.
   # finish_abstract.py then clips OBS to the L and opens each pin's way to its edge.
+  # A rectangular outline has no notch, and every obstruction that it holds stays in OBS.
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-      odb::dbObstruction_destroy $obstruction
+  if {![info exists ::env(CFAR_OUTLINE)] || $::env(CFAR_OUTLINE) ne "rectangle"} {
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        odb::dbObstruction_destroy $obstruction
+      }
     }
+  } else {
+    puts "views: rectangular outline, [llength [$block getObstructions]] obstructions kept"
   }
-  write_abstract_lef $views_dir/cfar.lef
+  write_abstract_lef $views_dir/$top_module.lef
 
   # The timing views come from an extraction that folds each coupling into ground capacitance. The SPEF is
   # extracted again with the couplings kept, so that the top can analyse crosstalk. Each net's total is the same.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views_dir/cfar.spef
+  write_spef $views_dir/$top_module.spef
 }

@@ -135,7 +135,7 @@ def check_view(path, ports, unread, arrivals):
     failures = []
     units = (library["attrs"].get("time_unit"), library["attrs"].get("capacitive_load_unit"))
     if units != ("1ps", ["1", "fF"]):
-        return [f"units {units}, not ps and fF"], []
+        return [f"units {units}, not ps and fF"], [], [], []
     templates = {group["args"][0]: group for group in library["groups"] if group["kind"] == "lu_table_template"}
     cell = next(group for group in library["groups"] if group["kind"] == "cell")
     pins = {}
@@ -150,7 +150,7 @@ def check_view(path, ports, unread, arrivals):
     for clock in CLOCKS:
         attrs = pins.get(clock, {"attrs": {}})["attrs"]
         if "reference_arrival_early" not in attrs or "reference_arrival_late" not in attrs:
-            return [f"clock pin {clock} has no reference arrival"], []
+            return [f"clock pin {clock} has no reference arrival"], [], [], []
         reference[clock] = (float(attrs["reference_arrival_early"]), float(attrs["reference_arrival_late"]))
 
     # ARCS
@@ -231,7 +231,8 @@ def main():
         sys.exit(f"check_liberty: no budgeted port in {sys.argv[1]}")
 
     total = 0
-    print(f"{'view':<14}{'ports':<10}{'dir':<8}{'count':>6}{'setup ps':>10}{'hold ps':>10}")
+    width = max([14] + [len(path.rsplit("/", 1)[-1]) + 2 for path in sys.argv[4:]])
+    print(f"{'view':<{width}}{'ports':<10}{'dir':<8}{'count':>6}{'setup ps':>10}{'hold ps':>10}")
     for path in sys.argv[4:]:
         view = path.rsplit("/", 1)[-1]
         corner = view.rsplit(".", 1)[0].rsplit("_", 1)[-1]
@@ -245,13 +246,13 @@ def main():
             for direction in ("input", "output"):
                 group = [m for m in margins if fnmatch.fnmatchcase(m[0], pattern) and m[1] == direction]
                 if group:
-                    print(f"{view:<14}{pattern:<10}{direction:<8}{len(group):>6}"
+                    print(f"{view:<{width}}{pattern:<10}{direction:<8}{len(group):>6}"
                           f"{min(m[2] for m in group):>10.1f}{min(m[3] for m in group):>10.1f}")
         if gaps:
-            print(f"{view:<14}{len(gaps) // 2} budgeted clock-to-output arcs within {max(gaps):.2%} of the block")
+            print(f"{view:<{width}}{len(gaps) // 2} budgeted clock-to-output arcs within {max(gaps):.2%} of the block")
         if unbudgeted:
             name, gap = max(unbudgeted, key=lambda entry: entry[1])
-            print(f"{view:<14}{len({entry[0] for entry in unbudgeted})} outputs without a budget, up to "
+            print(f"{view:<{width}}{len({entry[0] for entry in unbudgeted})} outputs without a budget, up to "
                   f"{gap:.1f} ps under the block ({name}), not held")
         for failure in failures:
             print(f"FAIL {view} {failure}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import itertools
+import os
 import re
 import sys
 
@@ -16,7 +17,8 @@ DELAY_ARCS = {"rising_edge", "falling_edge"}
 DELAY_TABLES = ("cell_rise", "cell_fall")
 ORDER_TOLERANCE = 0.5                   # ps, the writer rounds to 0.01 and merges table points
 
-NOTE = f"/* Clock-to-output tables derated by make views: early {EARLY_DERATE}, late {LATE_DERATE}. */\n"
+TARGET = os.environ.get("CFAR_VIEWS_TARGET", "views")
+NOTE = f"/* Clock-to-output tables derated by make {TARGET}: early {EARLY_DERATE}, late {LATE_DERATE}. */\n"
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 
 
@@ -59,7 +61,7 @@ def main():
     for path in sys.argv[1:]:
         with open(path) as source:
             text = source.read()
-        if NOTE in text:
+        if "/* Clock-to-output tables derated by make " in text:
             sys.exit(f"derate_liberty: {path} is derated already")
         library = parse(text)["groups"][0]
         templates = {group["args"][0]: group for group in library["groups"] if group["kind"] == "lu_table_template"}

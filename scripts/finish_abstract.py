@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
+import argparse
+import os
 import re
 import sys
 
-HEADER = "# Written by make views from the final layout.\n"
+HEADER = f"# Written by make {os.environ.get('CFAR_VIEWS_TARGET', 'views')} from the final layout.\n"
 
 
-def read_outline(def_path):
-    """Die and notch boxes in database units, from the DEF's die area and the notch's placement blockage."""
+def read_outline(def_path, rectangle=False):
+    """Die and notch boxes in database units, from the DEF's die area and the notch's placement blockage. A
+    rectangle has no notch, and a blockage at its northeast corner is an error."""
     die = None
     notch = None
     with open(def_path) as source:
@@ -19,7 +22,9 @@ def read_outline(def_path):
                     notch = box
             elif line.startswith("END BLOCKAGES"):
                 break
-    if die is None or notch is None:
+    if rectangle and notch is not None:
+        sys.exit(f"finish_abstract: {def_path} has a notch blockage, and the outline was given as a rectangle")
+    if die is None or notch is None and not rectangle:
         sys.exit(f"finish_abstract: no die area or notch blockage in {def_path}")
     return die, notch
 
@@ -77,16 +82,24 @@ def way_out(box, die, notch, clearance):
         return (die[0] - 1, y0 - clearance, x1 + clearance, y1 + clearance)
     if y0 <= die[1]:
         return (x0 - clearance, die[1] - 1, x1 + clearance, y1 + clearance)
-    if y1 <= notch[1] and notch[0] <= x0:
+    if notch and y1 <= notch[1] and notch[0] <= x0:
         return (x0 - clearance, y0 - clearance, x1 + clearance, notch[1])
+    if x1 >= die[2]:
+        return (x0 - clearance, y0 - clearance, die[2] + 1, y1 + clearance)
+    if y1 >= die[3]:
+        return (x0 - clearance, y0 - clearance, x1 + clearance, die[3] + 1)
     return (x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance)
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: finish_abstract.py FINAL.def TECH.lef cfar.lef")
-    def_path, tech_path, lef_path = sys.argv[1:]
-    die, notch = read_outline(def_path)
+    parser = argparse.ArgumentParser(usage="finish_abstract.py [--rectangle] FINAL.def TECH.lef cfar.lef")
+    parser.add_argument("--rectangle", action="store_true", help="the die is the outline, without a notch")
+    parser.add_argument("def_path")
+    parser.add_argument("tech_path")
+    parser.add_argument("lef_path")
+    arguments = parser.parse_args()
+    def_path, tech_path, lef_path = arguments.def_path, arguments.tech_path, arguments.lef_path
+    die, notch = read_outline(def_path, arguments.rectangle)
     spacing = read_spacing(tech_path)
     with open(lef_path) as source:
         lines = source.readlines()
@@ -127,7 +140,7 @@ def main():
             layer = words[1]
         elif inside and words[:1] == ["RECT"]:
             indent = line[: len(line) - len(line.lstrip())]
-            parts = subtract(to_dbu(words[1:5]), notch)
+            parts = subtract(to_dbu(words[1:5]), notch) if notch else [to_dbu(words[1:5])]
             for cut in cuts.get(layer, []):
                 parts = [piece for part in parts for piece in subtract(part, cut)]
             if parts != [to_dbu(words[1:5])]:
@@ -139,7 +152,10 @@ def main():
     with open(lef_path, "w") as target:
         target.writelines(output)
     ways = sum(len(boxes) for boxes in cuts.values())
-    print(f"finish_abstract: {trimmed} OBS rectangles cut back from the notch and from {ways} pin ways out")
+    if notch:
+        print(f"finish_abstract: {trimmed} OBS rectangles cut back from the notch and from {ways} pin ways out")
+    else:
+        print(f"finish_abstract: {trimmed} OBS rectangles cut back from {ways} pin ways out, no notch")
 
 
 if __name__ == "__main__":

@@ -155,9 +155,10 @@ max = 0
 committed = "views/cfar.lef"
 built = "$build/views/cfar.lef"
 
+# The corner takes two letters, so the pattern leaves out the one-lane macro's views committed beside these.
 [[rebuilt]]
-committed = "views/cfar_*.lib"
-built = "$build/views/cfar_*.lib"
+committed = "views/cfar_??.lib"
+built = "$build/views/cfar_??.lib"
 
 # FAULTS
 # Each damages the patched RTL in the copy, so that the release 1.3 bench must catch it.

@@ -112,6 +112,15 @@ scheme = "reset"
 from = ["rst_n"]
 reason = "outside pin, asserted asynchronously and released through cfar_reset_sync"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/cfar_x1.lef"
+built = "$build/views/cfar_x1.lef"
+
+[[rebuilt]]
+committed = "views/cfar_x1_*.lib"
+built = "$build/views/cfar_x1_*.lib"
+
 # FAULTS
 # Each damages the derivative's patched RTL in the copy, so that the one-lane bench must catch it.
 [[fault]]
@@ -317,3 +326,52 @@ build = "make plant DB=build/x1/5_final.odb SCRIPT=tests/faults/x1_wire_at_east_
 command = "make x1-floorplan-check"
 says = "FAIL M4 keeps 0.050 um from the east edge"
 needs = ["build/x1/5_final.odb", "build/x1/synth.v"]
+
+# The build damages the copy's views in place, and the checks read them without rebuilding them.
+[[fault]]
+name = "x1_abstract_east_edge_obstruction"
+build = "python3 tests/faults/x1_abstract_east_obstruction.py build/x1/views/cfar_x1.lef"
+command = "make x1-check-abstract"
+says = "FAIL 1 OBS shapes inside their layer's clearance from the east edge"
+needs = ["build/x1/views/cfar_x1.lef", "build/x1/5_final.def", "build/x1/views/cfar_x1.v"]
+
+[[fault]]
+name = "x1_abstract_output_pin_on_m5"
+build = "python3 tests/faults/x1_abstract_pin_layer.py build/x1/views/cfar_x1.lef"
+command = "make x1-check-abstract"
+says = "FAIL 1 pins off their layer: m_axis_tvalid on M5, not M4"
+needs = ["build/x1/views/cfar_x1.lef", "build/x1/5_final.def", "build/x1/views/cfar_x1.v"]
+
+[[fault]]
+name = "x1_liberty_underated_output"
+build = "python3 tests/faults/liberty_underated_output.py build/x1/views/cfar_x1_ff.lib"
+command = "make x1-check-liberty"
+says = "FAIL cfar_x1_ff.lib m_axis_tvalid: late clock-to-output"
+needs = ["build/x1/views/cfar_x1_ss.lib", "build/x1/views/cfar_x1_tt.lib", "build/x1/views/cfar_x1_ff.lib",
+  "build/x1/views/cfar_x1.v", "build/x1/reports/views_ss_outputs.rpt", "build/x1/reports/views_tt_outputs.rpt",
+  "build/x1/reports/views_ff_outputs.rpt"]
+
+# The library check compares the damaged copy with release 1.3's committed views.
+[[fault]]
+name = "x1_library_macro_named_cfar"
+build = "python3 tests/faults/x1_library_names.py lef build/x1/views/cfar_x1.lef"
+command = "make x1-check-library"
+says = "FAIL LEF macro or FOREIGN names in more than one view: cfar"
+needs = ["build/x1/views/cfar_x1.lef", "build/x1/views/cfar_x1_ss.lib", "build/x1/views/cfar_x1_tt.lib",
+  "build/x1/views/cfar_x1_ff.lib"]
+
+[[fault]]
+name = "x1_library_liberty_named_cfar"
+build = "python3 tests/faults/x1_library_names.py liberty build/x1/views/cfar_x1_ss.lib"
+command = "make x1-check-library"
+says = "FAIL ss: library names"
+needs = ["build/x1/views/cfar_x1.lef", "build/x1/views/cfar_x1_ss.lib", "build/x1/views/cfar_x1_tt.lib",
+  "build/x1/views/cfar_x1_ff.lib"]
+
+[[fault]]
+name = "x1_library_narrow_bus_type"
+build = "python3 tests/faults/x1_library_bus_type.py build/x1/views/cfar_x1_tt.lib"
+command = "make x1-check-library"
+says = "bus type m_axis_tdata differs"
+needs = ["build/x1/views/cfar_x1.lef", "build/x1/views/cfar_x1_ss.lib", "build/x1/views/cfar_x1_tt.lib",
+  "build/x1/views/cfar_x1_ff.lib"]
