@@ -335,12 +335,57 @@ Clocks, resets and scan
 Views
 ~~~~~
 
-(to be filled with the release's views)
+``make x1-views`` writes the hand-off set of ``cfar_x1`` under
+``build/x1/views/`` from its final layout, one corner a session and from
+constraints without ``set_driving_cell``, as for ``cfar``: ``cfar_x1.lef``,
+``cfar_x1_ss.lib``, ``cfar_x1_tt.lib``, ``cfar_x1_ff.lib``, ``cfar_x1.v``,
+``cfar_x1.spef`` and ``cfar_x1.sdc``. The GDS is the final layout's,
+``build/x1/5_final.gds``. The LEF and Liberty views are committed in
+``views/`` beside release 1.3's (``make x1-update-views``), and the
+derivative's sign-off fails when they differ from a new build.
 
-No view of ``cfar_x1`` exists yet. Its release will bring the same set as
-``cfar`` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC), with the
-pin positions, the insertion delays and the power. Every figure that rests on
-the SRAM models will be marked as an estimate.
+The abstract is 173.286 x 173.61 um. The input stream's 36 pins lie on the
+west edge and the output stream's 68 pins on the east edge, both on M4, and
+the other 107 pins on the south edge on M5. ``VDD`` and ``VSS`` are on M9.
+The obstructions keep each layer's east-edge clearance, except on M4 between
+the output pins, where they reach the edge as the pins do, so that the top's
+router cannot pass between the pins.
+
+The clock-to-output arcs are derated as for ``cfar``. The reference
+arrivals that the port budgets count from are below (ps, early / late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 219.36 / 256.92
+     - 160.52 / 187.43
+     - 127.71 / 148.09
+   * - ``hclk``
+     - 152.89 / 179.37
+     - 116.30 / 136.16
+     - 95.79 / 112.14
+
+At SS the worst Liberty setup margin is 32.8 ps, on the ``s_axis`` inputs,
+and at FF the worst hold margin is 10.1 ps, on the ``ahb`` inputs.
+``make x1-views`` ends with three checks: the abstract (size, pin edges and
+layers, obstructions, east-edge clearances, supply pins), the Liberty
+(budgets against the margin and the block's own arrivals) and the library.
+The library check holds the macro, FOREIGN, Liberty library and cell names
+apart from release 1.3's views, and requires shared bus types and defines
+to match, both LEFs to use one technology LEF's layers and units, and each
+corner's views to share one operating point. ``cfar`` and ``cfar_x1`` can
+therefore sit in one library. The check does not compare
+``lu_table_template`` names, which each Liberty keeps to itself.
+
+The SRAM Liberty is typical only, so every figure that rests on it (macro
+timing, insertion through the SRAM branches, power and IR drop) is an
+estimate. The figures above are those of the freeze layout (commit
+33a9836) and are renewed at the release.
 
 Views
 -----
