@@ -238,6 +238,28 @@ clock-tree:
 	if [ $$status -ne 0 ]; then echo "CLOCK TREE FAIL"; exit 1; fi; \
 	echo "CLOCK TREE PASS"
 
+# CLOCK LEAVES AND HOLD BUFFERS
+# Reports for tree and repair work on the final layout, with extracted parasitics and one corner a session: the
+# registers below each leaf of each clock, and the hold buffers by the endpoints that they serve. DB=path measures
+# another database.
+CLOCK_LEAVES_RUNS := clk/ss clk/ff hclk/ss hclk/ff
+
+.PHONY: clock-leaves hold-buffers
+clock-leaves:
+	@mkdir -p $(BUILD)/logs
+	@for run in $(CLOCK_LEAVES_RUNS); do \
+	    clock=$${run%/*}; corner=$${run#*/}; log=$(BUILD)/logs/clock_leaves_$${clock}_$$corner.log; \
+	    CFAR_CLOCK=$$clock CFAR_CORNER=$$corner CFAR_DB=$(or $(DB),$(BUILD)/5_final.odb) \
+	        $(PNR) scripts/clock_leaves.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep "^Clock leaves" $$log; \
+	done
+
+hold-buffers:
+	@mkdir -p $(BUILD)/logs
+	@CFAR_CORNER=ff CFAR_DB=$(or $(DB),$(BUILD)/5_final.odb) $(PNR) scripts/hold_buffers.tcl \
+	    > $(BUILD)/logs/hold_buffers.log 2>&1 || { tail -5 $(BUILD)/logs/hold_buffers.log; exit 1; }
+	@cat $(BUILD)/reports/hold_buffers_ff.rpt
+
 # PLANTED FAULTS
 # Runs a fault script from tests/faults on a database in place, for sign-off's faults check.
 .PHONY: plant
@@ -712,7 +734,7 @@ X1_SUB = CFAR_TOP=cfar_x1 CFAR_MACROS="$(X1_MACROS)" CFAR_LEVEL=cfar_x1 CFAR_LEV
 X1_FLOORPLAN_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_SDC=constraints/cfar_x1_func.sdc
 
 .PHONY: x1-checks x1-benches x1-xcheck x1-scan-shift x1-vt-share x1-check-flow x1-closure x1-clock-tree x1-lanes \
-  x1-floorplan-check x1-check-floorplan x1-reach x1-density x1-equiv x1-stall-mark
+  x1-floorplan-check x1-check-floorplan x1-reach x1-density x1-equiv x1-stall-mark x1-clock-leaves x1-hold-buffers
 
 x1-checks:
 	@mkdir -p $(X1_BUILD)/logs
@@ -752,6 +774,12 @@ x1-closure:
 
 x1-clock-tree:
 	@$(X1_SUB) clock-tree
+
+x1-clock-leaves:
+	@$(X1_SUB) clock-leaves
+
+x1-hold-buffers:
+	@$(X1_SUB) hold-buffers
 
 x1-lanes:
 	@$(X1_SUB) lanes

@@ -1271,7 +1271,21 @@ Scan, clocks and power
   early tap of the register tree, so its clock pin is about 40 ps ahead of
   the registers that drive it. The 256x64 asks 50 ps of setup and hold at
   every corner, like the 256x128, which is more than a flip-flop's
-  clock-to-output at FF. Hold repair covers the rest.
+  clock-to-output at FF. Hold repair covers the rest. The lead is built of
+  cells and shrinks with them, to 13 to 19 ps at FF on the final layout,
+  where sign-off reads at least 6.9 ps of hold at the SRAM inputs.
+- Each of the 64 scale-table words on ``hclk`` is driven by its own gate,
+  with no leaf below it. Placement spreads a word's 16 registers over 20 to
+  64 um, and under the 25 um leaf limit the tree builder hangs leaves below
+  48 of the gates, a level deeper than the rest of the tree. Unlike in
+  ``cfar`` it does not feed those gates earlier. The derivative's clock
+  stage takes the leaves out again, so the ``hclk`` flip-flops lie
+  within 18.8 ps at SS instead of 31.6. The widest words see up to 57 ps of
+  clock slew at SS, over the 50 ps that the leaves aim at, and 41 ps at TT.
+- The derivative's clock stage repairs hold only at the ends under its
+  margin, as the route and repair stages do. The clock stage of ``cfar``
+  also pads ends that meet it, which gave 976 of the first pass's 1,181 hold
+  buffers; the derivative ends with 882.
 - The power grid is that of ``cfar``: rails on M1 and M2, straps up to a mesh
   on M8 and M9, and the supply pins on M9. Static IR drop is held to 2.5% of
   each rail with the 32 mW of SRAM power above.

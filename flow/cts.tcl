@@ -104,6 +104,62 @@ proc worst_slew {pins} {
   return $worst
 }
 
+# GATES WITHOUT LEAVES
+# The tree builder cuts a gate's register group that is wider than a leaf into
+# leaves below the gate, one level deeper than the groups that fit a leaf. On
+# the clocks that a level lists in direct_gate_clocks, a gate whose group fits
+# one cluster loses those leaves and drives its registers itself.
+if {![info exists direct_gate_clocks]} {
+  set direct_gate_clocks {}
+}
+foreach clock $direct_gate_clocks {
+  set gates {}
+  foreach name [walk_tree $clock] {
+    if {[get_property [get_cells $name] is_clock_gate]} {
+      lappend gates $name
+    }
+  }
+  set removed 0
+  set direct 0
+  foreach name $gates {
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set gate_net [get_nets -of_objects $output]
+    set leaves {}
+    foreach pin [get_pins -of_objects $gate_net -filter "direction == input"] {
+      set leaf [get_property $pin instance]
+      if {![get_property $leaf is_buffer]} {
+        set leaves {}
+        break
+      }
+      set leaf_output [get_pins -of_objects $leaf -filter "direction == output"]
+      set leaf_loads [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction == input"]
+      if {[llength $leaf_loads] != [llength $tree_registers([get_full_name $leaf])]} {
+        set leaves {}
+        break
+      }
+      lappend leaves [sta::sta_to_db_inst $leaf]
+    }
+    if {![llength $leaves] || [llength $tree_registers($name)] > $clock_cluster_size} {
+      continue
+    }
+    set gate_net [sta::sta_to_db_net $gate_net]
+    foreach leaf $leaves {
+      set leaf_net [[$leaf findITerm Y] getNet]
+      foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $gate_net
+        }
+      }
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      incr removed
+    }
+    incr direct
+  }
+  puts "Clock $clock: $direct gates drive their registers without leaves, $removed leaf buffers removed"
+}
+
 # GATE PLACES
 # A gate that drives its registers itself stays where placement put it, often at one end
 # of its group, and the far registers of a table word on hclk came up to 7 ps after the
@@ -467,7 +523,13 @@ repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+# A level that sets clock_hold_missed_only buffers only the ends under the margin, as the route and repair
+# stages do. The released clock stage keeps the form that also pads ends which meet it.
+if {[info exists clock_hold_missed_only] && $clock_hold_missed_only} {
+  repair_hold_missed $hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 puts "Hold repair: [expr {[llength [$block getInsts]] - $cells_before_hold}] buffers inserted"
 detailed_placement
 check_placement -verbose

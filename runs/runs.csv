@@ -55,3 +55,8 @@ x1-route-1,2ca9edc,route,15.9,0.0,,4,0,,
 x1-final-1,2ca9edc,final,23.8,0.0,8.1,4,0,7033,37839
 x1-signoff-1,7d30642,signoff,32.3,0.0,7.2,,0,7033,37829
 x1-freeze-clean-signoff,b7f4c7e,signoff,32.3,0.0,7.2,,0,7033,37829
+x1-final-2-gates-without-leaves,93b7e9d-dirty,final,21.9,0.0,8.1,4,0,7038,37839
+x1-signoff-timing-2-gates-without-leaves,93b7e9d-dirty,signoff,27.1,0.0,6.9,,,,
+x1-trial-sram-lead-ff,93b7e9d-dirty,final,16.8,0.0,6.3,2,0,7014,37839
+x1-trial-clock-stage-hold-missed,93b7e9d-dirty,final,25.7,0.0,8.1,1,0,7000,37839
+x1-trial-clock-stage-hold-missed-signoff-timing,93b7e9d-dirty,signoff,30.5,0.0,6.6,,,,

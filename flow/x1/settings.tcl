@@ -106,3 +106,11 @@ set sram_branches_per_tap 3
 # their taps on the delay that they keep; with the BUFx4, each branch came out 15 to 20 ps faster than the taps
 # were chosen for, and two macros led by over 50 ps.
 set sram_clock_end_buffer BUFx6f_ASAP7_75t_L
+# The 64 table words on hclk are 16 registers each behind a gate of their own, spread over 20 to 64 um by placement.
+# Under the 25 um leaf limit the tree builder hung two to four leaves below 48 of those gates, so 768 registers sat a
+# level deeper than the other 502 and arrived up to 31.6 ps apart at SS. The gates now drive their words themselves.
+# The widest words then see up to 57 ps of clock slew at SS, 41 ps at TT against the 60 ps of sign-off.
+set direct_gate_clocks {hclk}
+# The clock stage's hold repair padded 976 of the first pass's 1,181 hold buffers in front of ends that met hold
+# without them, so the derivative's clock stage buffers only the ends under the margin.
+set clock_hold_missed_only 1
