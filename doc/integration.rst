@@ -362,16 +362,18 @@ arrivals that the port budgets count from are below (ps, early / late).
      - TT
      - FF
    * - ``clk``
-     - 219.36 / 256.92
-     - 160.52 / 187.43
-     - 127.71 / 148.09
+     - 216.44 / 257.31
+     - 159.29 / 186.63
+     - 126.85 / 147.18
    * - ``hclk``
-     - 152.89 / 179.37
-     - 116.30 / 136.16
-     - 95.79 / 112.14
+     - 144.49 / 171.17
+     - 110.17 / 131.14
+     - 92.07 / 108.03
 
-At SS the worst Liberty setup margin is 32.8 ps, on the ``s_axis`` inputs,
-and at FF the worst hold margin is 10.1 ps, on the ``ahb`` inputs.
+At SS the worst Liberty setup margin is 28.0 ps, on the ``s_axis`` inputs,
+and at FF the worst hold margin is 8.4 ps, on the ``ahb`` inputs. The 102
+budgeted clock-to-output arcs lie within 0.24% of the block's own arrivals
+at every corner. The eight ``scan_out`` outputs have no budget.
 ``make x1-views`` ends with three checks: the abstract (size, pin edges and
 layers, obstructions, east-edge clearances, supply pins), the Liberty
 (budgets against the margin and the block's own arrivals) and the library.
@@ -384,8 +386,7 @@ therefore sit in one library. The check does not compare
 
 The SRAM Liberty is typical only, so every figure that rests on it (macro
 timing, insertion through the SRAM branches, power and IR drop) is an
-estimate. The figures above are those of the freeze layout (commit
-33a9836) and are renewed at the release.
+estimate. The figures above are those of the release layout.
 
 Views
 -----
