@@ -119,7 +119,8 @@ renews the figures that rest on the layout.
 .. image:: images/cfar_x1_layout.png
    :width: 360
 
-The final layout at the RTL freeze (``make x1-picture``): the line-buffer
+The final layout of the release, from the layout inputs of commit f37bf3c
+(``make x1-picture``): the line-buffer
 macros along the north edge, the column macros below their west end with the
 hub and the read-path band between, and the lane to the east.
 

@@ -60,3 +60,5 @@ x1-signoff-timing-2-gates-without-leaves,93b7e9d-dirty,signoff,27.1,0.0,6.9,,,,
 x1-trial-sram-lead-ff,93b7e9d-dirty,final,16.8,0.0,6.3,2,0,7014,37839
 x1-trial-clock-stage-hold-missed,93b7e9d-dirty,final,25.7,0.0,8.1,1,0,7000,37839
 x1-trial-clock-stage-hold-missed-signoff-timing,93b7e9d-dirty,signoff,30.5,0.0,6.6,,,,
+x1-final-3-release-clock-stage,f37bf3c,final,25.7,0.0,8.1,,0,7000,37829
+x1-signoff-3-release-clock-stage,505551a,signoff,30.5,0.0,6.6,,0,7000,37829

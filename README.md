@@ -104,12 +104,12 @@ None of these is a sign-off check.
   stands 0.079 um (M3) and 0.084 um (M4) from the notch, outside the
   clearances but nearer than any shape of release 1.0.
 - `cfar_x1`: the right-edge latency is 40 cycles, at the bound, since the
-  operand stage stayed at the freeze; SRAM clock leads are 34.7 to 41.0 ps
-  at SS but 12.2 to 18.2 ps at FF; `hclk` spread is 31.6 ps at SS, over the
-  flow's 30 ps aim; the stall-mark check runs only in the project's
-  simulator, whose random backpressure differs from sign-off's; a
-  metal-only change on its connected TIEHIs is untried; it has no views yet
-  (they come with its release).
+  operand stage stayed at the freeze. Its `clk` flip-flops lie 30.9 ps apart
+  at SS, 0.9 ps over the tree's 30 ps aim, and the widest `hclk` table words
+  see 56 ps of clock slew at SS, over the leaves' 50 ps aim (runs,
+  One-lane derivative: hclk word gates). The stall-mark check runs only in
+  the project's simulator. A metal-only change on its connected TIEHIs is
+  untried.
 - SRAM-based figures are estimates (typical Liberty only, derated 10%, power
   and IR drop). Power comes from a run without cell delays, so glitch power
   is left out.
@@ -138,8 +138,8 @@ A level is signed off only when `signoff` prints SIGNOFF PASS for it in
 `make signoff` and the project's own checks pass.
 
 The test command is `make ci THREADS=8`, which `.ci/run` runs with an empty
-HOME. After the model's self-test, the cases against their generator and the
-lane-count check, it takes every level at full size through detailed routing
+HOME. After the model's self-test, the cases against their generator, every
+released bench run in the project's simulator and the lane-count check, it takes every level at full size through detailed routing
 (the spare base with fill, `cfar_x1` through the repair step). Each level but
 the spare base gets sign-off's lock, design and bench checks, the flow check
 and the equivalence proof, release 1.1 and `cfar_x1` also coverage, mutants
