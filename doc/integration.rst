@@ -109,12 +109,10 @@ One-lane macro ``cfar_x1``
 are named ``cfar_x1``, so both macros can sit in one library of the SoC. It is
 not a drop-in for ``cfar``, because its outline and pins differ.
 
-The figures in this section come from the layout at the derivative's RTL
-freeze (commit 33a9836), which the clean-checkout ``make signoff`` of commit
-b7f4c7e signed off (run record Clean-checkout sign-off at the derivative's
-RTL freeze), and from the run record of its first pass (One-lane
-derivative: first synthesis, placement, route and sign-off). Its release
-renews the figures that rest on the layout.
+The figures in this section come from the layout of release x1-v1.0 and
+its sign-off (run record Release x1-v1.0 of the one-lane derivative), and
+the sizing from the run record of its first pass (One-lane derivative:
+first synthesis, placement, route and sign-off).
 
 .. image:: images/cfar_x1_layout.png
    :width: 360
@@ -174,7 +172,7 @@ hub and the read-path band between, and the lane to the east.
      - 37,829
    * - power at TT on the workload (estimate)
      - 133.73 mW
-     - 101.89 mW
+     - 101.84 mW
    * - clock trees
      - mean arrivals held to release 1.0's
      - its own, not balanced against ``cfar``
@@ -221,7 +219,7 @@ after the scan swap and the 11,236 um² of the ten macros need 28,602 um² of
 core at 62%. The die is 173.286 x 173.610 um (30,084 um², within the limit of
 30,100 um²) and the core 168.966 x 169.290 um (3,129 sites by 627 rows),
 2.16 um inside the die on every side. Utilization was 62.0% at the
-floorplan, 63.4% placed and 64.2% on the final layout (first-pass record).
+floorplan and 64.0% on the final layout (sign-off).
 The die, core, rows, macro places and pin places are fixed in the flow
 settings, so later netlist changes move none of them.
 
@@ -307,27 +305,31 @@ and M2 along the rows, straps on M5, M6 and M7, and a mesh on M8 and M9
 that starts at the core edge. The supply pins ``VDD`` and ``VSS`` lie on
 M9, as in ``cfar``. Static IR drop is held within 2.5% of each rail, with
 4 mW for each of the six 256x128 macros and 2 mW for each of the four
-256x64 macros (32 mW in all). The first whole sign-off run measured 1.29%
-on VDD and 1.44% on VSS (estimates). The SoC's budget must leave the block
+256x64 macros (32 mW in all). Sign-off measured 1.29% on VDD and 1.43% on
+VSS (estimates). The SoC's budget must leave the block
 that share.
 
-Power at TT on the workload run is 101.89 mW (estimate), from the
-clean-checkout sign-off. It rests on the SRAM models and leaves out
+Power at TT on the workload run is 101.84 mW (estimate), 7.23 mW of it
+in the clock network. It rests on the SRAM models and leaves out
 glitches, as for ``cfar``.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - Clocks, resets and budgets are as for ``cfar`` (Clocks and resets below).
-  Its clock trees are its own, so its insertion delays come with its
-  release and are not balanced against ``cfar``.
-- Scan: eight chains of 1,528 flip-flops at the RTL freeze. Chains 0 to 6
+  Its clock trees are its own and are not balanced against ``cfar``. At SS
+  the ``clk`` flip-flops see 267.7 to 298.6 ps of insertion (mean 280.8)
+  and the ``hclk`` ones 168.4 to 188.3 ps (mean 179.2), and at FF 128.1 to
+  146.2 ps and 89.2 to 101.9 ps (``make x1-clock-tree``, late arrivals at SS
+  and early ones at FF, derates included). The views' reference arrivals
+  are in Views below.
+- Scan: eight chains of 1,528 flip-flops. Chains 0 to 6
   are on ``clk``. Chain 7 starts with 258 ``clk`` flip-flops and ends with
   the 1,270 ``hclk`` ones, so in shift mode both clock ports take the
   tester's clock, as in ``cfar``, and ``scan_out[7]`` is timed against
   ``hclk``. The one link from ``clk`` to ``hclk`` runs from the later tree
-  to the earlier one and needs no lockup latch. It holds by +41.7 ps at FF
-  and +102.8 ps at SS in shift mode.
+  to the earlier one and needs no lockup latch. It holds by +42.8 ps at FF
+  and +103.9 ps at SS in shift mode.
 - Spares: 29 clusters of 21 LVT cells (609) were placed with the first
   layout, each TIEHI driving one input of its cluster's first NAND2, so a
   later change of ``cfar_x1`` can be made in metal alone (plan, Spares from

@@ -1280,8 +1280,8 @@ Scan, clocks and power
   48 of the gates, a level deeper than the rest of the tree. Unlike in
   ``cfar`` it does not feed those gates earlier. The derivative's clock
   stage takes the leaves out again, so the ``hclk`` flip-flops lie
-  within 18.8 ps at SS instead of 31.6. The widest words see up to 57 ps of
-  clock slew at SS, over the 50 ps that the leaves aim at, and 41 ps at TT.
+  within 19.9 ps at SS instead of 31.6. The widest words see up to 56 ps of
+  clock slew at SS, over the 50 ps that the leaves aim at, and 40 ps at TT.
 - The derivative's clock stage repairs hold only at the ends under its
   margin, as the route and repair stages do. The clock stage of ``cfar``
   also pads ends that meet it, which gave 976 of the first pass's 1,181 hold
