@@ -62,16 +62,16 @@ cfar_spare,timed_endpoints,71872
 cfar_spare,wire_length_um,420705
 cfar_x1,bench_latency_cycles,40
 cfar_x1,bench_pixels_per_lane_cycle,1.0003
-cfar_x1,cell_area_um2,7033.42
+cfar_x1,cell_area_um2,7000.02
 cfar_x1,core_area_um2,28604.3
 cfar_x1,die_area_um2,30084.2
 cfar_x1,excepted_endpoints,4915
 cfar_x1,exceptions,9
-cfar_x1,hold_slack_ns,0.007189
+cfar_x1,hold_slack_ns,0.006646
 cfar_x1,max_delays_ns,5.7092
 cfar_x1,period_ns,0.7092
-cfar_x1,power_mw,101.886
-cfar_x1,setup_slack_ns,0.032297
+cfar_x1,power_mw,101.839
+cfar_x1,setup_slack_ns,0.030525
 cfar_x1,synth_cells,37829
 cfar_x1,timed_endpoints,51852
-cfar_x1,wire_length_um,316478
+cfar_x1,wire_length_um,316577
