@@ -62,3 +62,4 @@ x1-trial-clock-stage-hold-missed,93b7e9d-dirty,final,25.7,0.0,8.1,1,0,7000,37839
 x1-trial-clock-stage-hold-missed-signoff-timing,93b7e9d-dirty,signoff,30.5,0.0,6.6,,,,
 x1-final-3-release-clock-stage,f37bf3c,final,25.7,0.0,8.1,,0,7000,37829
 x1-signoff-3-release-clock-stage,505551a,signoff,30.5,0.0,6.6,,0,7000,37829
+x1-release-clean-signoff,13a0d96,signoff,30.5,0.0,6.6,,0,7000,37829
