@@ -908,3 +908,113 @@ x1-picture: x1-final
 	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(X1_BUILD) CFAR_PICTURE=$(X1_BUILD)/picture_large.png \
 	    openroad -exit -no_splash $(X1_FLOW)/picture.tcl
 	magick $(X1_BUILD)/picture_large.png -resize 520x520 -strip doc/images/cfar_x1_layout.png
+
+# FASTER SPEED GRADE CFAR_1600 SOURCES
+# The 1.6 GHz grade is release 1.3's sources with its own patch series in 1600/, applied after the released patches
+# to a copy under $(G1600_BUILD)/src, with the released case files beside them. Its bench patch renames only the
+# module under test and sets the clk period to 625 ps.
+G1600_BUILD := build/1600
+G1600_SRC := $(G1600_BUILD)/src
+G1600_PATCHES := $(METAL_PATCHES) $(wildcard 1600/rtl.patch 1600/model.patch 1600/bench.patch)
+
+.PHONY: 1600-src
+1600-src:
+	@rm -rf $(G1600_SRC).new && mkdir -p $(G1600_SRC).new
+	@cp -r rtl model tb tests sim $(G1600_SRC).new/
+	@for patch in $(G1600_PATCHES); do \
+	    echo "apply $$patch"; \
+	    patch -d $(G1600_SRC).new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	@for cases in eco/cases eco/1.3/cases 1600/cases; do \
+	    if [ -d $$cases ]; then cp $$cases/* $(G1600_SRC).new/tests/cases/; fi; \
+	done
+	@rm -rf $(G1600_SRC) && mv $(G1600_SRC).new $(G1600_SRC)
+
+G1600_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("1600/design.json"))["files"]))')
+
+# FASTER SPEED GRADE CFAR_1600 LAYOUT
+# A fresh synthesis and layout in release 1.0's L, by the release's stages. Each stage runs from a copy of flow/
+# under $(G1600_BUILD)/flow, where the stages of flow/1600 replace those of the same name and settings.tcl reads
+# the release's settings and then the grade's.
+G1600_STAMPS = $(G1600_BUILD)/stamps
+G1600_FLOW = $(G1600_BUILD)/flow
+G1600_CONSTRAINTS := constraints/cfar_1600_func.sdc constraints/cfar_shift.sdc constraints/cfar_ports.tcl
+G1600_ENV = CFAR_BUILD=$(G1600_BUILD) CFAR_NETLIST=$(G1600_BUILD)/synth.v CFAR_SDC=constraints/cfar_1600_func.sdc \
+  CFAR_SHIFT_SDC=constraints/cfar_shift.sdc
+G1600_SETTINGS := flow/settings.tcl flow/1600/settings.tcl
+G1600_STAGE_FILES = $(wildcard flow/1600/*.tcl)
+
+G1600_INPUTS_floorplan = $(G1600_BUILD)/synth.v $(G1600_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/drive.tcl \
+  flow/scan.tcl flow/edge_pins.csv $(G1600_STAGE_FILES) $(G1600_CONSTRAINTS)
+G1600_INPUTS_place = $(G1600_BUILD)/1_floorplan.odb $(G1600_SETTINGS) flow/place.tcl flow/scan.tcl \
+  $(G1600_STAGE_FILES) $(G1600_CONSTRAINTS)
+G1600_INPUTS_cts = $(G1600_BUILD)/2_place.odb $(G1600_SETTINGS) flow/cts.tcl flow/scan.tcl $(G1600_STAGE_FILES) \
+  $(PNR_HOOKS) $(G1600_CONSTRAINTS)
+G1600_INPUTS_route = $(G1600_BUILD)/3_cts.odb $(G1600_SETTINGS) flow/route.tcl $(G1600_STAGE_FILES) $(PNR_HOOKS) \
+  $(G1600_CONSTRAINTS)
+G1600_INPUTS_eco = $(G1600_BUILD)/4_route.odb $(G1600_SETTINGS) flow/eco.tcl flow/vt.tcl $(G1600_STAGE_FILES) \
+  $(PNR_HOOKS) $(G1600_CONSTRAINTS)
+G1600_INPUTS_final = $(G1600_BUILD)/4_eco.odb $(G1600_SETTINGS) flow/final.tcl $(G1600_STAGE_FILES) $(PNR_HOOKS) \
+  $(G1600_CONSTRAINTS)
+
+define g1600_flow
+	@mkdir -p $(G1600_BUILD)/logs
+	@rm -rf $(G1600_FLOW) && mkdir -p $(G1600_FLOW)
+	@cp flow/*.tcl flow/edge_pins.csv $(G1600_FLOW)/ && cp flow/1600/*.tcl $(G1600_FLOW)/
+	@printf 'source flow/settings.tcl\nsource flow/1600/settings.tcl\n' > $(G1600_FLOW)/settings.tcl
+endef
+
+define g1600_stage
+	$(g1600_flow)
+	$(G1600_ENV) $(PNR) $(G1600_FLOW)/$(1).tcl > $(G1600_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -40 $(G1600_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: 1600-synth 1600-floorplan 1600-place 1600-cts 1600-route 1600-eco 1600-final 1600-early
+ifneq ($(BUILD),$(G1600_BUILD))
+$(G1600_STAMPS)/%.sum: $$(G1600_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(G1600_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+1600-floorplan: $(G1600_BUILD)/1_floorplan.odb
+1600-place: $(G1600_BUILD)/2_place.odb
+1600-cts: $(G1600_BUILD)/3_cts.odb
+1600-route: $(G1600_BUILD)/4_route.odb
+1600-eco: $(G1600_BUILD)/4_eco.odb
+1600-final: $(G1600_BUILD)/5_final.gds
+
+# 1600-synth renews the patched copy and synthesizes it with the release's script and recipe, with the grade's top
+# and constraints; the content stamp decides whether synthesis runs again.
+$(G1600_BUILD)/synth.v: 1600-synth ;
+
+$(G1600_BUILD)/1_floorplan.odb: $(G1600_STAMPS)/floorplan.sum
+	$(call g1600_stage,floorplan)
+
+$(G1600_BUILD)/2_place.odb: $(G1600_STAMPS)/place.sum
+	$(call g1600_stage,place)
+
+$(G1600_BUILD)/2_place.def: $(G1600_BUILD)/2_place.odb ;
+
+$(G1600_BUILD)/3_cts.odb: $(G1600_STAMPS)/cts.sum
+	$(call g1600_stage,cts)
+
+$(G1600_BUILD)/4_route.odb: $(G1600_STAMPS)/route.sum
+	$(call g1600_stage,route)
+
+$(G1600_BUILD)/4_eco.odb: $(G1600_STAMPS)/eco.sum
+	$(call g1600_stage,eco)
+
+$(G1600_BUILD)/5_final.gds: $(G1600_STAMPS)/final.sum
+	$(call g1600_stage,final)
+
+$(G1600_BUILD)/5_final.odb $(G1600_BUILD)/5_final.def: $(G1600_BUILD)/5_final.gds ;
+endif
+
+# Constraints and taps on the placed layout.
+1600-early: $(G1600_BUILD)/2_place.def
+	signoff run signoff/cfar_1600.toml --early $(G1600_BUILD)/2_place.def -D build=$(G1600_BUILD)
+
+1600-synth: 1600-src
+	@CFAR_TOP=cfar_1600 $(MAKE) --no-print-directory synth BUILD=$(G1600_BUILD) RTL="$(G1600_RTL)" \
+	    CFAR_SDC=constraints/cfar_1600_func.sdc CONSTRAINTS="$(G1600_CONSTRAINTS)"
