@@ -1018,3 +1018,12 @@ endif
 1600-synth: 1600-src
 	@CFAR_TOP=cfar_1600 $(MAKE) --no-print-directory synth BUILD=$(G1600_BUILD) RTL="$(G1600_RTL)" \
 	    CFAR_SDC=constraints/cfar_1600_func.sdc CONSTRAINTS="$(G1600_CONSTRAINTS)"
+
+# The worst setup path of each pipeline stage at SS, on the placed layout or, with STAGE=name, a later one.
+.PHONY: 1600-stages
+1600-stages:
+	@mkdir -p $(G1600_BUILD)/logs
+	$(G1600_ENV) CFAR_LEVEL_SETTINGS=flow/1600/settings.tcl CFAR_CHECK_STAGE=$(or $(STAGE),2_place) \
+	    $(PNR) scripts/stage_paths.tcl > $(G1600_BUILD)/logs/stages_$(or $(STAGE),2_place).log 2>&1 \
+	    || { tail -20 $(G1600_BUILD)/logs/stages_$(or $(STAGE),2_place).log; exit 1; }
+	@cat $(G1600_BUILD)/reports/$(or $(STAGE),2_place)_stages.rpt
