@@ -63,3 +63,5 @@ x1-trial-clock-stage-hold-missed-signoff-timing,93b7e9d-dirty,signoff,30.5,0.0,6
 x1-final-3-release-clock-stage,f37bf3c,final,25.7,0.0,8.1,,0,7000,37829
 x1-signoff-3-release-clock-stage,505551a,signoff,30.5,0.0,6.6,,0,7000,37829
 x1-release-clean-signoff,13a0d96,signoff,30.5,0.0,6.6,,0,7000,37829
+1600-trial-place,82df55b,place,-86.1,-2111.8,,,,21486,62942
+1600-trial-unchanged-signoff,82df55b,signoff,6.2,0.0,5.1,,,,65803
