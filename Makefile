@@ -1027,3 +1027,54 @@ endif
 	    $(PNR) scripts/stage_paths.tcl > $(G1600_BUILD)/logs/stages_$(or $(STAGE),2_place).log 2>&1 \
 	    || { tail -20 $(G1600_BUILD)/logs/stages_$(or $(STAGE),2_place).log; exit 1; }
 	@cat $(G1600_BUILD)/reports/$(or $(STAGE),2_place)_stages.rpt
+
+# FASTER SPEED GRADE CFAR_1600 VIEWS
+# The grade's hand-off set comes from its final layout through the release's views stage and scripts, run from the
+# grade's flow copy, so the files carry its top's name. The GDS is the final one. The abstract, Liberty, drop-in and
+# library checks run on every call, also when the views are up to date.
+G1600_VIEWS = $(G1600_BUILD)/views
+G1600_LIBERTY_VIEWS = $(G1600_VIEWS)/cfar_1600_ss.lib $(G1600_VIEWS)/cfar_1600_tt.lib $(G1600_VIEWS)/cfar_1600_ff.lib
+G1600_VIEWS_ENV = $(G1600_ENV) CFAR_VIEWS_TARGET=1600-views
+G1600_INPUTS_views = $(G1600_BUILD)/5_final.gds $(G1600_SETTINGS) flow/views.tcl $(G1600_STAGE_FILES) $(PNR_HOOKS) \
+  scripts/finish_abstract.py scripts/derate_liberty.py scripts/check_liberty.py $(G1600_CONSTRAINTS)
+X1_RELEASE_VIEWS := views/cfar_x1.lef views/cfar_x1_ss.lib views/cfar_x1_tt.lib views/cfar_x1_ff.lib
+
+.PHONY: 1600-views 1600-check-abstract 1600-check-liberty 1600-check-drop-in 1600-check-library 1600-update-views
+1600-views: $(G1600_VIEWS)/cfar_1600.lef
+	@status=0; \
+	$(MAKE) --no-print-directory 1600-check-abstract || status=1; \
+	$(MAKE) --no-print-directory 1600-check-liberty || status=1; \
+	$(MAKE) --no-print-directory 1600-check-drop-in || status=1; \
+	$(MAKE) --no-print-directory 1600-check-library || status=1; \
+	exit $$status
+
+ifneq ($(BUILD),$(G1600_BUILD))
+$(G1600_VIEWS)/cfar_1600.lef: $(G1600_STAMPS)/views.sum
+	$(g1600_flow)
+	$(call views_rule,$(G1600_VIEWS_ENV),$(G1600_FLOW),$(G1600_BUILD))
+	CFAR_VIEWS_TARGET=1600-views python3 scripts/derate_liberty.py $(G1600_LIBERTY_VIEWS)
+	CFAR_VIEWS_TARGET=1600-views python3 scripts/finish_abstract.py $(G1600_BUILD)/5_final.def $(TECH_LEF) $@
+endif
+
+1600-check-abstract:
+	python3 scripts/check_abstract.py --settings flow/settings.tcl --settings flow/1600/settings.tcl \
+	    $(G1600_VIEWS)/cfar_1600.lef $(G1600_BUILD)/5_final.def $(G1600_VIEWS)/cfar_1600.v
+
+# The block arrivals are those that each corner's views session writes to the grade's reports.
+1600-check-liberty:
+	python3 scripts/check_liberty.py $(G1600_VIEWS)/cfar_1600.v signoff/cfar_1600.toml $(G1600_BUILD)/reports \
+	    $(G1600_LIBERTY_VIEWS)
+
+# The grade goes into the slot of cfar, whose copies were placed on release 1.0's abstract: everything but the
+# MACRO and FOREIGN names must match it, and obstructions keep the notch and its clearances.
+1600-check-drop-in:
+	python3 scripts/check_drop_in.py --macro cfar_1600 $(REFERENCE_LEF) $(G1600_VIEWS)/cfar_1600.lef flow/settings.tcl
+
+# The grade, release 1.3 and the one-lane derivative go into one library of the SoC.
+1600-check-library:
+	python3 scripts/check_library.py $(TECH_LEF) $(RELEASE_VIEWS) $(X1_RELEASE_VIEWS) $(G1600_VIEWS)/cfar_1600.lef \
+	    $(G1600_LIBERTY_VIEWS)
+
+# The grade's LEF and Liberty views are committed beside the others, and its sign-off compares them.
+1600-update-views: 1600-views
+	cp $(G1600_VIEWS)/cfar_1600.lef $(G1600_LIBERTY_VIEWS) views/

@@ -214,9 +214,25 @@ def compare_shapes(label, reference, new):
     return lines
 
 
-def compare(reference_path, new_path, notch_corner, clearances):
+def rename_macro(macros, new_name, reference_name):
+    """A macro of another name takes the reference's place, and its FOREIGN names the reference's cell."""
+    if new_name not in macros:
+        raise LefError(f"no macro {new_name} in the new abstract")
+    macro = macros.pop(new_name)
+    foreign = macro["statements"].get("FOREIGN", [])
+    macro["statements"]["FOREIGN"] = [(reference_name,) + tuple(entry[1:]) if entry and entry[0] == new_name
+                                      else entry for entry in foreign]
+    macros[reference_name] = macro
+    print(f"macro {new_name}: compared with the reference's {reference_name}, with its MACRO and FOREIGN names")
+
+
+def compare(reference_path, new_path, notch_corner, clearances, new_name=None):
     reference_header, reference_macros = read_lef(reference_path)
     new_header, new_macros = read_lef(new_path)
+    if new_name is not None:
+        if len(reference_macros) != 1:
+            raise LefError(f"{reference_path}: a renamed macro needs a reference with one macro")
+        rename_macro(new_macros, new_name, next(iter(reference_macros)))
     differences = compare_statements("library", {key: reference_header.get(key, []) for key in HEADER_STATEMENTS},
                                      {key: new_header.get(key, []) for key in HEADER_STATEMENTS}, {})
     for name in sorted(set(new_macros) - set(reference_macros)):
@@ -321,11 +337,16 @@ def read_notch(settings_path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: check_drop_in.py REFERENCE.lef NEW.lef FLOW_SETTINGS.tcl")
+    arguments = sys.argv[1:]
+    new_name = None
+    if len(arguments) == 5 and arguments[0] == "--macro":
+        new_name = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        sys.exit("usage: check_drop_in.py [--macro NAME] REFERENCE.lef NEW.lef FLOW_SETTINGS.tcl")
     try:
-        notch_corner, clearances = read_notch(sys.argv[3])
-        differences = compare(sys.argv[1], sys.argv[2], notch_corner, clearances)
+        notch_corner, clearances = read_notch(arguments[2])
+        differences = compare(arguments[0], arguments[1], notch_corner, clearances, new_name)
     except (OSError, LefError, ValueError, IndexError, TypeError, InvalidOperation) as error:
         print(f"FAIL cannot compare: {error}")
         print("DROP-IN CHECK FAIL")

@@ -7,9 +7,10 @@ import sys
 import tomllib
 
 # PORT BUDGETS
-# Periods and uncertainties of the specification, in ps. Budgets count from the clock arrival at the register
-# nearest the mean, which each view carries as reference_arrival_early and _late on its clock pin.
-CLOCKS = {"clk": (709.2, 21.3), "hclk": (2000.0, 60.0)}
+# Periods and setup uncertainties in ps come from the level's limits (main()). Budgets count from the clock
+# arrival at the register nearest the mean, which each view carries as reference_arrival_early and _late on its
+# clock pin.
+CLOCKS = {}
 HOLD_UNCERTAINTY = 8.0
 BUDGETS = [("s_axis_*", "clk", 320.0), ("m_axis_*", "clk", 250.0), ("ahb_*", "hclk", 1000.0)]
 
@@ -219,12 +220,31 @@ def check_view(path, ports, unread, arrivals):
     return failures, margins, gaps, unbudgeted
 
 
+def functional_clocks(configuration):
+    """Period and setup uncertainty of clk and hclk in functional mode, in ps, from the included limits."""
+    entries = list(configuration.get("timing", {}).get("clock", []))
+    if "include" in configuration:
+        with open(configuration["include"], "rb") as source:
+            entries += tomllib.load(source).get("timing", {}).get("clock", [])
+    clocks = {}
+    for name in ("clk", "hclk"):
+        entry = next((entry for entry in entries if entry.get("name") == name and "func" in entry.get("modes", [])),
+                     None)
+        if entry is None or "period_ns" not in entry or len(entry.get("uncertainty_ns", [])) != 2:
+            sys.exit(f"check_liberty: no functional period and uncertainty for {name} in the limits")
+        clocks[name] = (entry["period_ns"] * 1000.0, entry["uncertainty_ns"][1] * 1000.0)
+    return clocks
+
+
 def main():
     if len(sys.argv) < 5:
         sys.exit("usage: check_liberty.py cfar.v signoff/cfar.toml REPORT_DIR VIEW.lib ...")
     ports = read_ports(sys.argv[1])
     with open(sys.argv[2], "rb") as source:
         configuration = tomllib.load(source)
+    CLOCKS.update(functional_clocks(configuration))
+    print("clocks: " + ", ".join(f"{name} {period:g} ps with {uncertainty:g} ps of setup uncertainty"
+                                 for name, (period, uncertainty) in CLOCKS.items()))
     unread = {name for allow in configuration.get("allow", []) if allow.get("what") == "unread_input"
               for name in allow["names"]}
     if not any(fnmatch.fnmatchcase(name, pattern) for name in ports for pattern, _, _ in BUDGETS):
