@@ -217,3 +217,11 @@ $(SIM_RELEASED_DIR)/%.log:
 sim-released-summary:
 	tclsh tools/hooks/sim_summary.tcl $(SIM_RELEASED_DIR) "$(SIM_RELEASED_LEVELS)" "$(SIM_EXPECTED_FAILURES)" \
 	    "$(SIM_EXPECTED_ASSERTIONS)" $(SIM_TICKS_PER_NS)
+
+# SPEED GRADE STALLS COUNTER
+# The directed bench of the grade's STALLS counter, on the configuration unit of the last 1600-src.
+define stalls_rule
+	$(SIM) sim --timescale 1ns/1ps --threads 1 --top stalls_count_tb $(G1600_SRC)/rtl/cfar_sync.sv \
+	    $(G1600_SRC)/rtl/cfar_clock_gate.sv $(G1600_SRC)/rtl/cfar_config.sv sim/ICGx2_ASAP7_75t_L.sv \
+	    tests/stalls_count_tb.sv > $(G1600_STALLS_LOG) 2>&1 || echo "STALLS CHECK FAIL: simulator exit $$?" >> $(G1600_STALLS_LOG)
+endef
