@@ -1078,3 +1078,17 @@ endif
 # The grade's LEF and Liberty views are committed beside the others, and its sign-off compares them.
 1600-update-views: 1600-views
 	cp $(G1600_VIEWS)/cfar_1600.lef $(G1600_LIBERTY_VIEWS) views/
+# STALLS COUNTER
+# A directed bench of the grade's STALLS counter alone, on the sources of the last 1600-src, with snapshots in the
+# cycle of a carry out of the low bits, in the cycle after it and across the wrap at 2^32. The simulator's exit is
+# written into the log, so that a run that stops short fails.
+G1600_STALLS_DIR := $(G1600_BUILD)/stalls
+G1600_STALLS_LOG := $(G1600_STALLS_DIR)/stalls.log
+
+.PHONY: 1600-stalls
+1600-stalls:
+	@[ -f $(G1600_SRC)/rtl/cfar_config.sv ] || { echo "STALLS CHECK FAIL: run make 1600-src first"; exit 1; }
+	@mkdir -p $(G1600_STALLS_DIR)
+	$(stalls_rule)
+	@grep -h "^STALLS\|^ERROR\|error:" $(G1600_STALLS_LOG) | tail -25
+	@grep -q "^STALLS CHECK PASS" $(G1600_STALLS_LOG) && ! grep -q "STALLS CHECK FAIL" $(G1600_STALLS_LOG)

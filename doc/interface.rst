@@ -14,7 +14,8 @@ two pixels and the block takes one beat per core cycle. The derivative
 ``cfar_x1`` is the same block at ``LANES = 1``. It keeps the port widths, the
 order, the latency bound and the registers, and takes a beat at most every
 other cycle. The section One-lane build gives what differs, and the rest of
-this document holds for both.
+this document holds for both. The faster grade ``cfar_1600`` runs ``clk`` at
+1.6 GHz, and the section Faster speed grade gives what differs there.
 
 Ports
 -----
@@ -567,3 +568,44 @@ count, and the run must reach 1.0. Dividing by the cycles with
 ``m_axis_tready`` high, as the testbench of ``cfar`` does, would not serve at
 one lane, because the output is idle every other cycle and a backpressured
 cycle then often costs nothing.
+
+Faster speed grade
+------------------
+
+``cfar_1600`` is ``cfar`` with ``clk`` at 1.6 GHz (625 ps). It has the ports
+and port widths, registers (ID, SATURATED and VERSION read as in release
+1.3), formats, order, reset rules and latency bound of ``cfar``, and the same
+stream budgets in ps (320 ps on ``s_axis_*``, 250 ps on ``m_axis_*``). The
+block registers each ``s_axis`` beat at the pins and decodes it in the next
+cycle, so every decision leaves one cycle later than in ``cfar``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - ``cfar``
+     - ``cfar_1600``
+   * - ``clk``
+     - 1.41 GHz
+     - 1.6 GHz
+   * - latency of columns 500 and 501
+     - 34 cycles
+     - 35 cycles
+   * - latency of the last right-edge beat, the largest
+     - 39 cycles
+     - 40 cycles, at the bound
+
+- ``s_axis_tready`` follows the rules of ``cfar`` cycle for cycle. It is low
+  in stalled cycles, while ENABLE is low, during a core reset, and from the
+  cycle after a mid-line frame start transfers, or after a flush request
+  reaches the core, until the pad or the flush has entered. Throughput stays
+  one beat a cycle between stalls.
+- A frame start meets a commit in the cycle in which it is decoded, the
+  first unstalled cycle after it transfers. A commit request that reaches
+  the core in the transfer cycle therefore applies at that frame start, and
+  one that reaches it in the decode cycle applies at the following frame
+  start. The host's rule under Commit is unchanged.
+- A snapshot still holds every pixel transferred into a frame up to its own
+  cycle, a beat that waits for its decode included, and every stalled cycle
+  up to and including its own.

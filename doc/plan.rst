@@ -1378,3 +1378,134 @@ first synthesis (37,847 cells; 6,497 um² after the scan swap and 11,236 um²
 of macros need 28,602 um² of core at 62%) and is fixed at a die of
 173.286 x 173.610 um and a core of 168.966 x 169.290 um. A later RTL change
 needs a reason from a report, a review or a failing test.
+
+Faster speed grade ``cfar_1600``
+--------------------------------
+
+The grade is release 1.3's design with ``clk`` at 625 ps (1.6 GHz), with the
+same function, ports, registers, port budgets in ps and latency bound. Its
+sources are release 1.3's with a patch series of the grade's own, which the
+build applies to a copy in ``build/1600/src`` after the released patches, as
+for ``cfar_x1``. A stage has about 480 ps of logic at SS.
+
+RTL changes at 625 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The first trial placed release 1.3's RTL unchanged at 625 ps (SS, OCV,
+uncertainty, ideal clocks, no setup repair) with a WNS of -86.1 ps. Most
+stages missed by 4 to 26 ps, which layout repair is expected to recover, so
+their RTL is unchanged. The square root keeps two bits a stage. Two paths
+needed the RTL, and the grade's patch changes only these.
+
+Input stream. The worst path ran from ``s_axis_tuser`` through the column
+and frame decode into ``u_input.busy_q`` (-86.1 ps), and 70 ends in the
+input unit failed (pad, held beat, counts, history, slot and row). After the
+320 ps input budget there is no room for that decode.
+
+- The beat (``tdata``, ``tvalid``, ``tlast``, ``tuser``) is now taken by a
+  port register (``u_input.port_*``) whose D pins are wired straight to the
+  port buffers. The decode runs on that copy in the next cycle, and the old
+  input register becomes the beat register behind it. This adds one stage.
+- The port register's clock gate closes only while a taken beat waits for
+  its decode, which happens in a stall and, for a mid-line frame start, while
+  ENABLE is low. ``s_axis_tready`` is low in both cases.
+- ``s_axis_tready`` keeps its single AND of flip-flop outputs, and it behaves
+  cycle for cycle as in release 1.3. After a mid-line frame start the ready
+  must fall in the next cycle, before the copy is decoded. One term of the
+  busy flag therefore still starts at the pins: ``tvalid`` and ``tuser``
+  with the ready and the line's open state after this cycle. Without it the
+  block takes one more beat and holds it through the pad, and the framing
+  run of the testbench fails.
+- A mid-line frame start enters as the first pad beat of its line when it
+  is decoded, so the pad and the held beat keep release 1.3's cycles. A flush
+  may start in the cycle that decodes the last taken beat, which keeps
+  release 1.3's order.
+- A taken beat is decoded in the next advance cycle even if ENABLE has
+  fallen, because it was taken while ENABLE was high. A mid-line frame start
+  waits for ENABLE, like any pad beat.
+- The PIXELS snapshot adds the pixels of a beat that waits in the port
+  register, so a snapshot still holds every beat transferred up to its
+  cycle.
+
+STALLS counter (DR-S1). The worst stall path of releases 1.2 and 1.3 runs
+from the local stall copy into the 32-bit STALLS increment
+(``u_output.stall_copy_local`` to ``u_config.stalls[31]``). It was +30.2 ps
+routed at 709.2 ps, about -51.5 ps at 625 ps, and +77.6 ps in the trial's
+placement.
+
+- The count is split into a 4-bit low part and a 28-bit upper part. The
+  stall reaches only the low part's clock gate, a carry flip-flop and the
+  snapshot's select.
+- The carry out of the low part is registered and added to the upper part
+  in the next cycle, on a clock gate of its own.
+- The snapshot value is formed from registers for both values of the stall,
+  with the registered carry and, for a stalled cycle with the low part at
+  15, this cycle's carry. The stall selects one of the two. The two carries
+  never come together, because the low part is zero in the cycle after a
+  carry, so the upper part gains at most one.
+- A snapshot therefore holds every stalled cycle up to and including its own,
+  and the count wraps at 2^32 as before.
+
+The closure evidence for the stall is the routed report at 625 ps, which
+comes with the grade's first route.
+
+Results at placement (SS, OCV, uncertainty, ideal clocks, no setup repair):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Path
+     - Release 1.3 RTL
+     - Grade RTL
+   * - input stream row
+     - -86.1 ps, 70 failing
+     - +81.6 ps, none failing
+   * - ``s_axis_*`` to the port register
+     - decode in front
+     - +174.3 ps
+   * - ``s_axis_tuser`` and ``tvalid`` to ``busy_q``
+     - -86.1 ps (``tuser``)
+     - +130.1 ps
+   * - ``s_axis_tready``
+     - +17.3 ps
+     - +62.2 ps
+   * - local stall copy to the STALLS count and snapshot
+     - +77.6 ps
+     - +237.5 ps
+   * - stall and broadcast row
+     - +77.6 ps
+     - +206.8 ps
+
+The worst input-stream path is now internal (``column_q`` to ``busy_q``).
+The other rows move with the placement although their RTL is unchanged. At
+the grade's placement the column update shows -315.5 ps, where an
+OAI221xp5 in the column unit drives 13.8 fF at a slew of 504 ps that the
+placement's repair left, and the hollow sums and table read show -15.4 and
+-17.0 ps. These are for the layout's repair steps.
+
+Latency is 35 cycles for columns 500 and 501 and 40 for the last
+right-edge beat, at the bound (release 1.3: 34 and 39). Synthesis gives
+60,743 cells, 17,095 of them flip-flops, and 388 clock gates.
+
+Verification of the grade's RTL:
+
+- Release 1.3's eleven runs on the grade's sources in the simulator: every
+  run ends with BENCH PASS, and ``resets`` fails only the released
+  assertions that judge the pipeline before its first reset. The workload
+  gives a latency of 40 cycles, 1.0 pixel a lane cycle, and STALLS equal to
+  the 3,155 stalled cycles read at the ports.
+- The sign-off bench passes all eleven runs, with latency 40 and 1.0 pixel a
+  lane cycle.
+- ``make 1600-stalls`` runs a directed bench of the configuration unit
+  alone, since the released runs do not catch a snapshot in the cycle of a
+  low carry (the planted fault below passes all of them). About 5,700
+  snapshots are checked against a reference count, among them about 200 in
+  a cycle with a carry out of the low part, 190 in the cycle after one, and
+  snapshots across the wrap at 2^32. The fault ``stalls_carry_late``, which
+  drops this cycle's carry from the snapshot, fails it with 195 errors.
+- No run has a flush request reach the core in the cycle after a beat
+  transfers, so a flush that starts in the cycle of a decode is covered by
+  reasoning only. No released run stalls while a mid-line frame start waits
+  for its decode, because the testbench applies backpressure to the
+  workload, saturated and version runs alone.
