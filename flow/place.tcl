@@ -46,6 +46,15 @@ puts "Port buffers held: $port_buffers"
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+
+# Legalization can stretch a net of a fractional-drive cell past its slew limit, which repair before it no longer
+# sees. Where a level sets repair_after_legalization, such nets are repaired once more and the new buffers placed.
+if {[info exists ::repair_after_legalization] && $::repair_after_legalization} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  optimize_mirroring
+}
 check_placement -verbose
 
 estimate_parasitics -placement
