@@ -1092,3 +1092,16 @@ G1600_STALLS_LOG := $(G1600_STALLS_DIR)/stalls.log
 	$(stalls_rule)
 	@grep -h "^STALLS\|^ERROR\|error:" $(G1600_STALLS_LOG) | tail -25
 	@grep -q "^STALLS CHECK PASS" $(G1600_STALLS_LOG) && ! grep -q "STALLS CHECK FAIL" $(G1600_STALLS_LOG)
+
+# SRAM CLOCK LEADS
+# How far each SRAM's clock pin leads the registers that drive it, at SS and FF on the final layout, one corner a
+# session.
+.PHONY: 1600-sram-leads
+1600-sram-leads:
+	@mkdir -p $(G1600_BUILD)/logs
+	@for corner in ss ff; do \
+	    $(G1600_ENV) CFAR_LEVEL_SETTINGS=flow/1600/settings.tcl CFAR_CORNER=$$corner CFAR_DB=$(G1600_BUILD)/5_final.odb \
+	        $(PNR) scripts/sram_leads.tcl > $(G1600_BUILD)/logs/sram_leads_$$corner.log 2>&1 \
+	        || { tail -5 $(G1600_BUILD)/logs/sram_leads_$$corner.log; exit 1; }; \
+	    grep "^SRAM leads" $(G1600_BUILD)/reports/sram_leads_$$corner.rpt; \
+	done
