@@ -645,7 +645,7 @@ X1_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_NETLIST=$(X1_BUILD)/synth.v CFAR_SDC=constr
 X1_SETTINGS := flow/settings.tcl flow/x1/settings.tcl
 X1_SCAN := flow/scan.tcl flow/x1/scan.tcl
 
-X1_INPUTS_floorplan = $(X1_BUILD)/synth.v $(X1_SETTINGS) flow/x1/floorplan.tcl flow/x1/spares.tcl flow/pdn.tcl \
+X1_INPUTS_floorplan = $(X1_BUILD)/synth.v $(X1_SETTINGS) flow/x1/floorplan.tcl flow/spare_cells.tcl flow/pdn.tcl \
   flow/drive.tcl $(X1_SCAN) $(X1_CONSTRAINTS)
 X1_INPUTS_place = $(X1_BUILD)/1_floorplan.odb $(X1_SETTINGS) flow/place.tcl $(X1_SCAN) $(X1_CONSTRAINTS)
 X1_INPUTS_cts = $(X1_BUILD)/2_place.odb $(X1_SETTINGS) flow/cts.tcl $(X1_SCAN) $(PNR_HOOKS) $(X1_CONSTRAINTS)
@@ -944,8 +944,8 @@ G1600_ENV = CFAR_BUILD=$(G1600_BUILD) CFAR_NETLIST=$(G1600_BUILD)/synth.v CFAR_S
 G1600_SETTINGS := flow/settings.tcl flow/1600/settings.tcl
 G1600_STAGE_FILES = $(wildcard flow/1600/*.tcl)
 
-G1600_INPUTS_floorplan = $(G1600_BUILD)/synth.v $(G1600_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/drive.tcl \
-  flow/scan.tcl flow/edge_pins.csv $(G1600_STAGE_FILES) $(G1600_CONSTRAINTS)
+G1600_INPUTS_floorplan = $(G1600_BUILD)/synth.v $(G1600_SETTINGS) flow/floorplan.tcl flow/spare_cells.tcl flow/pdn.tcl \
+  flow/drive.tcl flow/scan.tcl flow/edge_pins.csv $(G1600_STAGE_FILES) $(G1600_CONSTRAINTS)
 G1600_INPUTS_place = $(G1600_BUILD)/1_floorplan.odb $(G1600_SETTINGS) flow/place.tcl flow/scan.tcl \
   $(G1600_STAGE_FILES) $(G1600_CONSTRAINTS)
 G1600_INPUTS_cts = $(G1600_BUILD)/2_place.odb $(G1600_SETTINGS) flow/cts.tcl flow/scan.tcl $(G1600_STAGE_FILES) \
@@ -1105,3 +1105,114 @@ G1600_STALLS_LOG := $(G1600_STALLS_DIR)/stalls.log
 	        || { tail -5 $(G1600_BUILD)/logs/sram_leads_$$corner.log; exit 1; }; \
 	    grep "^SRAM leads" $(G1600_BUILD)/reports/sram_leads_$$corner.rpt; \
 	done
+
+# FASTER SPEED GRADE CFAR_1600 CHECKS
+# The project's own checks on the grade's final layout, through the release's rules with the grade's top,
+# constraints and settings. The benches instantiate cfar, so 1600/checks.patch makes copies for cfar_1600 under
+# $(G1600_CHECKS). The hold-buffer and clock-leaf steps are reports, and fail only when they cannot run.
+G1600_CHECKS = $(G1600_BUILD)/checks
+G1600_LAST_DESIGN = $(lastword $(G1600_BUILD)/synth.v $(wildcard $(G1600_BUILD)/1_floorplan.odb \
+  $(G1600_BUILD)/2_place.odb $(G1600_BUILD)/3_cts.odb $(G1600_BUILD)/4_route.odb $(G1600_BUILD)/4_eco.odb \
+  $(G1600_BUILD)/5_final.odb))
+G1600_SUB = CFAR_TOP=cfar_1600 CFAR_LEVEL=cfar_1600 CFAR_LEVEL_SETTINGS=flow/1600/settings.tcl \
+  $(MAKE) --no-print-directory BUILD=$(G1600_BUILD) RTL="$(G1600_RTL)" CFAR_SDC=constraints/cfar_1600_func.sdc \
+  CFAR_SHIFT_SDC=constraints/cfar_shift.sdc XCHECK_BENCH=$(G1600_CHECKS)/tests/xcheck_tb.sv \
+  SCAN_SHIFT_BENCH=$(G1600_CHECKS)/tests/scan_shift_tb.sv LANES_TOP=cfar_1600
+G1600_FLOORPLAN_ENV = CFAR_BUILD=$(G1600_BUILD) CFAR_SDC=constraints/cfar_1600_func.sdc
+G1600_CLOCK_SPREAD_AIM := 30.0
+
+.PHONY: 1600-checks 1600-benches 1600-xcheck 1600-scan-shift 1600-vt-share 1600-closure 1600-clock-tree 1600-lanes \
+  1600-floorplan-check 1600-reach 1600-hold-buffers 1600-clock-leaves 1600-check-flow 1600-check-floorplan \
+  1600-equiv 1600-equiv-proof
+
+1600-checks:
+	@mkdir -p $(G1600_BUILD)/logs
+	@status=0; \
+	$(MAKE) --no-print-directory 1600-xcheck || status=1; \
+	$(MAKE) --no-print-directory 1600-scan-shift || status=1; \
+	$(MAKE) --no-print-directory 1600-vt-share || status=1; \
+	$(G1600_SUB) check-flow || status=1; \
+	$(MAKE) --no-print-directory 1600-closure || status=1; \
+	$(MAKE) --no-print-directory 1600-clock-tree || status=1; \
+	$(MAKE) --no-print-directory 1600-lanes || status=1; \
+	$(MAKE) --no-print-directory 1600-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory 1600-reach || status=1; \
+	$(MAKE) --no-print-directory 1600-hold-buffers || status=1; \
+	$(MAKE) --no-print-directory 1600-clock-leaves || status=1; \
+	exit $$status
+
+1600-benches:
+	@rm -rf $(G1600_CHECKS)/tests && mkdir -p $(G1600_CHECKS)/tests
+	@cp tests/xcheck_tb.sv tests/scan_shift_tb.sv $(G1600_CHECKS)/tests/
+	@patch -d $(G1600_CHECKS) -p1 --no-backup-if-mismatch -s < 1600/checks.patch
+
+1600-xcheck: 1600-benches
+	@status=0; \
+	$(G1600_SUB) xcheck || status=1; \
+	$(G1600_SUB) xcheck NETLIST=$(G1600_BUILD)/synth.v || status=1; \
+	exit $$status
+
+# The chains are traced by location from the scan ports, as in cfar: seven of clk flops and one of hclk flops.
+1600-scan-shift: 1600-benches
+	@$(G1600_SUB) scan-shift NETLIST=$(G1600_BUILD)/5_final.def
+
+# DB=path counts another database or DEF.
+1600-vt-share:
+	@$(G1600_SUB) vt-share DB=$(or $(DB),$(G1600_BUILD)/5_final.odb)
+
+1600-closure:
+	@mkdir -p $(G1600_BUILD)/logs
+	@$(G1600_SUB) closure
+
+# The spread of the flops of each clock in functional mode is set against the 30 ps aim of the tree. It is only
+# reported, because the aim is not a limit.
+1600-clock-tree:
+	@$(G1600_SUB) clock-tree; \
+	    status=$$?; \
+	    awk -v aim=$(G1600_CLOCK_SPREAD_AIM) '$$1 == "func" { \
+	        printf "%s %s: flop spread %.1f ps, %s the %.0f ps aim\n", $$3, toupper($$2), $$8, \
+	        ($$8 <= aim ? "within" : "over"), aim }' $(G1600_BUILD)/reports/clock_tree.rpt; \
+	    exit $$status
+
+1600-clock-leaves:
+	@$(G1600_SUB) clock-leaves
+
+1600-hold-buffers:
+	@$(G1600_SUB) hold-buffers
+
+1600-lanes:
+	@$(G1600_SUB) lanes
+
+# The floorplan and scan check reads the layout alone and needs no build step, so that a planted fault can run it
+# on a damaged copy. DB=path checks another database.
+1600-floorplan-check:
+	@mkdir -p $(G1600_BUILD)/logs
+	$(G1600_FLOORPLAN_ENV) CFAR_CHECK_DB=$(or $(DB),$(G1600_BUILD)/5_final.odb) $(PNR) scripts/check_floorplan_1600.tcl \
+	    > $(G1600_BUILD)/logs/check_floorplan_1600.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|Floorplan check)" $(G1600_BUILD)/logs/check_floorplan_1600.log; \
+	    grep -q "^Floorplan check: all passed" $(G1600_BUILD)/logs/check_floorplan_1600.log && [ $$status -eq 0 ]
+
+# Reach of every spare type from every logic cell and the tie loads, on the final layout.
+1600-reach:
+	@mkdir -p $(G1600_BUILD)/reports
+	python3 scripts/spare_report.py $(G1600_BUILD)/5_final.def --report $(G1600_BUILD)/reports/spares_final.rpt
+
+# CI steps, which follow the layout steps and build nothing themselves. The flow check takes the last stage that
+# the layout reached, and the floorplan check the placed one.
+1600-check-flow:
+	@mkdir -p $(G1600_BUILD)/logs
+	@$(G1600_SUB) check-flow CFAR_CHECK_STAGE=$(or $(basename $(notdir $(lastword $(wildcard \
+	    $(G1600_BUILD)/4_route.odb $(G1600_BUILD)/4_eco.odb $(G1600_BUILD)/5_final.odb)))),4_route)
+
+1600-check-floorplan:
+	@$(MAKE) --no-print-directory 1600-floorplan-check DB=$(G1600_BUILD)/2_place.odb
+
+# The last database that the layout reached is proved against the grade's RTL.
+1600-equiv: $(G1600_BUILD)/synth.v
+	@$(MAKE) --no-print-directory 1600-equiv-proof
+
+1600-equiv-proof: BUILD = $(G1600_BUILD)
+1600-equiv-proof: RTL = $(G1600_RTL)
+1600-equiv-proof: EQUIV_TOP = cfar_1600
+1600-equiv-proof:
+	$(call equiv_rule,$(G1600_LAST_DESIGN))

@@ -271,5 +271,13 @@ dict for {edge ports} $edge_ports {
   }
 }
 
+# SPARE CELLS
+# Only a level whose settings set floorplan_spares lays its spares out with the
+# first layout. The released layouts take theirs in a later base-layer change.
+if {[info exists floorplan_spares] && $floorplan_spares} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+  place_spare_cells
+}
+
 write_stage 1_floorplan
 report_stage_timing 1_floorplan

@@ -308,7 +308,8 @@ proc scan_links_across_clusters {chain} {
 }
 
 # Buffers and inverters that only fed the old links are left without a load
-# and are removed.
+# and are removed. Spare cells are held by dont_touch and their outputs are
+# open, so the sweep passes them by.
 proc remove_unloaded_buffers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -316,7 +317,7 @@ proc remove_unloaded_buffers {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         continue
       }
       set net [output_net $inst]

@@ -80,6 +80,20 @@ proc worst_path {title from to kind {required 1}} {
 
 set clk_period [get_property [get_clocks clk] period]
 
+# The footer gives the clk setup uncertainty that the timer holds. The timer
+# has no query for it, so it is read back from the constraints as it writes
+# them, where a value without -setup serves setup and hold alike.
+set loaded_sdc $report_dir/closure_constraints.sdc
+write_sdc -no_timestamp $loaded_sdc
+set clk_uncertainty ""
+set source [open $loaded_sdc]
+foreach line [split [read $source] \n] {
+  if {[regexp {^set_clock_uncertainty (-setup )?([0-9.]+) (\[get_clocks )?\{?clk\}?\]?$} $line -> setup value]} {
+    set clk_uncertainty [format %g $value]
+  }
+}
+close $source
+
 # LOADS
 # The timer counts the SRAM macros among the registers, so their pins are taken out of the register loads.
 set register_loads {}
@@ -123,7 +137,12 @@ foreach {title pattern} {
 }
 
 puts $report ""
-puts $report "SS, OCV derates 5% (10% on the SRAMs), setup uncertainty 21.3 ps, single-cycle paths"
+if {$clk_uncertainty eq ""} {
+  puts $report "SS, OCV derates 5% (10% on the SRAMs), setup uncertainty unknown, single-cycle paths"
+  fail "no setup uncertainty on clk in the constraints as loaded ($loaded_sdc)"
+} else {
+  puts $report "SS, OCV derates 5% (10% on the SRAMs), setup uncertainty $clk_uncertainty ps, single-cycle paths"
+}
 close $report
 puts [exec cat $report_file]
 

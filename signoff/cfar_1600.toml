@@ -120,3 +120,226 @@ reason = "outside pin, asserted asynchronously and released through cfar_reset_s
 
 
 # LAYOUT CHECK FAULTS
+# The grade's own checks (make 1600-checks and the CI steps). Each build damages the copy's sources or layout in
+# place, so that the same command passes on a clean copy.
+[[fault]]
+name = "1600_xcheck_output_valid_reset"
+build = "make 1600-src && python3 tests/faults/x1_output_valid_reset.py build/1600/src/rtl/cfar_output.sv"
+command = "make 1600-xcheck"
+says = "XCHECK FAIL"
+needs = ["build/1600/synth.v"]
+
+[[fault]]
+name = "1600_lanes_guard_one_lane"
+patch = "tests/faults/lanes_guard_one_lane.patch"
+build = "make 1600-src"
+command = "make 1600-lanes"
+says = "LANES CHECK FAIL"
+
+[[fault]]
+name = "1600_scan_shift_swapped_inputs"
+build = "tclsh tests/faults/scan_swap.tcl build/1600/5_final.def build/1600/5_final.def"
+command = "make 1600-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/1600/5_final.def"]
+
+[[fault]]
+name = "1600_vt_share_all_slvt"
+build = "tclsh tests/faults/slvt_everywhere.tcl build/1600/5_final.def build/1600/5_final.def"
+command = "make 1600-vt-share DB=build/1600/5_final.def"
+says = "VT SHARE FAIL"
+needs = ["build/1600/5_final.def"]
+
+[[fault]]
+name = "1600_flow_router_marker"
+build = "tclsh tests/faults/router_marker.tcl build/1600/reports/4_eco_drc.rpt"
+command = "make 1600-check-flow"
+says = "FLOW CHECK FAIL"
+needs = ["build/1600/5_final.odb", "build/1600/reports/4_route_drc.rpt", "build/1600/reports/4_eco_drc.rpt"]
+
+[[fault]]
+name = "1600_closure_sram_as_register"
+patch = "tests/faults/closure_sram_as_register.patch"
+command = "make 1600-closure"
+says = "endpoint is an SRAM pin, not a register data pin"
+needs = ["build/1600/5_final.odb"]
+
+# The footer's uncertainty is read from the constraints as loaded, so a lost one fails the report.
+[[fault]]
+name = "1600_closure_no_clk_uncertainty"
+patch = "tests/faults/closure_no_clk_uncertainty.patch"
+command = "make 1600-closure"
+says = "FAIL no setup uncertainty on clk in the constraints as loaded"
+needs = ["build/1600/5_final.odb"]
+
+[[fault]]
+name = "1600_clock_tree_open_hclk"
+build = "make plant DB=build/1600/5_final.odb SCRIPT=tests/faults/open_hclk_port.tcl"
+command = "make 1600-clock-tree"
+says = "clock hclk has no net at its source"
+needs = ["build/1600/5_final.odb"]
+
+# The cluster at the west end of the row below the line buffer has no neighbour to its north or west.
+[[fault]]
+name = "1600_spare_cluster_missing"
+build = "python3 tests/faults/spare_drop_cluster.py build/1600/5_final.def c29"
+command = "make 1600-reach"
+says = "SPARE REACH FAIL"
+needs = ["build/1600/5_final.def"]
+
+# The proof's verdict is the checker's own message, so the fault is judged by the exit of the proof step.
+[[fault]]
+name = "1600_equiv_nand_to_nor"
+build = "make plant DB=build/1600/5_final.odb SCRIPT=tests/faults/nand_to_nor.tcl"
+command = "make 1600-equiv"
+says = "1600-equiv-proof] Error 1"
+needs = ["build/1600/5_final.odb", "build/1600/synth.v", "build/1600/stages/*"]
+
+# The floorplan and scan check of the L. Each build damages the copy's placed database, or its final one for the
+# wiring, in place.
+[[fault]]
+name = "1600_floorplan_notch_without_blockage"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/notch_without_blockage.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL notch has a hard placement blockage at the northeast corner"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_moved_outline"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/grow_outline.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL die"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_utilization"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/extra_buffers.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL utilization over the L"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_cell_in_notch"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/cell_in_notch.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL 1 instances in the notch"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_cell_over_macro"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/cell_over_macro.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL 1 cells over a macro"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_cell_in_halo"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/x1_cell_in_halo.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL 1 cells inside the 1.0 um macro halo"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_untapped_row"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/untapped_row.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL 1 of 440 rows without a TAPCELL"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_turned_line_buffer"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/turn_line_buffer.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL 6 of 6 fakeram_256x128 macros upright, each pair facing a 7.95 um channel (1 turned"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_macro_off_grid"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/x1_off_grid_macro.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL fakeram_256x128 macros on the row grid in the arm (1 off the grid"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_pin_wrong_edge"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/x1_pin_wrong_edge.tcl"
+command = "make 1600-check-floorplan"
+says = "1 misplaced: m_axis_tvalid"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_unplaced_pin"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/x1_unplaced_pin.tcl"
+command = "make 1600-check-floorplan"
+says = "0 without an edge, 1 unplaced: scan_en"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_rail_in_notch_clearance"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/rail_at_notch.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL M2 keeps"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_ground_without_m9"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/ground_without_m9.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL 1 supply nets with straps on M8 and M9"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_unbalanced_chain"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/x1_unbalanced_chain.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL clk chains from"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_cross_domain_chain"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/x1_cross_domain_chain.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL scan chain 7:"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_spare_flop_off_chain"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/spare_flop_clocked.tcl"
+command = "make 1600-check-floorplan"
+says = "1 scan flip-flops on none"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_tiehi_open"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/x1_tiehi_open.tcl"
+command = "make 1600-check-floorplan"
+says = "1 unconnected: c05"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_tie_overload"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/tie_overload.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL spare tie cells drive at most 8 loads (1 over"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_loose_spare"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/x1_loose_spare.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL every spare cell fixed and dont_touch (1 not)"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_spare_at_notch"
+build = "make plant DB=build/1600/2_place.odb SCRIPT=tests/faults/spare_at_notch.tcl"
+command = "make 1600-check-floorplan"
+says = "FAIL spare cells keep 5.0 um from the notch (1 closer"
+needs = ["build/1600/2_place.odb"]
+
+[[fault]]
+name = "1600_floorplan_signal_on_m8"
+build = "make plant DB=build/1600/5_final.odb SCRIPT=tests/faults/x1_signal_on_m8.tcl"
+command = "make 1600-floorplan-check"
+says = "FAIL 1 signal nets wired above M7"
+needs = ["build/1600/5_final.odb"]

@@ -318,7 +318,7 @@ if {[llength $unplaced]} {
 }
 
 # SPARE CELLS
-source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 place_spare_cells
 
 write_stage 1_floorplan

@@ -93,30 +93,3 @@ proc order_by_cluster {chain x y} {
   }
   return $order
 }
-
-# The spare cells are held by dont_touch and their outputs are open, so the
-# sweep of unloaded buffers passes them by.
-proc remove_unloaded_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set net [output_net $inst]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-        continue
-      }
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-      set found 1
-    }
-  }
-  return $removed
-}

@@ -1,5 +1,6 @@
 # Spare cells go in with the floorplan, fixed on a grid of clusters, so the
-# placer works around them and the first layout already holds them.
+# placer works around them and the first layout already holds them. In the L
+# outline they also keep spare_notch_keepout from both edges of the notch.
 
 proc um {value} {
   expr {$value / double($::dbu)}
@@ -141,6 +142,10 @@ proc best_site {px py width} {
     if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 0])} {
       continue
     }
+    set left_limit ""
+    if {[llength $::spare_notch] && $row_y + $::spare_row_height > [lindex $::spare_notch 1]} {
+      set left_limit [lindex $::spare_notch 0]
+    }
     foreach name $names {
       lassign [dict get $::spare_row_index $name] x0 x1 orient step
       set zones [expr {[dict exists $::spare_strap_zones $name] ? [dict get $::spare_strap_zones $name] : {}}]
@@ -150,6 +155,12 @@ proc best_site {px py width} {
           continue
         }
         set high [expr {$b - $width}]
+        if {$left_limit ne ""} {
+          set high [expr {min($high, $left_limit - $width)}]
+        }
+        if {$high < $a} {
+          continue
+        }
         set target [snap_site [expr {$px - $width / 2}] $x0 $step 0]
         set candidates [list [expr {min(max($target, $a), $high)}]]
         set zone [strap_under [lindex $candidates 0] $width $zones]
@@ -229,6 +240,16 @@ proc place_spare_cells {} {
   set block [ord::get_db_block]
   free_sites
   strap_zones
+
+  # NOTCH
+  # A row that reaches into the keep-out under the notch, or lies beside the
+  # notch, takes spares only west of the keep-out.
+  set ::spare_notch {}
+  if {[info exists ::spare_notch_keepout]} {
+    lassign $::notch_corner notch_x notch_y
+    set ::spare_notch [list [dbu [expr {$notch_x - $::spare_notch_keepout}]] \
+      [dbu [expr {$notch_y - $::spare_notch_keepout}]]]
+  }
 
   # PLACEMENT
   # Each cluster puts its largest cells nearest the point, and the tie cells
