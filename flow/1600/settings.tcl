@@ -35,3 +35,8 @@ set repair_after_legalization 1
 # The clock stage's hold repair padded 928 of the first layout's 1,190 hold buffers in front of ends that met hold
 # without them (the hold-buffer report at FF), so the grade's clock stage buffers only the ends under the margin.
 set clock_hold_missed_only 1
+
+# ROUTING
+# With the spares in, the router left two M2 end-of-line markers at the pins of one line-buffer flop after its six
+# rounds; padding the cells in the markers and routing their nets again clears such a marker.
+set marker_rounds 2
