@@ -126,6 +126,15 @@ define stall_mark_rule
 	    > $(X1_STALL_DIR)/$(1).log 2>&1 || echo "STALL MARK FAIL: simulator exit $$?" >> $(X1_STALL_DIR)/$(1).log
 endef
 
+# SPEED GRADE STALL SNAPSHOTS
+# One run of the speed grade's bench copy with counter snapshots in long output holds, on one thread. An exit of
+# the simulator is written into the log, so that the check reads it as a failure.
+define stall_snapshot_rule
+	$(SIM) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top cfar_tb $(G1600_STALL_PLUSARGS) \
+	    $(G1600_RTL) sim/ICGx2_ASAP7_75t_L.sv $(G1600_MACROS:%=sim/%.sv) $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv \
+	    > $(G1600_STALL_DIR)/run.log 2>&1 || echo "STALL SNAPSHOT FAIL: simulator exit $$?" >> $(G1600_STALL_DIR)/run.log
+endef
+
 # LANE COUNT AT ELABORATION
 # The supported lane count must elaborate, and every other one must stop with the top's own message.
 LANES_DIR = $(BUILD)/lanes
