@@ -20,7 +20,7 @@ include tools/tools.mk
 .PHONY: tools all synth floorplan place cts route eco final views picture signoff early equiv ci model cases clean FORCE
 .DEFAULT_GOAL := final
 
-all: final views eco-final eco-views metal-final metal-views x1-final x1-views
+all: final views eco-final eco-views metal-final metal-views x1-final x1-views 1600-final 1600-views
 
 # STAGE INPUTS
 INPUTS_synth := design.json $(RTL) tools/synth.tcl $(CONSTRAINTS)
@@ -162,6 +162,13 @@ signoff: final views
 	$(MAKE) x1-views || status=1; \
 	signoff run signoff/cfar_x1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) x1-checks || status=1; \
+	$(MAKE) 1600-final || status=1; \
+	$(MAKE) 1600-views || status=1; \
+	signoff run signoff/cfar_1600.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) 1600-checks || status=1; \
+	$(MAKE) 1600-stalls || status=1; \
+	$(MAKE) 1600-stall-snapshots || status=1; \
+	$(MAKE) 1600-sram-leads || status=1; \
 	exit $$status
 
 early: place
@@ -181,7 +188,8 @@ cases:
 CI_STEPS := model cases sim-released lanes ci-signoff place early final check-flow equiv check-floorplan \
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
   saturated-wrap metal-check-flow metal-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
-  x1-check-floorplan x1-equiv
+  x1-check-floorplan x1-equiv 1600-ci-signoff 1600-stall-snapshots 1600-stalls 1600-place 1600-early 1600-eco \
+  1600-check-flow 1600-check-floorplan 1600-equiv
 
 ci: tools
 	@passed=0; failed=0; \
@@ -189,7 +197,7 @@ ci: tools
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; \
-	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout|x1-place|x1-eco) break;; esac; fi; \
+	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout|x1-place|x1-eco|1600-place|1600-eco) break;; esac; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -929,6 +937,7 @@ G1600_PATCHES := $(METAL_PATCHES) $(wildcard 1600/rtl.patch 1600/model.patch 160
 	    if [ -d $$cases ]; then cp $$cases/* $(G1600_SRC).new/tests/cases/; fi; \
 	done
 	@rm -rf $(G1600_SRC) && mv $(G1600_SRC).new $(G1600_SRC)
+	@$(MAKE) --no-print-directory $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv
 
 G1600_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("1600/design.json"))["files"]))')
 
@@ -1216,3 +1225,30 @@ G1600_CLOCK_SPREAD_AIM := 30.0
 1600-equiv-proof: EQUIV_TOP = cfar_1600
 1600-equiv-proof:
 	$(call equiv_rule,$(G1600_LAST_DESIGN))
+# FASTER SPEED GRADE CFAR_1600 SIGN-OFF AND CI
+# Sign-off of the grade's lock, design and bench, with coverage and mutants on its RTL.
+.PHONY: 1600-ci-signoff 1600-stall-snapshots
+1600-ci-signoff: 1600-src
+	signoff run signoff/cfar_1600.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-1600-ci \
+	    -j $(THREADS)
+
+# Sign-off's bench may not change, so STALLS is read in long output holds by a copy of the grade's bench that
+# scripts/stall_snapshot_bench.py writes, on the sources of the last 1600-src and the released workload case.
+# 1600-src writes the copy too, because sign-off's coverage and mutants run it as an extra bench.
+G1600_STALL_DIR := $(G1600_BUILD)/stall_snapshots
+G1600_MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("1600/design.json"))["macros"]))')
+G1600_PERIOD = $(shell python3 -c 'import json; print(json.load(open("1600/design.json"))["clocks"][0]["period_ns"])')
+G1600_STALL_PLUSARGS = +test=stall_snapshots +case=workload +cases=$(G1600_SRC)/tests/cases \
+  +period_ns=$(G1600_PERIOD)
+
+$(G1600_SRC)/tb/cfar_tb.sv:
+	@echo "1600-stall-snapshots: run make 1600-src first"; exit 1
+
+$(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv: $(G1600_SRC)/tb/cfar_tb.sv scripts/stall_snapshot_bench.py
+	@mkdir -p $(@D)
+	python3 scripts/stall_snapshot_bench.py make $< $@
+
+1600-stall-snapshots: $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv
+	@rm -f $(G1600_STALL_DIR)/run.log
+	$(stall_snapshot_rule)
+	python3 scripts/stall_snapshot_bench.py check $(G1600_STALL_DIR)/run.log

@@ -112,12 +112,81 @@ scheme = "reset"
 from = ["rst_n"]
 reason = "outside pin, asserted asynchronously and released through cfar_reset_sync"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/cfar_1600.lef"
+built = "$build/views/cfar_1600.lef"
+
+[[rebuilt]]
+committed = "views/cfar_1600_*.lib"
+built = "$build/views/cfar_1600_*.lib"
+
+# EXTRA BENCH
+# The stall snapshot run (make 1600-stall-snapshots) counts for coverage and mutants too, because none of the
+# released runs catches a snapshot that misses a carry of the split STALLS counter.
+[[extra_bench]]
+top = "cfar_tb"
+files = ["build/1600/stall_snapshots/cfar_stall_snapshot_tb.sv"]
+plusargs = ["+test=stall_snapshots +case=workload +cases=build/1600/src/tests/cases"]
+
 # BENCH FAULTS
 # Release 1.3's planted faults that its bench catches, each damaging the grade's patched copy.
+[[fault]]
+name = "g1600_bench_latency_two_output_stages"
+build = "make 1600-src && python3 tests/faults/output_stage_fault.py latency build/1600/src/rtl/cfar_output.sv"
+fails = "bench:run/test=gaps"
 
+[[fault]]
+name = "g1600_bench_throughput_gap_after_right_edge"
+build = "make 1600-src && python3 tests/faults/output_stage_fault.py throughput build/1600/src/rtl/cfar_output.sv"
+fails = "bench:run/test=workload"
 
+[[fault]]
+name = "g1600_eco_saturated_held_beat"
+build = "make 1600-src && python3 tests/faults/eco_saturated_fault.py ready build/1600/src/rtl/cfar_output.sv"
+fails = "bench:run/test=saturated"
 
+[[fault]]
+name = "g1600_eco_saturated_edge_pixels"
+build = "make 1600-src && python3 tests/faults/eco_saturated_fault.py edges build/1600/src/rtl/cfar_output.sv"
+fails = "bench:run/test=saturated"
 
+[[fault]]
+name = "g1600_eco_saturated_entries_kept"
+build = "make 1600-src && python3 tests/faults/eco_saturated_fault.py entries build/1600/src/rtl/cfar_output.sv"
+fails = "bench:run/test=saturated"
+
+[[fault]]
+name = "g1600_version_value"
+build = "make 1600-src && python3 tests/faults/version_fault.py value build/1600/src/rtl/cfar_regs.sv"
+fails = "bench:run/test=version"
+
+[[fault]]
+name = "g1600_version_alias"
+build = "make 1600-src && python3 tests/faults/version_fault.py alias build/1600/src/rtl/cfar_regs.sv"
+fails = "bench:run/test=registers"
+
+# The stall snapshots run in the project's own copy of the grade's bench (make 1600-stall-snapshots), on the
+# sources that the build makes again and damages around u_config in the top.
+[[fault]]
+name = "g1600_stall_snapshot_late_count"
+build = "make 1600-src && python3 tests/faults/stall_count_fault.py late build/1600/src/rtl/cfar.sv"
+command = "make 1600-stall-snapshots"
+says = "of a snapshot in a long stall fits no core cycle"
+
+[[fault]]
+name = "g1600_stall_snapshot_carry_missed"
+build = "make 1600-src && python3 tests/faults/stall_count_fault.py carry 8 build/1600/src/rtl/cfar.sv"
+command = "make 1600-stall-snapshots"
+says = "of a snapshot in a long stall fits no core cycle"
+
+# The directed bench of the STALLS counter alone (make 1600-stalls), on a copy whose snapshot drops this cycle's
+# carry out of the low part.
+[[fault]]
+name = "g1600_stalls_carry_late"
+build = "make 1600-src && python3 tests/faults/stalls_carry_late.py build/1600/src/rtl/cfar_config.sv"
+command = "make 1600-stalls"
+says = "STALLS CHECK FAIL"
 
 # LAYOUT CHECK FAULTS
 # The grade's own checks (make 1600-checks and the CI steps). Each build damages the copy's sources or layout in
@@ -343,3 +412,36 @@ build = "make plant DB=build/1600/5_final.odb SCRIPT=tests/faults/x1_signal_on_m
 command = "make 1600-floorplan-check"
 says = "FAIL 1 signal nets wired above M7"
 needs = ["build/1600/5_final.odb"]
+
+# VIEW FAULTS
+# The build damages the copy's views in place, and the checks read them without rebuilding them.
+[[fault]]
+name = "1600_drop_in_moved_pin"
+build = "python3 tests/faults/drop_in_moved_pin.py build/1600/views/cfar_1600.lef"
+command = "make 1600-check-drop-in"
+says = "FAIL pin m_axis_tvalid: M5 RECT 148.032 114.52 148.056 114.92 moved by 0.048 0"
+needs = ["build/1600/views/cfar_1600.lef"]
+
+[[fault]]
+name = "1600_abstract_notch_obstruction"
+build = "python3 tests/faults/abstract_notch_obstruction.py build/1600/views/cfar_1600.lef build/1600/5_final.def"
+command = "make 1600-check-abstract"
+says = "ABSTRACT CHECK FAIL"
+needs = ["build/1600/views/cfar_1600.lef", "build/1600/5_final.def", "build/1600/views/cfar_1600.v"]
+
+[[fault]]
+name = "1600_liberty_underated_output"
+build = "python3 tests/faults/liberty_underated_output.py build/1600/views/cfar_1600_ff.lib"
+command = "make 1600-check-liberty"
+says = "FAIL cfar_1600_ff.lib m_axis_tvalid: late clock-to-output"
+needs = ["build/1600/views/cfar_1600_ss.lib", "build/1600/views/cfar_1600_tt.lib", "build/1600/views/cfar_1600_ff.lib",
+  "build/1600/views/cfar_1600.v", "build/1600/reports/views_ss_outputs.rpt", "build/1600/reports/views_tt_outputs.rpt",
+  "build/1600/reports/views_ff_outputs.rpt"]
+
+[[fault]]
+name = "1600_library_macro_named_cfar"
+build = "python3 tests/faults/library_names.py lef cfar_1600 build/1600/views/cfar_1600.lef"
+command = "make 1600-check-library"
+says = "FAIL LEF macro or FOREIGN names in more than one view: cfar"
+needs = ["build/1600/views/cfar_1600.lef", "build/1600/views/cfar_1600_ss.lib", "build/1600/views/cfar_1600_tt.lib",
+  "build/1600/views/cfar_1600_ff.lib"]
