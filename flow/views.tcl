@@ -52,17 +52,23 @@ puts $report [format "worst register clock pin %s %.1f ps" $worst_pin $worst]
 close $report
 
 # OUTPUT ARRIVALS
-# Early and late arrival at each output from its clock's edge at the clock pin, derates included. The Liberty
-# check holds the views' clock-to-output arcs to them.
+# Earliest and latest arrival at each output from its clock's edge at the clock pin, derates included. The Liberty
+# check holds the views' clock-to-output arcs to them. The path of least slack need not be the earliest or latest
+# one, because the common clock path that each launch shares with the budgets' reference register differs, so every
+# path to the port is read.
 set report [open $report_dir/views_${corner}_outputs.rpt w]
 puts $report "# port clock early_ps late_ps"
 foreach port [get_ports -filter "direction == output" *] {
   foreach clock {clk hclk} {
     set arrivals {}
     foreach delay {min max} {
-      set path [lindex [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $delay] 0]
-      if {$path ne ""} {
-        lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+      set times {}
+      foreach path [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $delay -group_path_count 1000 \
+                      -endpoint_path_count 1000] {
+        lappend times [get_property [lindex [get_property $path points] end] arrival]
+      }
+      if {[llength $times]} {
+        lappend arrivals [tcl::mathfunc::$delay {*}$times]
       }
     }
     if {[llength $arrivals] == 2} {
