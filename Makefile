@@ -1252,3 +1252,10 @@ $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv: $(G1600_SRC)/tb/cfar_tb.sv scripts
 	@rm -f $(G1600_STALL_DIR)/run.log
 	$(stall_snapshot_rule)
 	python3 scripts/stall_snapshot_bench.py check $(G1600_STALL_DIR)/run.log
+
+# The picture of the grade's final layout.
+.PHONY: 1600-picture
+1600-picture: 1600-final
+	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(G1600_BUILD) CFAR_PICTURE=$(G1600_BUILD)/picture_large.png \
+	    openroad -exit -no_splash $(G1600_FLOW)/picture.tcl
+	magick $(G1600_BUILD)/picture_large.png -resize 520x520 -strip doc/images/cfar_1600_layout.png

@@ -1138,3 +1138,72 @@ what did not.
      - Done. All twelve bench runs pass on the RTL, and sign-off's
        ``gatesim`` (24 of 24) on the synthesized and final netlists, with
        the project's 256x64 model.
+
+Review of the faster speed grade
+--------------------------------
+
+The speed-grade section of the architecture plan was reviewed against the
+requirements and the released design's documents and records, for faults in
+ordinary operation, at limits and mode changes, and against the budgets.
+Each finding below has its test or run on the grade as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, and result
+   * - DR-S1
+     - major
+     - The worst stall path of releases 1.2 and 1.3 is the local copy into
+       the STALLS counter, +30.2 ps at 709.2 ps, so about -51.5 ps at 625 ps,
+       and the closure evidence would fail.
+     - STALLS counts in a 4-bit low part that the stall reaches, with the
+       carry out registered and added to the upper 28 bits in the next
+       cycle. The snapshot is formed from registers for both values of the
+       stall and the stall selects one, so a snapshot holds every stalled
+       cycle up to and including its own.
+     - Closure report at 625 ps, SS with OCV: every copy and load-kind row
+       single-cycle and positive, the least +79.0 ps, and the local copy
+       into STALLS +214.4 ps (runs/, closure record of the grade). The
+       stall-snapshot run aims a snapshot at every offset of 256-cycle
+       output holds and at the cycles of a low-part carry; it passes, and
+       fails on a count a cycle late and on a missed carry. The directed
+       counter bench (``make 1600-stalls``) checks 5,717 snapshots, 195 of
+       them in a carry cycle, and fails with 195 errors when this cycle's
+       carry is dropped.
+   * - DR-S2
+     - major
+     - A bench copy with only the module renamed drops the bench, model and
+       case patches of releases 1.2 and 1.3, so SATURATED and VERSION are
+       never checked and their planted faults pass.
+     - The grade's bench is release 1.3's, eleven runs, renamed, with
+       ``clk`` at 625 ps; release 1.3's bench faults are carried into the
+       grade's configuration.
+     - ``saturated`` and ``version`` pass on the RTL and on the synthesized
+       and final netlists (sign-off's ``bench`` and ``gatesim``). The
+       seven carried faults (latency, throughput, three SATURATED and two
+       VERSION) each fail their run.
+   * - DR-S3
+     - minor
+     - At 709.2 ps the workload's activity would run the core at 88% of
+       the grade's rate beside SRAM figures scaled to 1.6 GHz.
+     - The bench copy sets ``clk`` to 625 ps; reset lengths stay in ns.
+     - Sign-off's power and IR drop come from the workload at 625 ps:
+       151.46 mW and 1.57% (release 1.3: 133.73 mW at 709.2 ps).
+   * - DR-S4
+     - minor
+     - A LEF equal to release 1.0's but for the macro name cannot pass: a
+       fresh layout has its own obstructions, and FOREIGN differs with the
+       name.
+     - The drop-in check against release 1.0's abstract holds SIZE, ORIGIN,
+       CLASS, SYMMETRY and every pin, judges obstructions by the notch and
+       its clearances, and excepts only the MACRO and FOREIGN names
+       (``--macro cfar_1600``).
+     - ``make 1600-check-drop-in`` passes on the grade's LEF; a copy with
+       ``m_axis_tvalid`` one M5 track east fails it (planted fault
+       ``1600_drop_in_moved_pin``), as does a FOREIGN origin moved by
+       0.1 um.

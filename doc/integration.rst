@@ -5,7 +5,8 @@ These notes are for the SoC team that places the four copies of the block.
 The ports and registers are specified in the interface document. The
 figures are those of release 1.1 unless a section says otherwise; Release
 1.3 and Release 1.2 below give what changed with each. One-lane macro
-``cfar_x1`` describes the second macro that is being prepared.
+``cfar_x1`` and Faster speed grade ``cfar_1600`` describe the other two
+macros.
 
 Release 1.3
 -----------
@@ -100,6 +101,96 @@ only the new cells, the touched nets and fill changed. For the SoC:
      - 168.7 / 177.6 / 181.9 (168.4 / 176.8 / 180.8)
      - 82.0 / 87.9 / 92.4 (81.5 / 87.6 / 92.3)
      - 13.3, 10.5 (12.4, 10.8)
+
+Faster speed grade ``cfar_1600``
+--------------------------------
+
+``cfar_1600`` is release 1.3 for SoCs whose core clock runs at 1.6 GHz. It
+drops into the slot of ``cfar``: the outline, notch, pins, supply pins,
+layers, port budgets in ps, modes, reset rules, register map (ID, SATURATED
+and VERSION read as in release 1.3) and formats are those of release 1.3,
+and the drop-in check passes against release 1.0's abstract with only the
+MACRO and FOREIGN names differing. Its LEF macro, Liberty cell and netlist
+module are named ``cfar_1600``, so it can sit in one library with ``cfar``
+and ``cfar_x1``. The figures below come from the grade's signed-off layout
+(run record Speed grade: placed gate, first whole sign-off, RTL freeze and
+closure).
+
+.. image:: images/cfar_1600_layout.png
+   :width: 360
+
+The grade's final layout (``make 1600-picture``), a fresh synthesis and
+layout in release 1.0's L with its own spare clusters.
+
+.. list-table:: What differs from release 1.3
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - ``cfar_1600``
+   * - ``clk``, func
+     - 709.2 ps, 21.3 ps setup uncertainty
+     - 625 ps, 18.75 ps setup uncertainty
+   * - latency, largest (last right-edge beat)
+     - 39 cycles
+     - 40 cycles, at the bound
+   * - input stream
+     - decode behind the pins
+     - each beat is registered at the pins and decoded in the next cycle;
+       ``s_axis_tready`` behaves cycle for cycle as in release 1.3
+   * - power at TT on the workload (estimate)
+     - 133.73 mW
+     - 151.46 mW: 104.03 in the SRAMs, 11.34 clock, 28.03 registers, 8.06
+       logic
+   * - SRAM power for IR drop
+     - 4 mW a 256x128, 1.5 mW a 128x64
+     - 4.54 mW and 1.71 mW (40.9 mW in all)
+   * - IR drop (estimate)
+     - within 2.5%
+     - 1.57% (11.0 mV), within 2.5%
+   * - cells, SLVT share
+     - 59,450 synthesized
+     - 60,729 synthesized; 66,123 placed, 5.0% SLVT
+   * - spares
+     - 714 cells in 34 clusters, laid into release 1.2's fill
+     - 777 LVT cells in 37 clusters, placed with the first layout, each
+       TIEHI on one input of its cluster
+   * - Liberty setup margin at SS, least
+     - 27.6 ps (``s_axis`` inputs)
+     - 44.7 ps (``m_axis_tready``); ``s_axis`` inputs 67.1 ps
+
+A frame start now meets a commit in the cycle in which it is decoded, one
+cycle after its transfer, so a commit request that reaches the core in the
+transfer cycle applies at that frame start (interface document, Faster speed
+grade). The host's rule for a commit is unchanged.
+
+Clocks at 1.6 GHz
+~~~~~~~~~~~~~~~~~
+
+- The SoC drives ``clk`` at 625 ps and ``hclk`` at 2.0 ns, and both at
+  5.0 ns in shift mode, with the port budgets of ``cfar`` in ps: 320 ps on
+  ``s_axis_*``, 250 ps on ``m_axis_*`` and 1.0 ns on ``ahb_*``, counted from
+  the mean clock arrival at the block's registers.
+- At SS the ``clk`` flip-flops see 263.8 to 297.2 ps of insertion (mean
+  278.1) and the ``hclk`` ones 174.4 to 199.4 ps (mean 189.0); at FF 127.3
+  to 145.2 ps and 85.7 to 98.1 ps (``make 1600-clock-tree``). The views'
+  reference arrivals of ``clk`` are 222.2 and 259.1 ps at SS, 161.3 and
+  191.0 ps at TT and 129.2 and 149.8 ps at FF (early, late).
+- Hold inside the block is +4.8 ps at FF at sign-off. A top that times the
+  block flat should leave that margin, as for ``cfar``.
+- Scan: eight chains, seven of 2,255 to 2,261 ``clk`` flip-flops and chain
+  7 of the 1,270 ``hclk`` ones, shifted at 5.0 ns.
+
+Views
+~~~~~
+
+``make 1600-views`` writes the GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and SDC from the final layout, one corner a session; LEF and Liberty
+are committed in ``views/`` as ``cfar_1600.lef`` and ``cfar_1600_*.lib``.
+The abstract, Liberty, drop-in and library checks pass: the clock-to-output
+arcs lie within 0.26% of the block's own arrivals, every budgeted port keeps
+its margin at every corner, and the three macros' views share one
+library's names, bus types and units.
 
 One-lane macro ``cfar_x1``
 --------------------------

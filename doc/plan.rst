@@ -1446,8 +1446,9 @@ placement.
 - A snapshot therefore holds every stalled cycle up to and including its own,
   and the count wraps at 2^32 as before.
 
-The closure evidence for the stall is the routed report at 625 ps, which
-comes with the grade's first route.
+On the grade's final layout the local copy reaches the count and the
+snapshot with +214.4 ps, and the least stall row is +79.0 ps (Layout at
+625 ps below).
 
 Results at placement (SS, OCV, uncertainty, ideal clocks, no setup repair):
 
@@ -1482,7 +1483,7 @@ The other rows move with the placement although their RTL is unchanged. At
 the grade's placement the column update shows -315.5 ps, where an
 OAI221xp5 in the column unit drives 13.8 fF at a slew of 504 ps that the
 placement's repair left, and the hollow sums and table read show -15.4 and
--17.0 ps. These are for the layout's repair steps.
+-17.0 ps. These are for the layout's repair steps (Layout at 625 ps below).
 
 Latency is 35 cycles for columns 500 and 501 and 40 for the last
 right-edge beat, at the bound (release 1.3: 34 and 39). Synthesis gives
@@ -1509,3 +1510,32 @@ Verification of the grade's RTL:
   reasoning only. No released run stalls while a mid-line frame start waits
   for its decode, because the testbench applies backpressure to the
   workload, saturated and version runs alone.
+
+Layout at 625 ps
+~~~~~~~~~~~~~~~~
+
+The grade is laid out by the release's stages in release 1.0's L, with
+these settings of its own (``flow/1600/settings.tcl``):
+
+- Spares: 37 clusters of 21 LVT cells on the staggered grid of
+  ``cfar_x1`` (rows 24 um apart, clusters 26 um apart), placed and fixed
+  with the floorplan, 5 um clear of the notch. Every spare type lies within
+  the 30 um reach of release 1.3 from every logic cell (24.6 um at most).
+- Placement: a second slew repair after legalization. Legalization moved
+  cells up to 27 um and left 41 nets over their slew limit, the worst an
+  OAI221xp5 at 504 ps (-315.5 ps on the column update).
+- Clock stage: hold repair only at the ends under the margin, as in
+  ``cfar_x1``.
+- Routing: a marker clean-up that pads the cells named in the router's
+  leftover markers and routes their nets again.
+
+The SRAM clock lead keeps its aim of 40 ps at SS. At 625 ps the SRAM
+inputs keep 28.0 ps of setup on the final layout, so the lead serves hold
+alone; an aim of 30 ps gained no setup and added hold buffers. The leads
+that the taps give are 16.3 to 81.5 ps at SS and 7.4 to 39.8 ps at FF.
+
+The placed WNS at SS is -26.4 ps, within the 31 ps gate, and the clock stage
+meets timing before the first route. The RTL is frozen at commit 4b5fedd,
+whose first whole sign-off passed every check that judges the design.
+Sign-off reads +17.6 ps of setup at SS and +4.8 ps of hold at FF; the
+figures by class are in the run record of the grade's closure.
