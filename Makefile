@@ -1094,9 +1094,12 @@ endif
 G1600_STALLS_DIR := $(G1600_BUILD)/stalls
 G1600_STALLS_LOG := $(G1600_STALLS_DIR)/stalls.log
 
+# The sources are made only when they are missing, so that a planted fault can damage them in place.
+$(G1600_SRC)/rtl/cfar_config.sv:
+	@$(MAKE) --no-print-directory 1600-src
+
 .PHONY: 1600-stalls
-1600-stalls:
-	@[ -f $(G1600_SRC)/rtl/cfar_config.sv ] || { echo "STALLS CHECK FAIL: run make 1600-src first"; exit 1; }
+1600-stalls: $(G1600_SRC)/rtl/cfar_config.sv
 	@mkdir -p $(G1600_STALLS_DIR)
 	$(stalls_rule)
 	@grep -h "^STALLS\|^ERROR\|error:" $(G1600_STALLS_LOG) | tail -25
