@@ -1101,7 +1101,7 @@ $(G1600_SRC)/rtl/cfar_config.sv:
 .PHONY: 1600-stalls
 1600-stalls: $(G1600_SRC)/rtl/cfar_config.sv
 	@mkdir -p $(G1600_STALLS_DIR)
-	$(stalls_rule)
+	@$(stalls_rule)
 	@grep -h "^STALLS\|^ERROR\|error:" $(G1600_STALLS_LOG) | tail -25
 	@grep -q "^STALLS CHECK PASS" $(G1600_STALLS_LOG) && ! grep -q "STALLS CHECK FAIL" $(G1600_STALLS_LOG)
 
