@@ -65,3 +65,6 @@ x1-signoff-3-release-clock-stage,505551a,signoff,30.5,0.0,6.6,,0,7000,37829
 x1-release-clean-signoff,13a0d96,signoff,30.5,0.0,6.6,,0,7000,37829
 1600-trial-place,82df55b,place,-86.1,-2111.8,,,,21486,62942
 1600-trial-unchanged-signoff,82df55b,signoff,6.2,0.0,5.1,,,,65803
+1600-place-rtl-spares,3d30a76,place,-26.4,-119.4,-2.1,,,21583,
+1600-first-whole-signoff,3d30a76,signoff,17.6,0.0,4.8,,0,10488,60729
+1600-release-clean-signoff,85faac9,signoff,17.6,0.0,4.8,,0,10488,60729

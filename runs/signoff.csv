@@ -15,6 +15,21 @@ cfar,setup_slack_ns,0.029338
 cfar,synth_cells,58955
 cfar,timed_endpoints,71456
 cfar,wire_length_um,414736
+cfar_1600,bench_latency_cycles,40
+cfar_1600,bench_pixels_per_lane_cycle,1
+cfar_1600,cell_area_um2,10487.8
+cfar_1600,core_area_um2,24653.6
+cfar_1600,die_area_um2,44385.1
+cfar_1600,excepted_endpoints,4912
+cfar_1600,exceptions,8
+cfar_1600,hold_slack_ns,0.004829
+cfar_1600,max_delays_ns,5.625
+cfar_1600,period_ns,0.625
+cfar_1600,power_mw,151.465
+cfar_1600,setup_slack_ns,0.01759
+cfar_1600,synth_cells,60729
+cfar_1600,timed_endpoints,72024
+cfar_1600,wire_length_um,412093
 cfar_eco,bench_latency_cycles,39
 cfar_eco,bench_pixels_per_lane_cycle,1
 cfar_eco,cell_area_um2,10342.3

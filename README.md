@@ -9,14 +9,15 @@ hollow 21 x 21 window around it, and returns the flag and threshold on a
 last 24 lines and the column sums in 14 SRAM macros, and is configured over
 AHB-Lite. The block is an L, with the northeast corner left to the
 clustering block. `cfar_x1` is the same detector at one lane, a rectangular
-macro of its own with ten SRAMs. The plan, the interface, the design review
+macro of its own with ten SRAMs, and `cfar_1600` is release 1.3 at 1.6 GHz in
+the same slot as `cfar`. The plan, the interface, the design review
 and the integration notes are in `doc/`, and the run records in `runs/`.
 
 <img src="doc/images/cfar_layout.png" width="280" alt="Final layout of cfar">
 
 Release 1.1's final layout, which releases 1.2 and 1.3 keep: line-buffer
 macros in the north arm, column-sum macros below, the notch in olive. The
-integration notes show release 1.3 and `cfar_x1`.
+integration notes show release 1.3, `cfar_x1` and `cfar_1600`.
 
 ## Targets and results
 
@@ -24,26 +25,26 @@ Each column is its release's clean-checkout run. Figures that rest on the
 SRAM models are estimates. The two benches measure throughput differently
 (interface, One-lane build).
 
-| Target | Specification and limits | Release 1.3 (`cfar`) | `cfar_x1` |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | pass (release run of da01b24) | pass (release run of 13a0d96) |
-| Core clock | 1.41 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +29.7 ps at SS, hold +6.3 ps at FF and +7.1 ps at SS | setup +30.5 ps at SS, hold +6.6 ps at FF |
-| Fabric clock | 500 MHz, asynchronous | met, crossings bounded and listed | met, crossings bounded and listed |
-| Ports | 320 ps in, 250 ps out on the streams, 1.0 ns on AHB-Lite | met, worst Liberty setup margin 27.6 ps at SS | met, worst Liberty setup margin 28.0 ps at SS |
-| Modes | functional, and scan shift at 200 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF |
-| Outline | L, notch about 40% x 45%, die at most 44,400 um² (`cfar_x1`: rectangle, 30,100 um²) | 211.842 x 209.52 um (44,385 um²), notch 85.2 x 94.5 um, abstract as release 1.0's | 173.286 x 173.610 um (30,084 um²) |
-| Utilization | 62% at the start | 62% at the floorplan | 62.0% at the floorplan, 64.0% final |
-| Routing | M1 to M7, power on M8 and M9 | signals on M2 to M7, supply pins on M9 | signals on M1 to M7, supply pins on M9 |
-| Vt mix | SLVT at most 25% of cells | 2.32% | 2.34% |
-| Static IR drop | within 2.5% a rail | 1.38% (estimate) | 1.43% (estimate) |
-| Latency | at most 40 cycles | 39 cycles | 40 cycles |
-| Throughput | a pixel a lane a cycle between stalls, on the workload run | 1.0 | 1.0003 |
-| Cells | about 85,000 placed; ceiling 116,000 (`cfar_x1`: 72,000) | 59,450 synthesized; 65,005 logic cells and 714 spares placed, 10,419 um² | 37,829 synthesized; 42,195 placed with 609 spares, 7,000 um² |
-| Power | not specified | 133.7 mW on the workload at TT (estimate) | 101.8 mW on the workload at TT (estimate) |
-| Bench | self-checking, bit-exact against the model | 11 runs on RTL and netlists | 12 runs at one lane on RTL and netlists |
-| Coverage | lines, branches | 99.30%, 99.31% | 99.29%, 98.99% |
-| Mutants | over all RTL, in control logic | 29 of 30, 19 of 20 (survivors argued in runs, Mutant survivors) | 30 of 30, 20 of 20 |
-| Scan | shift at 200 MHz through every chain | eight chains, longest 2,316 | eight chains of 1,528 |
+| Target | Specification and limits | Release 1.3 (`cfar`) | `cfar_x1` | `cfar_1600` |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | pass (release run of da01b24) | pass (release run of 13a0d96) | pass (clean run of cb9fecc, grade again at 85faac9) |
+| Core clock | 1.41 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +29.7 ps at SS, hold +6.3 ps at FF and +7.1 ps at SS | setup +30.5 ps at SS, hold +6.6 ps at FF | 1.6 GHz: setup +17.6 ps at SS, hold +4.8 ps at FF |
+| Fabric clock | 500 MHz, asynchronous | met, crossings bounded and listed | met, crossings bounded and listed | met, crossings bounded and listed |
+| Ports | 320 ps in, 250 ps out on the streams, 1.0 ns on AHB-Lite | met, worst Liberty setup margin 27.6 ps at SS | met, worst Liberty setup margin 28.0 ps at SS | met, worst Liberty setup margin 44.7 ps at SS |
+| Modes | functional, and scan shift at 200 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF |
+| Outline | L, notch about 40% x 45%, die at most 44,400 um² (`cfar_x1`: rectangle, 30,100 um²) | 211.842 x 209.52 um (44,385 um²), notch 85.2 x 94.5 um, abstract as release 1.0's | 173.286 x 173.610 um (30,084 um²) | release 1.0's L and abstract (44,385 um²) |
+| Utilization | 62% at the start | 62% at the floorplan | 62.0% at the floorplan, 64.0% final | 60.6% at the floorplan, 62.4% final |
+| Routing | M1 to M7, power on M8 and M9 | signals on M2 to M7, supply pins on M9 | signals on M1 to M7, supply pins on M9 | signals on M2 to M7, supply pins on M9 |
+| Vt mix | SLVT at most 25% of cells | 2.32% | 2.34% | 5.02% |
+| Static IR drop | within 2.5% a rail | 1.38% (estimate) | 1.43% (estimate) | 1.57% (estimate) |
+| Latency | at most 40 cycles | 39 cycles | 40 cycles | 40 cycles |
+| Throughput | a pixel a lane a cycle between stalls, on the workload run | 1.0 | 1.0003 | 1.0 |
+| Cells | about 85,000 placed; ceiling 116,000 (`cfar_x1`: 72,000) | 59,450 synthesized; 65,005 logic cells and 714 spares placed, 10,419 um² | 37,829 synthesized; 42,195 placed with 609 spares, 7,000 um² | 60,729 synthesized; 65,346 logic cells and 777 spares placed, 10,488 um² |
+| Power | not specified | 133.7 mW on the workload at TT (estimate) | 101.8 mW on the workload at TT (estimate) | 151.5 mW on the workload at TT (estimate) |
+| Bench | self-checking, bit-exact against the model | 11 runs on RTL and netlists | 12 runs at one lane on RTL and netlists | release 1.3's 11 runs at 625 ps on RTL and netlists |
+| Coverage | lines, branches | 99.30%, 99.31% | 99.29%, 98.99% | 99.66%, 99.66% |
+| Mutants | over all RTL, in control logic | 29 of 30, 19 of 20 (survivors argued in runs, Mutant survivors) | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 (survivors argued in runs) |
+| Scan | shift at 200 MHz through every chain | eight chains, longest 2,316 | eight chains of 1,528 | eight chains, longest 2,261 |
 
 ## Releases
 
@@ -73,6 +74,14 @@ Each `cfar` release after 1.1 is laid into the one before it, and
   registers (`hclk` spread 19.9 ps from 31.6), hold repair only where the
   margin is missed (882 hold buffers from 1,181) and its views in `views/`
   (runs, Release x1-v1.0).
+- **1600-v1.0** (commit 85faac9, tag `1600-v1.0`, `signoff/cfar_1600.toml`)
+  is the first release of `cfar_1600`, release 1.3 at 1.6 GHz in the slot
+  of `cfar`: release 1.3's sources with the patch series in `1600/` (a port
+  register at the `s_axis` pins, and STALLS counted in a 4-bit low part with
+  a registered carry), a fresh synthesis and layout in release 1.0's L with
+  37 spare clusters from the first layout, and its views in `views/`. Its
+  RTL is frozen at 4b5fedd (runs, Speed grade closure and Release
+  1600-v1.0).
 
 ## Open
 
@@ -102,6 +111,15 @@ None of these is a sign-off check.
   `hclk` words see 56 ps of clock slew at SS, over the leaves' 50 ps aim.
   The stall-mark check runs only in the project's simulator. A metal-only
   change on a connected TIEHI is untried (runs, Release x1-v1.0).
+- `cfar_1600`: latency is 40 cycles, at the bound. Its `clk` flip-flops lie
+  33.4 ps apart at SS, 3.4 ps over the tree's 30 ps aim, set by the line
+  buffer's two write-word gates, and the SRAM leads come out at 16.3 to
+  81.5 ps at SS against the 40 ps aim. The STALLS and stall-snapshot checks
+  run only in the project's simulator and on the RTL. The router's marker
+  clean-up has run only on a planted marker. One busy-flag term of the input
+  unit still starts at the pins (two gates), and a commit that reaches the
+  core in a frame start's transfer cycle applies at that frame start
+  (interface, Faster speed grade).
 - SRAM-based figures are estimates (typical Liberty only, derated 10%, power
   and IR drop). Power comes from a run without cell delays.
 
@@ -117,7 +135,8 @@ level, and a stage is redone when the content of its inputs changes.
 |---|---|
 | `make final`, `make eco-final spare-final metal-final` | releases 1.1 to 1.3 to GDS, each on the one before |
 | `make x1-final`, `make x1-checks` | `cfar_x1` from its patched sources to GDS, and its own checks |
-| `make views`, `make x1-views` | LEF, Liberty, netlist, SPEF and SDC of every release, with their checks |
+| `make 1600-final`, `make 1600-checks` | `cfar_1600` from its patched sources to GDS, and its own checks |
+| `make views`, `make x1-views`, `make 1600-views` | LEF, Liberty, netlist, SPEF and SDC of every release, with their checks |
 | `make signoff` | every level rebuilt to GDS, `signoff` on each, and the project's own checks |
 
 A level is signed off only when `signoff` prints SIGNOFF PASS for it in
@@ -127,7 +146,8 @@ The test command is `make ci THREADS=8`, which `.ci/run` runs with an empty
 HOME. It runs the model's self-test, the cases, every released bench run in
 the project's simulator and the lane-count check, then takes every level at
 full size through detailed routing, with sign-off's lock, design and bench
-checks, the flow check and the equivalence proof, and for release 1.1 and
-`cfar_x1` also coverage, mutants and the early and floorplan checks.
+checks, the flow check and the equivalence proof, and for release 1.1,
+`cfar_x1` and `cfar_1600` also coverage, mutants and the early and floorplan
+checks, with the grade's STALLS and stall-snapshot runs.
 On a fresh clone of d0a8651 the last line read "29 passed, 0 failed"
 (13 min 4 s).
