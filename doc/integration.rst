@@ -113,14 +113,16 @@ and the drop-in check passes against release 1.0's abstract with only the
 MACRO and FOREIGN names differing. Its LEF macro, Liberty cell and netlist
 module are named ``cfar_1600``, so it can sit in one library with ``cfar``
 and ``cfar_x1``. The figures below come from the grade's signed-off layout
-(run record Speed grade: placed gate, first whole sign-off, RTL freeze and
-closure).
+(run records Speed grade: placed gate, first whole sign-off, RTL freeze and
+closure, and Release 1600-v1.0 of the faster speed grade).
 
 .. image:: images/cfar_1600_layout.png
    :width: 360
 
-The grade's final layout (``make 1600-picture``), a fresh synthesis and
-layout in release 1.0's L with its own spare clusters.
+The grade's final layout from the layout inputs of commit 3d30a76 (``make
+1600-picture``; final DEF sha256 ed2d4c4f7ef7..., the same in the release
+run), a fresh synthesis and layout in release 1.0's L with its own spare
+clusters.
 
 .. list-table:: What differs from release 1.3
    :header-rows: 1
