@@ -85,6 +85,17 @@ The released DEFs are those of their releases, byte for byte. The grade's
 views rebuilt byte for byte against the committed ones (``rebuilt``).
 
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of befb3e9 with an empty HOME, alone on the
+machine, ended with "38 passed, 0 failed" in 18 min 59 s, within the 30 min
+aim. It adds the grade's sign-off of lock, design, bench, coverage and
+mutants, its STALLS and stall-snapshot runs, placement, the early check,
+routing with the repair stage, the flow and floorplan checks and the
+equivalence proof. An earlier run of cb9fecc beside the clean-checkout run
+passed the same 38 steps in 42 min 38 s.
+
 Figures
 -------
 

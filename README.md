@@ -149,5 +149,5 @@ full size through detailed routing, with sign-off's lock, design and bench
 checks, the flow check and the equivalence proof, and for release 1.1,
 `cfar_x1` and `cfar_1600` also coverage, mutants and the early and floorplan
 checks, with the grade's STALLS and stall-snapshot runs.
-On a fresh clone of d0a8651 the last line read "29 passed, 0 failed"
-(13 min 4 s).
+On a fresh clone of befb3e9 the last line read "38 passed, 0 failed"
+(18 min 59 s).
