@@ -647,7 +647,7 @@ X1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("x1/desi
 # the derivative's. The released stages find settings.tcl beside themselves, so they run unchanged.
 X1_STAMPS = $(X1_BUILD)/stamps
 X1_FLOW = $(X1_BUILD)/flow
-X1_CONSTRAINTS := constraints/cfar_x1_func.sdc constraints/cfar_x1_shift.sdc constraints/cfar_x1_ports.tcl
+X1_CONSTRAINTS := constraints/cfar_x1_func.sdc constraints/cfar_x1_shift.sdc constraints/cfar_ports.tcl
 X1_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_NETLIST=$(X1_BUILD)/synth.v CFAR_SDC=constraints/cfar_x1_func.sdc \
   CFAR_SHIFT_SDC=constraints/cfar_x1_shift.sdc
 X1_SETTINGS := flow/settings.tcl flow/x1/settings.tcl

@@ -13,8 +13,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM Liberty is typical only, so the macros carry twice the cells' derate.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+# The SRAM Liberty is typical only, so the macros carry twice the cells' derate. A level with other macros names
+# them in sram_masters before it sources this file.
+if {![info exists sram_masters]} {
+    set sram_masters {fakeram_256x128 fakeram7_128x64}
+}
+set sram_cells [get_lib_cells [lmap master $sram_masters {string cat */ $master}]]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
@@ -65,5 +69,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Core to fabric: counter snapshots, acknowledges and error toggles, bounded like the other direction.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $core_period
 
-# No hold check from clk to hclk, for the same reason.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check from clk to hclk, for the same reason. A level whose shift mode needs part of that check sets
+# clk_to_hclk_hold_by_mode and puts the exception in each mode's SDC.
+if {![info exists clk_to_hclk_hold_by_mode]} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+}

@@ -13,7 +13,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Functional mode: scan_en is held low, so every flop takes its data input and every clock gate its enable.
 set_case_analysis 0 [get_ports scan_en]
 
-source constraints/cfar_x1_ports.tcl
+set sram_masters {fakeram_256x128 fakeram_256x64}
+set clk_to_hclk_hold_by_mode 1
+source constraints/cfar_ports.tcl
 
 # No hold check from clk to hclk: the clocks are asynchronous and the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -12,7 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift mode: scan_en is held high, so every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-source constraints/cfar_x1_ports.tcl
+set sram_masters {fakeram_256x128 fakeram_256x64}
+set clk_to_hclk_hold_by_mode 1
+source constraints/cfar_ports.tcl
 
 # No hold check from clk to the data pins of the hclk registers, which hold the functional crossings. The scan
 # input of the first hclk register of chain 7 stays timed: in shift mode both ports carry the tester's shift

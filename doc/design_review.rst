@@ -1084,8 +1084,8 @@ what did not.
        ports (778), and the measured latency rises to 41, which the
        bench's bound also fails.
    * - DR-56
-     - Done. ``constraints/cfar_x1_func.sdc``, ``cfar_x1_shift.sdc`` and
-       ``cfar_x1_ports.tcl`` derate both macro types; the sign-off
+     - Done. ``constraints/cfar_x1_func.sdc`` and ``cfar_x1_shift.sdc``
+       name both macro types for the port constraints' derate; the sign-off
        configuration, the design description and the flow name them.
        Sign-off's ``sdc``, ``constrained``, ``exceptions`` and ``slack``
        passed on the first whole run. The derate on a 256x64 enable path
