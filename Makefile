@@ -24,9 +24,8 @@ all: final views eco-final eco-views metal-final metal-views x1-final x1-views 1
 
 # STAGE INPUTS
 INPUTS_synth := design.json $(RTL) tools/synth.tcl $(CONSTRAINTS)
-INPUTS_floorplan := $(BUILD)/synth.v flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/drive.tcl \
-  flow/edge_pins.csv \
-  $(CONSTRAINTS)
+INPUTS_floorplan := $(BUILD)/synth.v flow/settings.tcl flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pdn.tcl \
+  flow/scan.tcl flow/drive.tcl flow/edge_pins.csv $(CONSTRAINTS)
 INPUTS_place := $(BUILD)/1_floorplan.odb flow/settings.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
 INPUTS_cts := $(BUILD)/2_place.odb flow/settings.tcl flow/cts.tcl flow/scan.tcl $(PNR_HOOKS) $(CONSTRAINTS)
 INPUTS_route := $(BUILD)/3_cts.odb flow/settings.tcl flow/route.tcl $(PNR_HOOKS) $(CONSTRAINTS)
@@ -394,9 +393,9 @@ eco-except: eco-layout
 
 # The README's picture of release 1.2, with the cells that the ECO added highlighted.
 eco-picture: eco-final
-	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(ECO_BUILD) CFAR_ECO_UNITS=$(ECO_BUILD)/reports/eco_units.rpt \
-	    CFAR_PICTURE=$(ECO_BUILD)/picture_large.png CFAR_PICTURE_MARKS=$(ECO_BUILD)/picture_marks.mvg \
-	    openroad -exit -no_splash flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(ECO_BUILD) CFAR_PICTURE_HIGHLIGHT=eco \
+	    CFAR_ECO_UNITS=$(ECO_BUILD)/reports/eco_units.rpt CFAR_PICTURE=$(ECO_BUILD)/picture_large.png \
+	    CFAR_PICTURE_MARKS=$(ECO_BUILD)/picture_marks.mvg openroad -exit -no_splash flow/picture.tcl
 	magick $(ECO_BUILD)/picture_large.png -draw "$$(cat $(ECO_BUILD)/picture_marks.mvg)" -resize 520x520 -strip \
 	    doc/images/cfar_eco_layout.png
 	magick $(ECO_BUILD)/picture_large.png -draw "$$(cat $(ECO_BUILD)/picture_marks.mvg)" -crop 50%x50%+1200+1188 +repage \
@@ -410,7 +409,7 @@ SPARE_BUILD := build/spare
 SPARE_STAMPS := $(SPARE_BUILD)/stamps
 SPARE_ENV := CFAR_BUILD=$(SPARE_BUILD) CFAR_NETLIST=$(ECO_BUILD)/synth.v
 INPUTS_spare-layout := $(ECO_BUILD)/5_final.odb $(ECO_BUILD)/5_final.def flow/settings.tcl flow/spares.tcl \
-  scripts/spare_report.py $(PNR_HOOKS) $(CONSTRAINTS)
+  flow/spare_cells.tcl scripts/spare_report.py $(PNR_HOOKS) $(CONSTRAINTS)
 INPUTS_spare-final := $(SPARE_BUILD)/4_eco.odb flow/settings.tcl flow/final.tcl $(PNR_HOOKS) $(CONSTRAINTS)
 
 .PHONY: spare-layout spare-final spare-checks spare-equiv spare-floorplan spare-reach spare-picture
@@ -466,9 +465,9 @@ spare-equiv: spare-layout
 
 # The picture of the spare base, with each cluster's spares marked and labelled.
 spare-picture: spare-final
-	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(SPARE_BUILD) \
+	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(SPARE_BUILD) CFAR_PICTURE_HIGHLIGHT=spares \
 	    CFAR_PICTURE=$(SPARE_BUILD)/picture_large.png CFAR_PICTURE_MARKS=$(SPARE_BUILD)/picture_marks.mvg \
-	    openroad -exit -no_splash flow/spare_picture.tcl
+	    openroad -exit -no_splash flow/picture.tcl
 	magick $(SPARE_BUILD)/picture_large.png -draw "$$(cat $(SPARE_BUILD)/picture_marks.mvg)" -resize 800x800 -strip \
 	    doc/images/cfar_spare_layout.png
 
@@ -591,10 +590,10 @@ metal-layers: metal-final
 
 # The 1.3 layout with the spares that the change uses highlighted.
 metal-picture: metal-final
-	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(METAL_BUILD) CFAR_METAL_BINDING=$(METAL_BUILD)/reports/metal_binding.rpt \
-	    CFAR_METAL_SPARES=$(SPARE_BUILD)/reports/spares.csv \
+	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(METAL_BUILD) CFAR_PICTURE_HIGHLIGHT=metal \
+	    CFAR_METAL_BINDING=$(METAL_BUILD)/reports/metal_binding.rpt CFAR_METAL_SPARES=$(SPARE_BUILD)/reports/spares.csv \
 	    CFAR_PICTURE=$(METAL_BUILD)/picture_large.png CFAR_PICTURE_MARKS=$(METAL_BUILD)/picture_marks.mvg \
-	    CFAR_PICTURE_CROP=$(METAL_BUILD)/picture_crop.txt openroad -exit -no_splash flow/metal_picture.tcl
+	    CFAR_PICTURE_CROP=$(METAL_BUILD)/picture_crop.txt openroad -exit -no_splash flow/picture.tcl
 	magick $(METAL_BUILD)/picture_large.png -draw "$$(cat $(METAL_BUILD)/picture_marks.mvg)" -resize 520x520 -strip \
 	    doc/images/cfar_metal_layout.png
 	magick $(METAL_BUILD)/picture_large.png -draw "$$(cat $(METAL_BUILD)/picture_marks.mvg)" \
@@ -653,8 +652,8 @@ X1_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_NETLIST=$(X1_BUILD)/synth.v CFAR_SDC=constr
 X1_SETTINGS := flow/settings.tcl flow/x1/settings.tcl
 X1_SCAN := flow/scan.tcl flow/x1/scan.tcl
 
-X1_INPUTS_floorplan = $(X1_BUILD)/synth.v $(X1_SETTINGS) flow/x1/floorplan.tcl flow/spare_cells.tcl flow/pdn.tcl \
-  flow/drive.tcl $(X1_SCAN) $(X1_CONSTRAINTS)
+X1_INPUTS_floorplan = $(X1_BUILD)/synth.v $(X1_SETTINGS) flow/x1/floorplan.tcl flow/outline.tcl flow/macros.tcl \
+  flow/spare_cells.tcl flow/pdn.tcl flow/drive.tcl $(X1_SCAN) $(X1_CONSTRAINTS)
 X1_INPUTS_place = $(X1_BUILD)/1_floorplan.odb $(X1_SETTINGS) flow/place.tcl $(X1_SCAN) $(X1_CONSTRAINTS)
 X1_INPUTS_cts = $(X1_BUILD)/2_place.odb $(X1_SETTINGS) flow/cts.tcl $(X1_SCAN) $(PNR_HOOKS) $(X1_CONSTRAINTS)
 X1_INPUTS_route = $(X1_BUILD)/3_cts.odb $(X1_SETTINGS) flow/route.tcl $(PNR_HOOKS) $(X1_CONSTRAINTS)
@@ -911,8 +910,10 @@ x1-update-views: x1-views
 x1-ci-signoff: x1-src
 	signoff run signoff/cfar_x1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-x1-ci
 
-# The picture of the derivative's final layout.
+# The picture of the derivative's final layout, drawn from a fresh copy of flow/ because the stages' copy may be
+# older than the picture script.
 x1-picture: x1-final
+	$(x1_flow)
 	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(X1_BUILD) CFAR_PICTURE=$(X1_BUILD)/picture_large.png \
 	    openroad -exit -no_splash $(X1_FLOW)/picture.tcl
 	magick $(X1_BUILD)/picture_large.png -resize 520x520 -strip doc/images/cfar_x1_layout.png
@@ -953,8 +954,9 @@ G1600_ENV = CFAR_BUILD=$(G1600_BUILD) CFAR_NETLIST=$(G1600_BUILD)/synth.v CFAR_S
 G1600_SETTINGS := flow/settings.tcl flow/1600/settings.tcl
 G1600_STAGE_FILES = $(wildcard flow/1600/*.tcl)
 
-G1600_INPUTS_floorplan = $(G1600_BUILD)/synth.v $(G1600_SETTINGS) flow/floorplan.tcl flow/spare_cells.tcl flow/pdn.tcl \
-  flow/drive.tcl flow/scan.tcl flow/edge_pins.csv $(G1600_STAGE_FILES) $(G1600_CONSTRAINTS)
+G1600_INPUTS_floorplan = $(G1600_BUILD)/synth.v $(G1600_SETTINGS) flow/floorplan.tcl flow/outline.tcl flow/macros.tcl \
+  flow/spare_cells.tcl flow/pdn.tcl flow/drive.tcl flow/scan.tcl flow/edge_pins.csv $(G1600_STAGE_FILES) \
+  $(G1600_CONSTRAINTS)
 G1600_INPUTS_place = $(G1600_BUILD)/1_floorplan.odb $(G1600_SETTINGS) flow/place.tcl flow/scan.tcl \
   $(G1600_STAGE_FILES) $(G1600_CONSTRAINTS)
 G1600_INPUTS_cts = $(G1600_BUILD)/2_place.odb $(G1600_SETTINGS) flow/cts.tcl flow/scan.tcl $(G1600_STAGE_FILES) \
@@ -1256,9 +1258,10 @@ $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv: $(G1600_SRC)/tb/cfar_tb.sv scripts
 	$(stall_snapshot_rule)
 	python3 scripts/stall_snapshot_bench.py check $(G1600_STALL_DIR)/run.log
 
-# The picture of the grade's final layout.
+# The picture of the grade's final layout, from a fresh copy of flow/ as for the derivative.
 .PHONY: 1600-picture
 1600-picture: 1600-final
+	$(g1600_flow)
 	QT_QPA_PLATFORM=offscreen CFAR_BUILD=$(G1600_BUILD) CFAR_PICTURE=$(G1600_BUILD)/picture_large.png \
 	    openroad -exit -no_splash $(G1600_FLOW)/picture.tcl
 	magick $(G1600_BUILD)/picture_large.png -resize 520x520 -strip doc/images/cfar_1600_layout.png

@@ -1,7 +1,3 @@
-# Spare cells go in with the floorplan, fixed on a grid of clusters, so the
-# placer works around them and the first layout already holds them. In the L
-# outline they also keep spare_notch_keepout from both edges of the notch.
-
 proc um {value} {
   expr {$value / double($::dbu)}
 }
@@ -16,30 +12,36 @@ proc inst_center {inst} {
 }
 
 # FREE SITES
-# Each row keeps the intervals that no tap or macro holds.
-proc free_sites {} {
+# Each row keeps the intervals that no placed cell, tap or macro holds. Rows
+# stand on one grid from the lowest, so each cell looks up only the rows that
+# it spans, which keeps the search short on a routed layout.
+proc find_free_sites {} {
   set block [ord::get_db_block]
-  set ::spare_rows {}
-  set ::spare_row_index {}
+  set ::site_rows {}
+  set ::site_row_index {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set ::spare_row_index [$row getName] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
-    dict lappend ::spare_rows [$box yMin] [$row getName]
+    dict set ::site_row_index [$row getName] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
+    dict lappend ::site_rows [$box yMin] [$row getName]
   }
-  set ::spare_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set ::site_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+  set row_y0 [tcl::mathfunc::min {*}[dict keys $::site_rows]]
   set busy {}
   foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
-    foreach {row_y names} $::spare_rows {
-      if {$row_y + $::spare_row_height <= [$box yMin] || $row_y >= [$box yMax]} {
+    set first [expr {max(0, ([$box yMin] - $row_y0) / $::site_row_height)}]
+    set last [expr {([$box yMax] - 1 - $row_y0) / $::site_row_height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set y [expr {$row_y0 + $index * $::site_row_height}]
+      if {![dict exists $::site_rows $y]} {
         continue
       }
-      foreach name $names {
-        lassign [dict get $::spare_row_index $name] x0 x1
+      foreach name [dict get $::site_rows $y] {
+        lassign [dict get $::site_row_index $name] x0 x1
         if {[$box xMax] > $x0 && [$box xMin] < $x1} {
           dict lappend busy $name [list [$box xMin] [$box xMax]]
         }
@@ -47,8 +49,8 @@ proc free_sites {} {
     }
   }
 
-  set ::spare_free {}
-  dict for {name entry} $::spare_row_index {
+  set ::free_gaps {}
+  dict for {name entry} $::site_row_index {
     lassign $entry x0 x1
     set at $x0
     set gaps {}
@@ -63,7 +65,7 @@ proc free_sites {} {
     if {$at < $x1} {
       lappend gaps [list $at $x1]
     }
-    dict set ::spare_free $name $gaps
+    dict set ::free_gaps $name $gaps
   }
 }
 
@@ -71,9 +73,10 @@ proc free_sites {} {
 # Each M5 strap drops a via stack to the rails at every row, over the pins of
 # any cell below it. The placer checks pin access for its own cells there, but
 # the spares are set by script, so they keep clear of the straps.
-proc strap_zones {} {
+proc find_strap_zones {} {
   set block [ord::get_db_block]
-  set ::spare_strap_zones {}
+  set ::strap_zones {}
+  set count 0
   set clearance [dbu $::spare_strap_clearance]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -86,29 +89,31 @@ proc strap_zones {} {
           continue
         }
         set zone [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox xMax] + $clearance}]]
-        foreach {row_y names} $::spare_rows {
-          if {$row_y + $::spare_row_height <= [$sbox yMin] || $row_y >= [$sbox yMax]} {
+        foreach {row_y names} $::site_rows {
+          if {$row_y + $::site_row_height <= [$sbox yMin] || $row_y >= [$sbox yMax]} {
             continue
           }
           foreach name $names {
-            dict lappend ::spare_strap_zones $name $zone
+            dict lappend ::strap_zones $name $zone
           }
         }
+        incr count
       }
     }
   }
-  dict for {name zones} $::spare_strap_zones {
-    dict set ::spare_strap_zones $name [lsort -integer -index 0 -unique $zones]
+  dict for {name zones} $::strap_zones {
+    dict set ::strap_zones $name [lsort -integer -index 0 -unique $zones]
   }
+  return $count
 }
 
 proc row_at {x y} {
-  foreach {row_y names} $::spare_rows {
-    if {$y < $row_y || $y >= $row_y + $::spare_row_height} {
+  foreach {row_y names} $::site_rows {
+    if {$y < $row_y || $y >= $row_y + $::site_row_height} {
       continue
     }
     foreach name $names {
-      lassign [dict get $::spare_row_index $name] x0 x1
+      lassign [dict get $::site_row_index $name] x0 x1
       if {$x >= $x0 && $x < $x1} {
         return $name
       }
@@ -137,19 +142,19 @@ proc snap_site {x origin step direction} {
 proc best_site {px py width} {
   set best ""
   set reach [dbu $::spare_search]
-  foreach {row_y names} $::spare_rows {
-    set dy [expr {abs($row_y + $::spare_row_height / 2 - $py)}]
+  foreach {row_y names} $::site_rows {
+    set dy [expr {abs($row_y + $::site_row_height / 2 - $py)}]
     if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 0])} {
       continue
     }
     set left_limit ""
-    if {[llength $::spare_notch] && $row_y + $::spare_row_height > [lindex $::spare_notch 1]} {
+    if {[llength $::spare_notch] && $row_y + $::site_row_height > [lindex $::spare_notch 1]} {
       set left_limit [lindex $::spare_notch 0]
     }
     foreach name $names {
-      lassign [dict get $::spare_row_index $name] x0 x1 orient step
-      set zones [expr {[dict exists $::spare_strap_zones $name] ? [dict get $::spare_strap_zones $name] : {}}]
-      foreach gap [dict get $::spare_free $name] {
+      lassign [dict get $::site_row_index $name] x0 x1 orient step
+      set zones [expr {[dict exists $::strap_zones $name] ? [dict get $::strap_zones $name] : {}}]
+      foreach gap [dict get $::free_gaps $name] {
         lassign $gap a b
         if {$b - $a < $width || $b < $px - $reach || $a > $px + $reach} {
           continue
@@ -185,7 +190,7 @@ proc best_site {px py width} {
 
 proc take_site {name x width} {
   set gaps {}
-  foreach gap [dict get $::spare_free $name] {
+  foreach gap [dict get $::free_gaps $name] {
     lassign $gap a b
     if {$x >= $a && $x + $width <= $b} {
       if {$x > $a} {
@@ -198,7 +203,7 @@ proc take_site {name x width} {
       lappend gaps $gap
     }
   }
-  dict set ::spare_free $name $gaps
+  dict set ::free_gaps $name $gaps
 }
 
 # GRID
@@ -206,7 +211,7 @@ proc take_site {name x width} {
 # the nearest row within half a row pitch, which puts the clusters of the hub
 # along the macro edges, and is dropped where there is none.
 proc row_near {x y} {
-  set step [um $::spare_row_height]
+  set step [um $::site_row_height]
   for {set offset 0.0} {$offset <= $::spare_row_pitch / 2} {set offset [expr {$offset + $step}]} {
     foreach candidate [list [expr {$y - $offset}] [expr {$y + $offset}]] {
       if {[row_at [dbu $x] [dbu $candidate]] ne ""} {
@@ -236,14 +241,13 @@ proc spare_grid {} {
   return $points
 }
 
-proc place_spare_cells {} {
+# PLACEMENT
+# Each cluster puts its largest cells nearest the point, and the tie cells
+# among the gates that they tie. In the L outline a row that reaches into the
+# keep-out under the notch, or lies beside the notch, takes spares only west
+# of the keep-out.
+proc place_spares {points} {
   set block [ord::get_db_block]
-  free_sites
-  strap_zones
-
-  # NOTCH
-  # A row that reaches into the keep-out under the notch, or lies beside the
-  # notch, takes spares only west of the keep-out.
   set ::spare_notch {}
   if {[info exists ::spare_notch_keepout]} {
     lassign $::notch_corner notch_x notch_y
@@ -251,12 +255,9 @@ proc place_spare_cells {} {
       [dbu [expr {$notch_y - $::spare_notch_keepout}]]]
   }
 
-  # PLACEMENT
-  # Each cluster puts its largest cells nearest the point, and the tie cells
-  # among the gates that they tie.
   set spares {}
   set cluster 0
-  foreach point [spare_grid] {
+  foreach point $points {
     lassign $point x y
     set px [dbu $x]
     set py [dbu $y]
@@ -272,7 +273,7 @@ proc place_spare_cells {} {
         lassign $site far row_name left row_y
         take_site $row_name $left $width
         set inst [odb::dbInst_create $block $master spare_${id}_${type}_$index]
-        $inst setOrient [lindex [dict get $::spare_row_index $row_name] 2]
+        $inst setOrient [lindex [dict get $::site_row_index $row_name] 2]
         $inst setLocation $left $row_y
         $inst setPlacementStatus FIRM
         lappend spares [list $inst $type $id]
@@ -281,16 +282,26 @@ proc place_spare_cells {} {
     incr cluster
   }
   global_connect
+  return $spares
+}
 
-  # TIES
-  # The TIEHI holds one input of the first NAND2 high, which makes that gate an
-  # inverter for a later change and gives the TIEHI a load from the start: a
-  # change that connects an unloaded tie cell counts as adding a cell. Every
-  # other input is tied low, to the nearest TIELO of its cluster with room.
+# TIES
+# Every input is tied low, to the nearest TIELO of its cluster with room.
+# With tie_high set, the TIEHI holds one input of the first NAND2 high, which
+# makes that gate an inverter for a later change and gives the TIEHI a load
+# from the start: a change that connects an unloaded tie cell counts as adding
+# a cell. Every output stays open. Returns the loads of each tie cell.
+proc tie_spares {spares tie_high} {
+  set block [ord::get_db_block]
+  set clusters {}
+  foreach entry $spares {
+    if {[lindex $entry 2] ni $clusters} {
+      lappend clusters [lindex $entry 2]
+    }
+  }
+
   set tie_loads {}
-  set tie_nets 0
-  for {set index 0} {$index < $cluster} {incr index} {
-    set id [format c%02d $index]
+  foreach id $clusters {
     set ties {}
     set pins {}
     set high ""
@@ -300,15 +311,13 @@ proc place_spare_cells {} {
       if {$spare_id ne $id} {
         continue
       }
-      switch $type {
-        tielo {
-          lappend ties $inst
-          continue
-        }
-        tiehi {
-          set high $inst
-          continue
-        }
+      if {$type eq "tielo"} {
+        lappend ties $inst
+        continue
+      }
+      if {$tie_high && $type eq "tiehi"} {
+        set high $inst
+        continue
       }
       if {$type eq "nand2" && $inverter_gate eq ""} {
         set inverter_gate $inst
@@ -319,13 +328,14 @@ proc place_spare_cells {} {
         }
       }
     }
-    set high_net [odb::dbNet_create $block spare_${id}_high]
-    [$high findITerm H] connect $high_net
-    set high_pin [$inverter_gate findITerm A]
-    $high_pin connect $high_net
-    set pins [lsearch -all -inline -not -exact $pins $high_pin]
-    dict set tie_loads [$high getName] 1
-    incr tie_nets
+    if {$tie_high} {
+      set high_net [odb::dbNet_create $block spare_${id}_high]
+      [$high findITerm H] connect $high_net
+      set high_pin [$inverter_gate findITerm A]
+      $high_pin connect $high_net
+      set pins [lsearch -all -inline -not -exact $pins $high_pin]
+      dict set tie_loads [$high getName] 1
+    }
 
     if {[llength $pins] > [llength $ties] * $::spare_tie_fanout} {
       error "SPARE: cluster $id has [llength $pins] inputs for [llength $ties] tie cells"
@@ -336,7 +346,6 @@ proc place_spare_cells {} {
       [$tie findITerm L] connect $net
       dict set nets [$tie getName] $net
       dict set tie_loads [$tie getName] 0
-      incr tie_nets
     }
     foreach iterm $pins {
       lassign [inst_center [$iterm getInst]] x y
@@ -360,11 +369,25 @@ proc place_spare_cells {} {
   foreach entry $spares {
     [lindex $entry 0] setDoNotTouch 1
   }
+  return $tie_loads
+}
+
+# FLOORPLAN SPARES
+# A level that lays its spares out with the floorplan fixes them on the
+# staggered grid before the placer runs, and holds their tie nets against
+# repair in the later stages.
+proc place_spare_cells {} {
+  set block [ord::get_db_block]
+  find_free_sites
+  find_strap_zones
+  set points [spare_grid]
+  set spares [place_spares $points]
+  set tie_loads [tie_spares $spares 1]
   foreach net [$block getNets] {
     if {[string match spare_* [$net getName]]} {
       $net setDoNotTouch 1
     }
   }
-  puts "SPARE: [llength $spares] spare cells in $cluster clusters, $tie_nets tie nets,\
+  puts "SPARE: [llength $spares] spare cells in [llength $points] clusters, [dict size $tie_loads] tie nets,\
     at most [tcl::mathfunc::max {*}[dict values $tie_loads]] loads each"
 }

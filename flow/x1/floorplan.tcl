@@ -1,58 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] macros.tcl]
 set_thread_count $threads
 
-# DESIGN
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_libraries
-read_verilog $::env(CFAR_NETLIST)
-link_design $top_module
-read_sdc $::env(CFAR_SDC)
-set_dont_use $dont_use_cells
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-
-proc snap {value step} {
-  expr {round(ceil($value / $step - 1e-6)) * $step}
-}
-
-# SCAN FLOPS
-source [file join [file dirname [info script]] scan.tcl]
-swap_scan_flops
-source [file join [file dirname [info script]] drive.tcl]
-hold_full_drive
-
-proc macro_size {master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
-}
-
-# OUTLINE
-lassign $die_size die_x1 die_y1
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$die_x1 - $core_margin}]
-set core_y1 [expr {$die_y1 - $core_margin}]
-initialize_floorplan -die_area "0 0 $die_x1 $die_y1" \
-  -core_area "$core_x0 $core_y0 $core_x1 $core_y1" -site $site_name
-source $platform_dir/openRoad/make_tracks.tcl
-
-set core [$block getCoreArea]
-if {[$core xMin] != round($core_x0 * $dbu) || [$core yMin] != round($core_y0 * $dbu)
-    || [$core xMax] != round($core_x1 * $dbu) || [$core yMax] != round($core_y1 * $dbu)} {
-  error "Floorplan: the core does not fill whole sites and rows inside the fixed die"
-}
+# DESIGN AND OUTLINE
+source [file join [file dirname [info script]] outline.tcl]
 
 # UTILIZATION
 # Cells after the scan swap and macros, over the core. Above the limit the
@@ -87,16 +38,6 @@ if {$utilization > $placed_utilization_max} {
 # macro of each pair is turned to face its partner across the channel, and
 # both are flipped top to bottom, so the clock pin at the top of the pin edge
 # lies at the hub beside the registers that drive the macro.
-proc find_macros {master_name} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [$inst getName]
-    }
-  }
-  lsort -dictionary $found
-}
-
 set line_buffers [find_macros $line_buffer_master]
 lassign [macro_size $line_buffer_master] line_width line_height
 set arm_width [expr {3 * [snap [expr {$line_width + $line_buffer_channel}] $site_width] \
@@ -105,31 +46,9 @@ if {[llength $line_buffers] != 6 || $arm_width > $core_width} {
   error "Floorplan: the north edge cannot hold [llength $line_buffers] line-buffer macros"
 }
 
-# place_macro shifts a macro to put its pins on tracks. Rows repeat that
-# alignment every eight rows, so the macro goes down row by row until it
-# lands on both grids.
-proc place_on_grid {name x y orient} {
-  for {set step 0} {$step < 8} {incr step} {
-    set row_y [expr {$y - $step * $::row_height}]
-    [$::block findInst $name] setPlacementStatus PLACED
-    place_macro -macro_name $name -location "$x $row_y" -orientation $orient
-    set placed_y [expr {[lindex [[$::block findInst $name] getLocation] 1] / double($::dbu)}]
-    if {abs($placed_y - $row_y) < 0.0005} {
-      return $row_y
-    }
-  }
-  error "Floorplan: $name finds no row whose pins fall on tracks"
-}
-
 set line_y [expr {$core_y0 + floor(($core_y1 - $line_height - $core_y0) / $row_height) * $row_height}]
 set line_y [place_on_grid [lindex $line_buffers 0] $core_x0 $line_y R180]
-set x $core_x0
-foreach {west east} $line_buffers {
-  place_on_grid $west $x $line_y R180
-  set x [expr {$core_x0 + [snap [expr {$x + $line_width + $line_buffer_channel - $core_x0}] $site_width]}]
-  place_on_grid $east $x $line_y MX
-  set x [expr {$core_x0 + [snap [expr {$x + $line_width + $macro_back_gap - $core_x0}] $site_width]}]
-}
+place_pairs $line_buffers $line_y $line_width $line_buffer_channel R180 MX
 
 # COLUMN MACROS
 # One row of two facing pairs below the west end of the line buffer, with the
@@ -142,13 +61,7 @@ if {[llength $columns] != 4} {
 set column_top [expr {$line_y - [snap $hub_height $row_height]}]
 set column_y [expr {$column_top - [snap $column_height $row_height]}]
 set column_y [place_on_grid [lindex $columns 0] $core_x0 $column_y MY]
-set x $core_x0
-foreach {west east} $columns {
-  place_on_grid $west $x $column_y MY
-  set x [expr {$core_x0 + [snap [expr {$x + $column_width + $column_channel - $core_x0}] $site_width]}]
-  place_on_grid $east $x $column_y R0
-  set x [expr {$core_x0 + [snap [expr {$x + $column_width + $macro_back_gap - $core_x0}] $site_width]}]
-}
+place_pairs $columns $column_y $column_width $column_channel MY R0
 
 foreach name [concat $line_buffers $columns] {
   [$block findInst $name] setPlacementStatus FIRM
