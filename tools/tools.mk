@@ -135,6 +135,25 @@ define stall_snapshot_rule
 	    > $(G1600_STALL_DIR)/run.log 2>&1 || echo "STALL SNAPSHOT FAIL: simulator exit $$?" >> $(G1600_STALL_DIR)/run.log
 endef
 
+# The same run on the final netlist, with the kit's cell models and without timing.
+define stall_snapshot_netlist_rule
+	$(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --top cfar_tb -nospecify $(G1600_STALL_PLUSARGS) \
+	    $(G1600_SIM_NETLIST) $(G1600_NETLIST_DIR)/cells.v $(G1600_MACROS:%=sim/%.sv) \
+	    $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv > $(G1600_STALL_DIR)/netlist.log 2>&1 \
+	    || echo "STALL SNAPSHOT FAIL: simulator exit $$?" >> $(G1600_STALL_DIR)/netlist.log
+endef
+
+# SPEED GRADE DECODE CASES
+# One directed run of the grade's input decode. $(1) is the run and $(2) the design, rtl on one thread or netlist
+# on the kit's cell models without timing. The simulator's exit closes the log.
+define decode_case_rule
+	$(SIM) sim --timescale 1ns/1ps --threads $(if $(filter rtl,$(2)),1 --build-threads 1,$(THREADS)) \
+	    --top decode_cases_tb +test=$(1) +cases=$(G1600_DECODE_CASES) \
+	    $(if $(filter rtl,$(2)),$(G1600_RTL) sim/ICGx2_ASAP7_75t_L.sv,-nospecify $(G1600_SIM_NETLIST) \
+	    $(G1600_NETLIST_DIR)/cells.v) $(G1600_MACROS:%=sim/%.sv) tests/decode_cases_tb.sv \
+	    > $(G1600_DECODE_DIR)/$(1)_$(2).log 2>&1; echo "simulator exit $$?" >> $(G1600_DECODE_DIR)/$(1)_$(2).log
+endef
+
 # LANE COUNT AT ELABORATION
 # The supported lane count must elaborate, and every other one must stop with the top's own message.
 LANES_DIR = $(BUILD)/lanes
