@@ -166,6 +166,8 @@ signoff: final views
 	signoff run signoff/cfar_1600.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) 1600-checks || status=1; \
 	$(MAKE) 1600-stalls || status=1; \
+	$(MAKE) 1600-flush-decode || status=1; \
+	$(MAKE) 1600-frame-stall || status=1; \
 	$(MAKE) 1600-stall-snapshots || status=1; \
 	$(MAKE) 1600-sram-leads || status=1; \
 	exit $$status
@@ -187,8 +189,8 @@ cases:
 CI_STEPS := model cases sim-released lanes ci-signoff place early final check-flow equiv check-floorplan \
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
   saturated-wrap metal-check-flow metal-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
-  x1-check-floorplan x1-equiv 1600-ci-signoff 1600-stall-snapshots 1600-stalls 1600-place 1600-early 1600-eco \
-  1600-check-flow 1600-check-floorplan 1600-equiv
+  x1-check-floorplan x1-equiv 1600-ci-signoff 1600-stall-snapshots 1600-stalls 1600-flush-decode 1600-frame-stall \
+  1600-place 1600-early 1600-eco 1600-check-flow 1600-check-floorplan 1600-equiv
 
 ci: tools
 	@passed=0; failed=0; \
@@ -1107,6 +1109,23 @@ $(G1600_SRC)/rtl/cfar_config.sv:
 	@grep -h "^STALLS\|^ERROR\|error:" $(G1600_STALLS_LOG) | tail -25
 	@grep -q "^STALLS CHECK PASS" $(G1600_STALLS_LOG) && ! grep -q "STALLS CHECK FAIL" $(G1600_STALLS_LOG)
 
+# DECODE CASES
+# Directed runs of the grade's input decode on the sources of the last 1600-src: a flush request that reaches the
+# core around the decode cycle of aimed beats (1600-flush-decode), and mid-line frame starts under output holds
+# around their transfer (1600-frame-stall). scripts/decode_cases.py writes their cases from the grade's model copy
+# and reads the verdict from the log.
+G1600_DECODE_DIR := $(G1600_BUILD)/decode
+G1600_DECODE_CASES := $(G1600_DECODE_DIR)/cases
+
+$(G1600_DECODE_CASES)/flush_decode.stim: $(G1600_SRC)/rtl/cfar_config.sv scripts/decode_cases.py
+	@mkdir -p $(G1600_DECODE_CASES)
+	python3 scripts/decode_cases.py cases $(G1600_SRC)/model $(G1600_DECODE_CASES)
+
+.PHONY: 1600-flush-decode 1600-frame-stall
+1600-flush-decode 1600-frame-stall: 1600-%: $(G1600_DECODE_CASES)/flush_decode.stim
+	@$(call decode_case_rule,$(subst -,_,$*),rtl)
+	@python3 scripts/decode_cases.py check $(G1600_DECODE_DIR)/$(subst -,_,$*)_rtl.log $(subst -,_,$*)
+
 # SRAM CLOCK LEADS
 # How far each SRAM's clock pin leads the registers that drive it, at SS and FF on the final layout, one corner a
 # session.
@@ -1153,6 +1172,9 @@ G1600_CLOCK_SPREAD_AIM := 30.0
 	$(MAKE) --no-print-directory 1600-reach || status=1; \
 	$(MAKE) --no-print-directory 1600-hold-buffers || status=1; \
 	$(MAKE) --no-print-directory 1600-clock-leaves || status=1; \
+	$(MAKE) --no-print-directory 1600-flush-decode-netlist || status=1; \
+	$(MAKE) --no-print-directory 1600-frame-stall-netlist || status=1; \
+	$(MAKE) --no-print-directory 1600-stall-snapshots-netlist || status=1; \
 	exit $$status
 
 1600-benches:
@@ -1257,6 +1279,31 @@ $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv: $(G1600_SRC)/tb/cfar_tb.sv scripts
 	@rm -f $(G1600_STALL_DIR)/run.log
 	$(stall_snapshot_rule)
 	python3 scripts/stall_snapshot_bench.py check $(G1600_STALL_DIR)/run.log
+
+# RUNS ON THE FINAL NETLIST
+# The decode cases and the stall snapshots again, on the netlist that the router writes from the final database
+# with its scan outputs. It is written on every call, so that a damaged database is seen, and needs no build step.
+# The benches read the ports alone and hold scan_en low.
+G1600_NETLIST_DIR := $(G1600_BUILD)/netlist_sim
+G1600_SIM_NETLIST := $(G1600_NETLIST_DIR)/netlist.v
+
+.PHONY: 1600-sim-netlist 1600-flush-decode-netlist 1600-frame-stall-netlist 1600-stall-snapshots-netlist
+1600-sim-netlist:
+	@test -f $(G1600_BUILD)/5_final.odb || { echo "1600-sim-netlist: no $(G1600_BUILD)/5_final.odb"; exit 1; }
+	@mkdir -p $(G1600_NETLIST_DIR)
+	@CFAR_KEEP_SCAN_OUT=1 $(call netlist_rule,$(G1600_BUILD)/5_final.odb,$(G1600_SIM_NETLIST))
+	@tclsh scripts/xcheck_cells.tcl $(G1600_NETLIST_DIR)/cells.v > $(G1600_NETLIST_DIR)/cells.log
+
+1600-flush-decode-netlist 1600-frame-stall-netlist: 1600-%-netlist: $(G1600_DECODE_CASES)/flush_decode.stim \
+  1600-sim-netlist
+	@$(call decode_case_rule,$(subst -,_,$*),netlist)
+	@python3 scripts/decode_cases.py check $(G1600_DECODE_DIR)/$(subst -,_,$*)_netlist.log $(subst -,_,$*)
+
+1600-stall-snapshots-netlist: $(G1600_SRC)/rtl/cfar_config.sv $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv \
+  1600-sim-netlist
+	@rm -f $(G1600_STALL_DIR)/netlist.log
+	@$(stall_snapshot_netlist_rule)
+	@python3 scripts/stall_snapshot_bench.py check $(G1600_STALL_DIR)/netlist.log
 
 # The picture of the grade's final layout, from a fresh copy of flow/ as for the derivative.
 .PHONY: 1600-picture

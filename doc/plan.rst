@@ -1505,11 +1505,17 @@ Verification of the grade's RTL:
   a cycle with a carry out of the low part, 190 in the cycle after one, and
   snapshots across the wrap at 2^32. The fault ``stalls_carry_late``, which
   drops this cycle's carry from the snapshot, fails it with 195 errors.
-- No run has a flush request reach the core in the cycle after a beat
-  transfers, so a flush that starts in the cycle of a decode is covered by
-  reasoning only. No released run stalls while a mid-line frame start waits
-  for its decode, because the testbench applies backpressure to the
-  workload, saturated and version runs alone.
+- No released run has a flush request reach the core while a beat waits in
+  the port register, and none stalls while a mid-line frame start waits
+  there, because the testbench applies backpressure to the workload,
+  saturated and version runs alone. Two directed runs of our own cover both.
+  ``make 1600-flush-decode`` aims the request at every cycle from two
+  before to three after the transfer of one or two beats, and ``make
+  1600-frame-stall`` holds the output for 1 to 8 cycles around 25 mid-line
+  frame starts. Both compare every output beat with the model and judge
+  ``s_axis_tready`` in every cycle. They pass on the RTL and on the final
+  netlist, and fail on four planted faults that pass every released run
+  (run record Speed grade decode cases).
 
 Layout at 625 ps
 ~~~~~~~~~~~~~~~~

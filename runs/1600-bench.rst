@@ -171,6 +171,9 @@ Open points
 - The aim rests on a snapshot taking as long inside a stall as in streaming.
   A design whose snapshot waited on the counter's state would miss its aimed
   cycles, and the check would then fail on targets left out rather than pass.
-- The stall snapshot run was not run on the grade's netlists.
+- The stall snapshot run also runs on the final netlist (``make
+  1600-stall-snapshots-netlist``, part of ``make 1600-checks``), where it
+  passes (run record Speed grade decode cases). It has not run on the
+  synthesized netlist.
 - 15 of 274 snapshots landed a cycle off their aim, at phases near a bin
   edge. They are still checked, and their target is tried again.

@@ -443,7 +443,8 @@ def check(log_path):
     elif not re.search(r"^STALL SNAPSHOT FAIL: ", text, re.M):
         print("STALL SNAPSHOT CHECK FAIL: the run gave no verdict")
         failed = True
-    lines = text.rstrip().splitlines()
+    # The netlist run closes with the simulator's count of the cell models' warnings.
+    lines = [line for line in text.rstrip().splitlines() if "warning:" not in line]
     if not lines or lines[-1] != "BENCH PASS":
         print("STALL SNAPSHOT CHECK FAIL: the bench did not end with BENCH PASS")
         failed = True

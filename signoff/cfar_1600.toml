@@ -188,6 +188,32 @@ build = "make 1600-src && python3 tests/faults/stalls_carry_late.py build/1600/s
 command = "make 1600-stalls"
 says = "STALLS CHECK FAIL"
 
+# The directed runs of the input decode (make 1600-flush-decode and make 1600-frame-stall), on copies whose decode
+# of a beat that waits in the port register goes wrong. None of them fails a released run.
+[[fault]]
+name = "g1600_flush_decode_dropped_beat"
+build = "make 1600-src && python3 tests/faults/decode_fault.py dropped build/1600/src/rtl/cfar_input.sv"
+command = "make 1600-flush-decode"
+says = "FLUSH DECODE CHECK FAIL"
+
+[[fault]]
+name = "g1600_flush_decode_early_ready"
+build = "make 1600-src && python3 tests/faults/decode_fault.py early-flush build/1600/src/rtl/cfar_input.sv"
+command = "make 1600-flush-decode"
+says = "s_axis_tready 1, expected 0"
+
+[[fault]]
+name = "g1600_frame_stall_late_decode"
+build = "make 1600-src && python3 tests/faults/decode_fault.py late build/1600/src/rtl/cfar_input.sv"
+command = "make 1600-frame-stall"
+says = "s_axis_tready 0, expected 1"
+
+[[fault]]
+name = "g1600_frame_stall_early_ready"
+build = "make 1600-src && python3 tests/faults/decode_fault.py early-pad build/1600/src/rtl/cfar_input.sv"
+command = "make 1600-frame-stall"
+says = "s_axis_tready 1, expected 0"
+
 # LAYOUT CHECK FAULTS
 # The grade's own checks (make 1600-checks and the CI steps). Each build damages the copy's sources or layout in
 # place, so that the same command passes on a clean copy.
@@ -411,6 +437,29 @@ name = "1600_floorplan_signal_on_m8"
 build = "make plant DB=build/1600/5_final.odb SCRIPT=tests/faults/x1_signal_on_m8.tcl"
 command = "make 1600-floorplan-check"
 says = "FAIL 1 signal nets wired above M7"
+needs = ["build/1600/5_final.odb"]
+
+# The decode runs and the stall snapshots on the final netlist, which the router writes from a final database
+# damaged in place: a port register bit on a tie-low net, or the port register's clock gate held open.
+[[fault]]
+name = "1600_flush_decode_netlist_port_bit"
+build = "make plant DB=build/1600/5_final.odb SCRIPT=tests/faults/port_bit_low.tcl"
+command = "make 1600-flush-decode-netlist"
+says = "FLUSH DECODE CHECK FAIL"
+needs = ["build/1600/5_final.odb"]
+
+[[fault]]
+name = "1600_frame_stall_netlist_port_gate_open"
+build = "make plant DB=build/1600/5_final.odb SCRIPT=tests/faults/port_gate_open.tcl"
+command = "make 1600-frame-stall-netlist"
+says = "FRAME STALL CHECK FAIL"
+needs = ["build/1600/5_final.odb"]
+
+[[fault]]
+name = "1600_stall_snapshots_netlist_port_gate_open"
+build = "make plant DB=build/1600/5_final.odb SCRIPT=tests/faults/port_gate_open.tcl"
+command = "make 1600-stall-snapshots-netlist"
+says = "STALL SNAPSHOT CHECK FAIL"
 needs = ["build/1600/5_final.odb"]
 
 # VIEW FAULTS
