@@ -148,7 +148,7 @@ signoff: final views
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) lanes || status=1; \
 	$(MAKE) sim-released || status=1; \
-	CFAR_CHECK_DB=$(BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) floorplan-check || status=1; \
 	signoff run signoff/cfar_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) spare-final || status=1; \
@@ -203,13 +203,28 @@ ci: tools
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci-signoff check-floorplan
+.PHONY: ci-signoff check-floorplan floorplan-check
 ci-signoff:
 	signoff run signoff/cfar.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-ci
 
+# FLOORPLAN AND SCAN CHECK
+# One script checks every level. It reads the flow settings, the level's settings (CFAR_LEVEL_SETTINGS), the
+# targets in flow/check_settings.tcl and the level's own targets (CFAR_CHECK_SETTINGS). $(1) is the level's
+# environment, $(2) the database and $(3) the log. The check reads the layout alone and needs no build step, so
+# that a planted fault can run it on a damaged copy.
+define floorplan_check_rule
+	@mkdir -p $(dir $(3))
+	@$(1) CFAR_CHECK_DB=$(2) $(PNR) scripts/check_floorplan.tcl > $(3) 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|Floorplan check)" $(3); \
+	    grep -q "^Floorplan check: all passed" $(3) && [ $$status -eq 0 ]
+endef
+
+# The release's levels: the placed layout in CI, the final one (DB=path for another) in their checks.
 check-floorplan:
-	CFAR_CHECK_DB=$(BUILD)/2_place.odb $(PNR) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL|Floorplan check)" $(BUILD)/logs/check_floorplan.log; exit $$status
+	$(call floorplan_check_rule,,$(BUILD)/2_place.odb,$(BUILD)/logs/check_floorplan.log)
+
+floorplan-check:
+	$(call floorplan_check_rule,,$(or $(DB),$(BUILD)/5_final.odb),$(BUILD)/logs/check_floorplan.log)
 
 # FLOW CHECK
 # Macros, supplies, routed nets, router violations and slack of the last stage, against signoff/pending.
@@ -377,7 +392,7 @@ eco-checks:
 	$(ECO_SUB) closure || status=1; \
 	$(ECO_SUB) clock-tree || status=1; \
 	$(ECO_SUB) lanes || status=1; \
-	CFAR_CHECK_DB=$(ECO_BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
+	$(ECO_SUB) floorplan-check || status=1; \
 	exit $$status
 
 eco-ci-signoff: eco-src
@@ -454,7 +469,7 @@ spare-checks:
 	exit $$status
 
 spare-floorplan:
-	CFAR_CHECK_DB=$(SPARE_BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl
+	@$(SPARE_SUB) floorplan-check
 
 spare-reach:
 	@mkdir -p $(SPARE_BUILD)/reports
@@ -566,7 +581,7 @@ metal-checks:
 	$(METAL_SUB) closure || status=1; \
 	$(METAL_SUB) clock-tree || status=1; \
 	$(METAL_SUB) lanes || status=1; \
-	CFAR_CHECK_DB=$(METAL_BUILD)/5_final.odb $(PNR) scripts/check_floorplan.tcl || status=1; \
+	$(METAL_SUB) floorplan-check || status=1; \
 	$(MAKE) --no-print-directory metal-ties || status=1; \
 	$(MAKE) --no-print-directory saturated-wrap || status=1; \
 	exit $$status
@@ -740,7 +755,8 @@ X1_SUB = CFAR_TOP=cfar_x1 CFAR_MACROS="$(X1_MACROS)" CFAR_LEVEL=cfar_x1 CFAR_LEV
   CFAR_SHIFT_SDC=constraints/cfar_x1_shift.sdc SIM_MACROS="$(X1_MACROS:%=sim/%.sv)" \
   XCHECK_BENCH=$(X1_CHECKS)/tests/xcheck_tb.sv SCAN_SHIFT_BENCH=$(X1_CHECKS)/tests/scan_shift_tb.sv \
   LANES_TOP=cfar_x1 LANES_SUPPORTED=1 LANES_REFUSED="2 3"
-X1_FLOORPLAN_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_SDC=constraints/cfar_x1_func.sdc
+X1_FLOORPLAN_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_SDC=constraints/cfar_x1_func.sdc \
+  CFAR_LEVEL_SETTINGS=flow/x1/settings.tcl CFAR_CHECK_SETTINGS=flow/x1/check_settings.tcl
 
 .PHONY: x1-checks x1-benches x1-xcheck x1-scan-shift x1-vt-share x1-check-flow x1-closure x1-clock-tree x1-lanes \
   x1-floorplan-check x1-check-floorplan x1-reach x1-density x1-equiv x1-stall-mark x1-clock-leaves x1-hold-buffers
@@ -793,14 +809,9 @@ x1-hold-buffers:
 x1-lanes:
 	@$(X1_SUB) lanes
 
-# The floorplan and scan check reads the layout alone and needs no build step, so that a planted fault can run it
-# on a damaged copy. DB=path checks another database.
+# The floorplan and scan check of the rectangle. DB=path checks another database.
 x1-floorplan-check:
-	@mkdir -p $(X1_BUILD)/logs
-	$(X1_FLOORPLAN_ENV) CFAR_CHECK_DB=$(or $(DB),$(X1_BUILD)/5_final.odb) $(PNR) scripts/check_floorplan_x1.tcl \
-	    > $(X1_BUILD)/logs/check_floorplan_x1.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL|Floorplan check)" $(X1_BUILD)/logs/check_floorplan_x1.log; \
-	    grep -q "^Floorplan check: all passed" $(X1_BUILD)/logs/check_floorplan_x1.log && [ $$status -eq 0 ]
+	$(call floorplan_check_rule,$(X1_FLOORPLAN_ENV),$(or $(DB),$(X1_BUILD)/5_final.odb),$(X1_BUILD)/logs/check_floorplan.log)
 
 x1-reach:
 	@mkdir -p $(X1_BUILD)/reports
@@ -1151,7 +1162,8 @@ G1600_SUB = CFAR_TOP=cfar_1600 CFAR_LEVEL=cfar_1600 CFAR_LEVEL_SETTINGS=flow/160
   $(MAKE) --no-print-directory BUILD=$(G1600_BUILD) RTL="$(G1600_RTL)" CFAR_SDC=constraints/cfar_1600_func.sdc \
   CFAR_SHIFT_SDC=constraints/cfar_shift.sdc XCHECK_BENCH=$(G1600_CHECKS)/tests/xcheck_tb.sv \
   SCAN_SHIFT_BENCH=$(G1600_CHECKS)/tests/scan_shift_tb.sv LANES_TOP=cfar_1600
-G1600_FLOORPLAN_ENV = CFAR_BUILD=$(G1600_BUILD) CFAR_SDC=constraints/cfar_1600_func.sdc
+G1600_FLOORPLAN_ENV = CFAR_BUILD=$(G1600_BUILD) CFAR_SDC=constraints/cfar_1600_func.sdc \
+  CFAR_LEVEL_SETTINGS=flow/1600/settings.tcl
 G1600_CLOCK_SPREAD_AIM := 30.0
 
 .PHONY: 1600-checks 1600-benches 1600-xcheck 1600-scan-shift 1600-vt-share 1600-closure 1600-clock-tree 1600-lanes \
@@ -1219,14 +1231,9 @@ G1600_CLOCK_SPREAD_AIM := 30.0
 1600-lanes:
 	@$(G1600_SUB) lanes
 
-# The floorplan and scan check reads the layout alone and needs no build step, so that a planted fault can run it
-# on a damaged copy. DB=path checks another database.
+# The floorplan and scan check of the grade's L. DB=path checks another database.
 1600-floorplan-check:
-	@mkdir -p $(G1600_BUILD)/logs
-	$(G1600_FLOORPLAN_ENV) CFAR_CHECK_DB=$(or $(DB),$(G1600_BUILD)/5_final.odb) $(PNR) scripts/check_floorplan_1600.tcl \
-	    > $(G1600_BUILD)/logs/check_floorplan_1600.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL|Floorplan check)" $(G1600_BUILD)/logs/check_floorplan_1600.log; \
-	    grep -q "^Floorplan check: all passed" $(G1600_BUILD)/logs/check_floorplan_1600.log && [ $$status -eq 0 ]
+	$(call floorplan_check_rule,$(G1600_FLOORPLAN_ENV),$(or $(DB),$(G1600_BUILD)/5_final.odb),$(G1600_BUILD)/logs/check_floorplan.log)
 
 # Reach of every spare type from every logic cell and the tie loads, on the final layout.
 1600-reach:

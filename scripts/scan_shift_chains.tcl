@@ -27,101 +27,26 @@ if {![string match *.v $design]} {
   write_verilog $::env(CFAR_SIM_NETLIST)
 }
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # SCAN FLOPS
-# Spare flip-flops stay off the chains only while unused: clock and scan enable
-# on a TIELO, D and scan input on a tie cell, and the output open.
-proc tie_master {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      set master [[[$driver getInst] getMaster] getName]
-      return [expr {[string match TIE* $master] ? $master : ""}]
-    }
-  }
-  return ""
-}
-
-proc unused_spare {inst} {
-  if {![string match spare_* [$inst getName]]} {
-    return 0
-  }
-  foreach pin {CLK SE} {
-    if {![string match TIELO* [tie_master [$inst findITerm $pin]]]} {
-      return 0
-    }
-  }
-  foreach pin {D SI} {
-    if {[tie_master [$inst findITerm $pin]] eq ""} {
-      return 0
-    }
-  }
-  expr {[[$inst findITerm QN] getNet] eq "NULL"}
-}
-
-set scan_flops 0
-set spare_flops 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[unused_spare $inst]} {
-    incr spare_flops
-  } else {
-    incr scan_flops
-  }
-}
+set census [count_scan_flops $block]
+set scan_flops [llength [dict get $census used]]
+set spare_flops [dict get $census spares]
 
 # CHAINS FROM SCAN OUT BACK TO SCAN IN
-# Each chain is followed against the data flow, through the flop's SI pin and through any buffer or inverter
-# that repair put on the scan net. What the chain holds is written for the testbench, which then shows whether
-# the pattern really arrives, so a chain that starts at the wrong scan input is only reported here.
+# What each chain holds is written for the testbench, which then shows whether the pattern really arrives, so a
+# chain that starts at the wrong scan input is only reported here.
 set plusargs {}
 set on_chains 0
 set chain 0
-while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
-  set net [$port getNet]
-  set flops 0
-  set inversions 0
-  set start "none"
-  set visited [dict create]
-  while {$net ne "NULL"} {
-    set input_port [lsearch -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] scan_in*]
-    if {$input_port ne ""} {
-      set start $input_port
-      break
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || [dict exists $visited [[$driver getInst] getName]]} {
-      break
-    }
-    set inst [$driver getInst]
-    dict set visited [$inst getName] 1
-    set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name]} {
-      incr flops
-      incr inversions
-      set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
-      if {[string match INV* $master_name]} {
-        incr inversions
-      }
-      set inputs [lsearch -all -inline -not -exact [lmap iterm [$inst getITerms] {
-        expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"}
-      }] NULL]
-      set net [lindex $inputs 0]
-    } else {
-      puts "scan chain $chain: stopped at $master_name [$inst getName]"
-      break
-    }
+while {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {
+  set walk [scan_chain_walk $block "scan_out\[$chain\]" scan_in*]
+  set flops [llength [dict get $walk flops]]
+  set inversions [dict get $walk inversions]
+  set start [dict get $walk start]
+  if {[dict get $walk stop] ne ""} {
+    puts "scan chain $chain: stopped at [dict get $walk stop]"
   }
   if {$start ne "scan_in\[$chain\]"} {
     puts "scan chain $chain: starts at $start, not at scan_in\[$chain\]"
