@@ -114,12 +114,20 @@ None of these is a sign-off check.
 - `cfar_1600`: latency is 40 cycles, at the bound. Its `clk` flip-flops lie
   33.4 ps apart at SS, 3.4 ps over the tree's 30 ps aim, set by the line
   buffer's two write-word gates, and the SRAM leads come out at 16.3 to
-  81.5 ps at SS against the 40 ps aim. The STALLS and stall-snapshot checks
-  run only in the project's simulator and on the RTL. The router's marker
+  81.5 ps at SS against the 40 ps aim. The STALLS, stall-snapshot and
+  decode runs run only in the project's simulator, the STALLS run on the RTL
+  alone and the others on the RTL and the final netlist without timing. The
+  decode runs leave out a flush that meets a held mid-line frame start, and
+  the interface gives when `s_axis_tready` falls but not the cycle it rises
+  (runs, Speed grade decode cases). The router's marker
   clean-up has run only on a planted marker. One busy-flag term of the input
   unit still starts at the pins (two gates), and a commit that reaches the
   core in a frame start's transfer cycle applies at that frame start
   (interface, Faster speed grade).
+- The sign-off bench's half clock period is rounded to 1 ps, so in the
+  project's simulator its clock runs at 710 ps for `cfar` and 626 ps for
+  `cfar_1600` (measured over 1,000 cycles). Results counted in cycles are not
+  affected. Sign-off's own runs were not measured.
 - SRAM-based figures are estimates (typical Liberty only, derated 10%, power
   and IR drop). Power comes from a run without cell delays.
 
@@ -148,6 +156,6 @@ the project's simulator and the lane-count check, then takes every level at
 full size through detailed routing, with sign-off's lock, design and bench
 checks, the flow check and the equivalence proof, and for release 1.1,
 `cfar_x1` and `cfar_1600` also coverage, mutants and the early and floorplan
-checks, with the grade's STALLS and stall-snapshot runs.
+checks, with the grade's STALLS, stall-snapshot and decode runs.
 On a fresh clone of befb3e9 the last line read "38 passed, 0 failed"
 (18 min 59 s).
