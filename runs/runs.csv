@@ -68,3 +68,9 @@ x1-release-clean-signoff,13a0d96,signoff,30.5,0.0,6.6,,0,7000,37829
 1600-place-rtl-spares,3d30a76,place,-26.4,-119.4,-2.1,,,21583,
 1600-first-whole-signoff,3d30a76,signoff,17.6,0.0,4.8,,0,10488,60729
 1600-release-clean-signoff,85faac9,signoff,17.6,0.0,4.8,,0,10488,60729
+handoff-clean-signoff-cfar,4528616,signoff,29.3,0.0,6.2,0,0,10276,58955
+handoff-clean-signoff-cfar_eco,4528616,signoff,29.8,0.0,5.9,0,0,10342,59430
+handoff-clean-signoff-cfar_spare,4528616,signoff,29.7,0.0,6.0,0,0,10419,59430
+handoff-clean-signoff-cfar_metal,4528616,signoff,29.7,0.0,6.3,0,0,10419,59450
+handoff-clean-signoff-cfar_x1,4528616,signoff,30.5,0.0,6.6,,0,7000,37829
+handoff-clean-signoff-cfar_1600,4528616,signoff,17.6,0.0,4.8,,0,10488,60729

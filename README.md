@@ -21,13 +21,15 @@ integration notes show release 1.3, `cfar_x1` and `cfar_1600`.
 
 ## Targets and results
 
-Each column is its release's clean-checkout run. Figures that rest on the
+Each column's figures are its release's clean-checkout run, and a clean
+run of 4528616 rebuilt and signed off every level again with the same
+figures and final DEFs (runs, Speed grade hand-off). Figures that rest on the
 SRAM models are estimates. The two benches measure throughput differently
 (interface, One-lane build).
 
 | Target | Specification and limits | Release 1.3 (`cfar`) | `cfar_x1` | `cfar_1600` |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | pass (release run of da01b24) | pass (release run of 13a0d96) | pass (clean run of cb9fecc, grade again at 85faac9) |
+| Sign-off | SIGNOFF PASS | pass (clean run of 4528616) | pass (clean run of 4528616) | pass (clean run of 4528616) |
 | Core clock | 1.41 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +29.7 ps at SS, hold +6.3 ps at FF and +7.1 ps at SS | setup +30.5 ps at SS, hold +6.6 ps at FF | 1.6 GHz: setup +17.6 ps at SS, hold +4.8 ps at FF |
 | Fabric clock | 500 MHz, asynchronous | met, crossings bounded and listed | met, crossings bounded and listed | met, crossings bounded and listed |
 | Ports | 320 ps in, 250 ps out on the streams, 1.0 ns on AHB-Lite | met, worst Liberty setup margin 27.6 ps at SS | met, worst Liberty setup margin 28.0 ps at SS | met, worst Liberty setup margin 44.7 ps at SS |
@@ -157,5 +159,5 @@ full size through detailed routing, with sign-off's lock, design and bench
 checks, the flow check and the equivalence proof, and for release 1.1,
 `cfar_x1` and `cfar_1600` also coverage, mutants and the early and floorplan
 checks, with the grade's STALLS, stall-snapshot and decode runs.
-On a fresh clone of befb3e9 the last line read "38 passed, 0 failed"
-(18 min 59 s).
+On a fresh clone of 4528616 the last line read "40 passed, 0 failed"
+(20 min 43 s).
