@@ -129,7 +129,7 @@ in each level's settings file, since those files are inputs of every stage
 of their level. The ten lines at ``floorplan.tcl:71-80`` check that the line
 buffer fits, against the notch in the L and the whole north edge in the
 rectangle. The other rows (ECO scripts, boilerplate stage headers, Python
-helpers) are as before.
+scripts) are as before.
 
 The speed grade's decode cases
 ------------------------------
