@@ -764,7 +764,7 @@ release 1.2 and 1.3 patches. We also read the released bench, the
 constraints, the flow scripts and the derivative's draft sign-off
 configuration, and looked up the three SRAM abstracts and Liberty models.
 
-We ran only these: ``git diff v1.1 -- rtl/`` (empty), the release 1.2 and
+We ran only these: ``git diff d499f72 -- rtl/`` (empty), the release 1.2 and
 1.3 RTL patches applied in turn to a copy of ``rtl/`` (both apply cleanly),
 and LEF and Liberty look-ups. No simulation, synthesis or layout of the
 derivative exists yet, so every area, distance and flip-flop count below is
@@ -1024,7 +1024,7 @@ Plan review findings carried into the derivative
      - ``make signoff`` from a clean checkout rebuilds release 1.1 to the
        same final DEF (sha256) and passes releases 1.1 and 1.2, the spare
        base and release 1.3. To be run. ``rtl/`` shows no change since
-       release 1.1 (checked with ``git diff v1.1``).
+       release 1.1 (checked with ``git diff d499f72``).
    * - DR-X3
      - minor
      - The saturated bit is kept per lane in each output and skid entry. At
@@ -1125,7 +1125,7 @@ what did not.
      - Done. Workload run at one lane: 1.0003. Planted fault
        ``x1_idle_lane`` fails the workload run at 0.7245.
    * - DR-X2
-     - Done. ``rtl/`` shows no change since release 1.1 (``git diff v1.1
+     - Done. ``rtl/`` shows no change since release 1.1 (``git diff d499f72
        -- rtl/`` is empty). ``make signoff`` on a fresh clone of b7f4c7e
        gave SIGNOFF PASS for ``cfar``, ``cfar_eco``, ``cfar_spare``,
        ``cfar_metal`` and ``cfar_x1``, with release 1.1's final DEF the same

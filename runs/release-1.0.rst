@@ -1,12 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 53f12e8, tagged ``v1.0``. A fresh clone of it with an
+Release 1.0 is commit 53f12e8 on the main branch. A fresh clone of it with an
 empty build folder ran ``make signoff`` and then ``make views`` on 8
 threads: synthesis, every layout stage, the hand-off views with their
 checks, the whole sign-off, and the project's own checks on the same
 layout. The sign-off took 14 minutes 22 seconds from the empty folder, and
 ``make views`` then found the views up to date and passed its checks again.
+
+To build release 1.0, check out 53f12e8 in a fresh clone, point ``build/``
+at an empty folder and run ``make signoff THREADS=8``, which builds and
+signs off every level that the commit holds. ``make final views`` at that
+commit builds the release's own layout alone. The release is named by
+its commit, since a clone holds the branch alone.
 
 Sign-off
 --------

@@ -281,10 +281,16 @@ check (all passed).
 Release run
 -----------
 
-Release 1.1 is commit d499f72, tagged ``v1.1``. A fresh clone of it with an
+Release 1.1 is commit d499f72 on the main branch. A fresh clone of it with an
 empty build folder ran ``make signoff THREADS=8`` and then ``make views
 THREADS=8``, from 19:07 to 19:20. The final DEF was the same byte for byte
 as that of the recording run. Every sign-off check ran::
+
+To build release 1.1, check out d499f72 in a fresh clone, point ``build/``
+at an empty folder and run ``make signoff THREADS=8``, which builds and
+signs off every level that the commit holds. ``make final views`` at that
+commit builds the release's own layout alone. The release is named by
+its commit, since a clone holds the branch alone.
 
    PASS  rebuilt      4 of 4 items passed
    PASS  lock         3 of 3 items passed

@@ -371,10 +371,16 @@ came 2.4 ps later.
 Release run
 -----------
 
-A fresh clone of f873cee (tag ``v1.2``), with an empty build folder,
+A fresh clone of f873cee (release 1.2), with an empty build folder,
 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in 23 minutes on eight
 threads. It rebuilt release 1.1 from its sources, ran its sign-off and own
 checks, applied the ECO and ran the ECO's sign-off and the same checks:
+
+To build release 1.2, check out f873cee in a fresh clone, point ``build/``
+at an empty folder and run ``make signoff THREADS=8``, which builds and
+signs off every level that the commit holds. ``make eco-final`` at that
+commit builds the release's own layout alone. The release is named by
+its commit, since a clone holds the branch alone.
 
    SIGNOFF PASS cfar: 30 passed; not applicable: frozen, antenna, levels, record
    SIGNOFF PASS cfar_eco: 31 passed; not applicable: antenna, levels, record

@@ -19,7 +19,13 @@ is, as do releases 1.1 and 1.2 with their sources and builds:
   step's own record is ``runs/metal-only-eco.rst``.
 
 The figures below come from the release run at the end, from a fresh clone
-of da01b24 (tag ``v1.3``) with an empty build folder, by ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in 52 minutes with an empty build folder, unless a line says otherwise.
+of da01b24 (release 1.3) with an empty build folder, by ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in 52 minutes, unless a line says otherwise.
+
+To build release 1.3, check out da01b24 in a fresh clone, point ``build/``
+at an empty folder and run ``make signoff THREADS=8``, which builds and
+signs off every level that the commit holds. ``make metal-final`` at that
+commit builds the release's own layout alone. The release is named by
+its commit, since a clone holds the branch alone.
 
 Before and after
 ----------------

@@ -6,10 +6,16 @@ Release 1600-v1.0 of the faster speed grade
 layout in release 1.0's L, and its own views. Its RTL has been frozen since
 commit 4b5fedd. Releases 1.0 to 1.3 and ``cfar_x1`` stay as they are.
 
-The release commit is 85faac9 (tag ``1600-v1.0``). Its figures come from the
+The release commit is 85faac9. Its figures come from the
 clean-checkout run at the end of this record unless a line names another
 run. The steps before it are in the run records of the grade's trial, bench
 and closure.
+
+To build release 1600-v1.0, check out 85faac9 in a fresh clone, point ``build/``
+at an empty folder and run ``make signoff THREADS=8``, which builds and
+signs off every level that the commit holds. ``make 1600-final 1600-views`` at that
+commit builds the release's own layout alone. The release is named by
+its commit, since a clone holds the branch alone.
 
 Clean-checkout run
 ------------------

@@ -8,8 +8,14 @@ release adds the outline goal to its limits, settles the open items of its
 first pass at their cause, and adds its hand-off views. Releases 1.0 to 1.3
 stay as they are.
 
-The release commit is 13a0d96 (tag ``x1-v1.0``). Its figures come from the
+The release commit is 13a0d96. Its figures come from the
 clean-checkout run at the end of this record unless a line names another run.
+
+To build release x1-v1.0, check out 13a0d96 in a fresh clone, point ``build/``
+at an empty folder and run ``make signoff THREADS=8``, which builds and
+signs off every level that the commit holds. ``make x1-final x1-views`` at that
+commit builds the release's own layout alone. The release is named by
+its commit, since a clone holds the branch alone.
 
 Limits and bench
 ----------------

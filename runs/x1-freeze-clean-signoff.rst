@@ -64,7 +64,7 @@ and of its own checks: reset check on RTL and netlist, scan shift through
 the eight chains, SLVT 2.45%, flow check, closure paths, clock tree, lane
 count, floorplan and scan check (east edge included), spare reach and the
 stall mark, all passed. The released RTL shows no change since release 1.1
-(``git diff v1.1 -- rtl/`` is empty).
+(``git diff d499f72 -- rtl/`` is empty).
 
 CI
 --

@@ -53,22 +53,39 @@ SRAM models are estimates. The two benches measure throughput differently
 Each `cfar` release after 1.1 is laid into the one before it, and
 `make signoff` rebuilds and signs off all of them.
 
-- **Release 1.0** (commit 53f12e8, tag `v1.0`) is the first signed-off
+A release is named by its commit on this branch. Its name (1.0 to 1.3,
+x1-v1.0, 1600-v1.0) is used in these records only, since a clone holds the
+branch alone. To build a release, check out its commit in a fresh clone, point `build/` at an
+empty folder and run `make signoff THREADS=8`, which builds and signs off
+every level that the commit holds. The make target below builds the
+release's own final layout and views alone; `signoff run` with the named
+configuration then signs it off.
+
+| Release | Commit | Target at that commit | Sign-off configuration |
+|---|---|---|---|
+| 1.0 | 53f12e8 | `make final views` | `signoff/cfar.toml` |
+| 1.1 | d499f72 | `make final views` | `signoff/cfar.toml` |
+| 1.2 | f873cee | `make eco-final` | `signoff/cfar_eco.toml` |
+| 1.3 | da01b24 | `make metal-final` | `signoff/cfar_metal.toml` |
+| x1-v1.0 | 13a0d96 | `make x1-final x1-views` | `signoff/cfar_x1.toml` |
+| 1600-v1.0 | 85faac9 | `make 1600-final 1600-views` | `signoff/cfar_1600.toml` |
+
+- **Release 1.0** (commit 53f12e8) is the first signed-off
   layout, and its abstract is the one every later release must match.
-- **Release 1.1** (commit d499f72, tag `v1.1`, `signoff/cfar.toml`)
+- **Release 1.1** (commit d499f72, `signoff/cfar.toml`)
   replaced release 1.0 in every copy with the same outline, pins, function
   and budgets. Fractional-drive cells, 31 more clock gates, a resized clock
   tree and fewer hold buffers gave 6.3% less cell area and 4.4% less power.
-- **Release 1.2** (commit f873cee, tag `v1.2`, `signoff/cfar_eco.toml`)
+- **Release 1.2** (commit f873cee, `signoff/cfar_eco.toml`)
   adds SATURATED at 0x024 by a functional ECO on release 1.1's final
   layout. It adds 835 cells and removes 340, and holds the released cells in
   place.
-- **Release 1.3** (commit da01b24, tag `v1.3`) adds the read-only VERSION
+- **Release 1.3** (commit da01b24) adds the read-only VERSION
   register at 0x028 (0x00000103). A spare base (`signoff/cfar_spare.toml`)
   put 34 clusters of 21 LVT spares into release 1.2's fill without moving a
   cell, and a metal-only change (`signoff/cfar_metal.toml`) then bound
   VERSION to eight of them and routed 21 nets again.
-- **x1-v1.0** (commit 13a0d96, tag `x1-v1.0`, `signoff/cfar_x1.toml`) is
+- **x1-v1.0** (commit 13a0d96, `signoff/cfar_x1.toml`) is
   the first release of `cfar_x1`: release 1.3's sources with the patch
   series in `x1/`, four 256x64 column macros in place of the eight 128x64,
   and the output stream on the east edge. Its RTL is frozen at 33a9836. The
@@ -76,7 +93,7 @@ Each `cfar` release after 1.1 is laid into the one before it, and
   registers (`hclk` spread 19.9 ps from 31.6), hold repair only where the
   margin is missed (882 hold buffers from 1,181) and its views in `views/`
   (runs, Release x1-v1.0).
-- **1600-v1.0** (commit 85faac9, tag `1600-v1.0`, `signoff/cfar_1600.toml`)
+- **1600-v1.0** (commit 85faac9, `signoff/cfar_1600.toml`)
   is the first release of `cfar_1600`, release 1.3 at 1.6 GHz in the slot
   of `cfar`: release 1.3's sources with the patch series in `1600/` (a port
   register at the `s_axis` pins, and STALLS counted in a 4-bit low part with
