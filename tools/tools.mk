@@ -144,14 +144,19 @@ define stall_snapshot_netlist_rule
 endef
 
 # SPEED GRADE DECODE CASES
-# One directed run of the grade's input decode. $(1) is the run and $(2) the design, rtl on one thread or netlist
-# on the kit's cell models without timing. The simulator's exit closes the log.
+# One directed run of the input decode. $(1) is the run and $(2) the design: rtl (the grade's RTL) or release
+# (release 1.3's RTL, top cfar) on one thread, or netlist (the grade's final netlist) on the kit's cell models
+# without timing. The simulator's exit closes the log.
+decode_case_dir = $(if $(filter release,$(2)),$(METAL_DECODE_DIR),$(G1600_DECODE_DIR))
 define decode_case_rule
-	$(SIM) sim --timescale 1ns/1ps --threads $(if $(filter rtl,$(2)),1 --build-threads 1,$(THREADS)) \
-	    --top decode_cases_tb +test=$(1) +cases=$(G1600_DECODE_CASES) \
-	    $(if $(filter rtl,$(2)),$(G1600_RTL) sim/ICGx2_ASAP7_75t_L.sv,-nospecify $(G1600_SIM_NETLIST) \
-	    $(G1600_NETLIST_DIR)/cells.v) $(G1600_MACROS:%=sim/%.sv) tests/decode_cases_tb.sv \
-	    > $(G1600_DECODE_DIR)/$(1)_$(2).log 2>&1; echo "simulator exit $$?" >> $(G1600_DECODE_DIR)/$(1)_$(2).log
+	$(SIM) sim --timescale 1ns/1ps --threads $(if $(filter netlist,$(2)),$(THREADS),1 --build-threads 1) \
+	    --top decode_cases_tb +test=$(1) +cases=$(call decode_case_dir,$(1),$(2))/cases \
+	    $(if $(filter rtl,$(2)),$(G1600_RTL) sim/ICGx2_ASAP7_75t_L.sv $(G1600_MACROS:%=sim/%.sv)) \
+	    $(if $(filter netlist,$(2)),-nospecify $(G1600_SIM_NETLIST) $(G1600_NETLIST_DIR)/cells.v \
+	        $(G1600_MACROS:%=sim/%.sv)) \
+	    $(if $(filter release,$(2)),-DDECODE_DUT=cfar $(METAL_RTL) sim/ICGx2_ASAP7_75t_L.sv $(SIM_MACROS)) \
+	    tests/decode_cases_tb.sv > $(call decode_case_dir,$(1),$(2))/$(1)_$(2).log 2>&1; \
+	    echo "simulator exit $$?" >> $(call decode_case_dir,$(1),$(2))/$(1)_$(2).log
 endef
 
 # LANE COUNT AT ELABORATION
