@@ -168,6 +168,7 @@ signoff: final views
 	$(MAKE) 1600-stalls || status=1; \
 	$(MAKE) 1600-flush-decode || status=1; \
 	$(MAKE) 1600-frame-stall || status=1; \
+	$(MAKE) 1600-flush-meet || status=1; \
 	$(MAKE) 1600-stall-snapshots || status=1; \
 	$(MAKE) 1600-sram-leads || status=1; \
 	exit $$status
@@ -190,6 +191,7 @@ CI_STEPS := model cases sim-released lanes ci-signoff place early final check-fl
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
   saturated-wrap metal-check-flow metal-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
   x1-check-floorplan x1-equiv 1600-ci-signoff 1600-stall-snapshots 1600-stalls 1600-flush-decode 1600-frame-stall \
+  1600-flush-meet metal-flush-meet \
   1600-place 1600-early 1600-eco 1600-check-flow 1600-check-floorplan 1600-equiv
 
 ci: tools
@@ -584,6 +586,7 @@ metal-checks:
 	$(METAL_SUB) floorplan-check || status=1; \
 	$(MAKE) --no-print-directory metal-ties || status=1; \
 	$(MAKE) --no-print-directory saturated-wrap || status=1; \
+	$(MAKE) --no-print-directory metal-flush-meet || status=1; \
 	exit $$status
 
 # The tie limit on the 1.3 layout, and the reach of the spares that are left, which is reported only: the change
@@ -630,6 +633,26 @@ saturated-wrap:
 	python3 scripts/wrap_bench.py make $(METAL_SRC)/tb/cfar_tb.sv $(WRAP_DIR)/cfar_wrap_tb.sv
 	$(wrap_rule)
 	python3 scripts/wrap_bench.py check $(WRAP_DIR)/wrap.log $(WRAP_PRELOAD)
+
+# FLUSH MEETS A HELD FRAME START
+# The grade's directed run of a flush request that reaches the core in each cycle of a held mid-line frame
+# start's wait (1600-flush-meet), on release 1.3's RTL, top cfar, with release 1.3's model. The other decode runs
+# aim at the grade's port register, which release 1.3 does not have. The run keeps the bench's 625 ps clk,
+# because it writes FLUSH on an hclk edge of one phase against clk; the RTL has no delays, so the period sets only
+# how many clk cycles the request takes to reach the core, which the run measures.
+METAL_DECODE_DIR := $(METAL_BUILD)/decode
+
+$(METAL_SRC)/rtl/cfar_config.sv:
+	@$(MAKE) --no-print-directory metal-src
+
+$(METAL_DECODE_DIR)/cases/flush_meet.stim: $(METAL_SRC)/rtl/cfar_config.sv scripts/decode_cases.py
+	@mkdir -p $(METAL_DECODE_DIR)/cases
+	python3 scripts/decode_cases.py cases $(METAL_SRC)/model $(METAL_DECODE_DIR)/cases
+
+.PHONY: metal-flush-meet
+metal-flush-meet: $(METAL_DECODE_DIR)/cases/flush_meet.stim
+	@$(call decode_case_rule,flush_meet,release)
+	@python3 scripts/decode_cases.py check $(METAL_DECODE_DIR)/flush_meet_release.log flush_meet
 
 clean:
 	rm -rf $(BUILD)
@@ -1122,9 +1145,10 @@ $(G1600_SRC)/rtl/cfar_config.sv:
 
 # DECODE CASES
 # Directed runs of the grade's input decode on the sources of the last 1600-src: a flush request that reaches the
-# core around the decode cycle of aimed beats (1600-flush-decode), and mid-line frame starts under output holds
-# around their transfer (1600-frame-stall). scripts/decode_cases.py writes their cases from the grade's model copy
-# and reads the verdict from the log.
+# core around the decode cycle of aimed beats (1600-flush-decode), mid-line frame starts under output holds
+# around their transfer (1600-frame-stall), and a flush request that reaches the core in each cycle of a held
+# mid-line frame start's wait (1600-flush-meet). scripts/decode_cases.py writes their cases from the grade's model
+# copy and reads the verdict from the log.
 G1600_DECODE_DIR := $(G1600_BUILD)/decode
 G1600_DECODE_CASES := $(G1600_DECODE_DIR)/cases
 
@@ -1132,8 +1156,8 @@ $(G1600_DECODE_CASES)/flush_decode.stim: $(G1600_SRC)/rtl/cfar_config.sv scripts
 	@mkdir -p $(G1600_DECODE_CASES)
 	python3 scripts/decode_cases.py cases $(G1600_SRC)/model $(G1600_DECODE_CASES)
 
-.PHONY: 1600-flush-decode 1600-frame-stall
-1600-flush-decode 1600-frame-stall: 1600-%: $(G1600_DECODE_CASES)/flush_decode.stim
+.PHONY: 1600-flush-decode 1600-frame-stall 1600-flush-meet
+1600-flush-decode 1600-frame-stall 1600-flush-meet: 1600-%: $(G1600_DECODE_CASES)/flush_decode.stim
 	@$(call decode_case_rule,$(subst -,_,$*),rtl)
 	@python3 scripts/decode_cases.py check $(G1600_DECODE_DIR)/$(subst -,_,$*)_rtl.log $(subst -,_,$*)
 
@@ -1186,6 +1210,7 @@ G1600_CLOCK_SPREAD_AIM := 30.0
 	$(MAKE) --no-print-directory 1600-clock-leaves || status=1; \
 	$(MAKE) --no-print-directory 1600-flush-decode-netlist || status=1; \
 	$(MAKE) --no-print-directory 1600-frame-stall-netlist || status=1; \
+	$(MAKE) --no-print-directory 1600-flush-meet-netlist || status=1; \
 	$(MAKE) --no-print-directory 1600-stall-snapshots-netlist || status=1; \
 	exit $$status
 
@@ -1294,14 +1319,16 @@ $(G1600_STALL_DIR)/cfar_stall_snapshot_tb.sv: $(G1600_SRC)/tb/cfar_tb.sv scripts
 G1600_NETLIST_DIR := $(G1600_BUILD)/netlist_sim
 G1600_SIM_NETLIST := $(G1600_NETLIST_DIR)/netlist.v
 
-.PHONY: 1600-sim-netlist 1600-flush-decode-netlist 1600-frame-stall-netlist 1600-stall-snapshots-netlist
+.PHONY: 1600-sim-netlist 1600-flush-decode-netlist 1600-frame-stall-netlist 1600-flush-meet-netlist \
+  1600-stall-snapshots-netlist
 1600-sim-netlist:
 	@test -f $(G1600_BUILD)/5_final.odb || { echo "1600-sim-netlist: no $(G1600_BUILD)/5_final.odb"; exit 1; }
 	@mkdir -p $(G1600_NETLIST_DIR)
 	@CFAR_KEEP_SCAN_OUT=1 $(call netlist_rule,$(G1600_BUILD)/5_final.odb,$(G1600_SIM_NETLIST))
 	@tclsh scripts/xcheck_cells.tcl $(G1600_NETLIST_DIR)/cells.v > $(G1600_NETLIST_DIR)/cells.log
 
-1600-flush-decode-netlist 1600-frame-stall-netlist: 1600-%-netlist: $(G1600_DECODE_CASES)/flush_decode.stim \
+1600-flush-decode-netlist 1600-frame-stall-netlist 1600-flush-meet-netlist: 1600-%-netlist: \
+  $(G1600_DECODE_CASES)/flush_decode.stim \
   1600-sim-netlist
 	@$(call decode_case_rule,$(subst -,_,$*),netlist)
 	@python3 scripts/decode_cases.py check $(G1600_DECODE_DIR)/$(subst -,_,$*)_netlist.log $(subst -,_,$*)

@@ -13,6 +13,13 @@ FLUSH_TRIALS = [(1, 1), (0, 1), (-1, 1), (2, 1), (-2, 1), (3, 1), (0, 2), (1, 2)
                 (1, 1), (0, 1), (0, 2), (1, 2)]
 WITHHELD_LIMIT = 2
 
+# Flush meets trials: a mid-line frame start in place of beat c of row 20, and the cycle, counted from its transfer,
+# in which the flush request reaches the core, from the transfer cycle to that of the last pad beat (256 - c).
+# Frame starts near the line's end give every cycle of their wait; one far from it gives its ends and two between.
+MEET_TRIALS = ([(250, k) for k in range(7)] + [(255, 0), (255, 1)]
+               + [(100, k) for k in (0, 1, 2, 13, 78, 155, 156)] + [(64, 0), (64, 192)])
+MEET_CALIBRATE = 1 << 16
+
 # Output holds around a mid-line frame start: the first cycle of m_axis_tready low, counted from the cycle in which
 # the frame start is offered, and the number of cycles it stays low.
 HOLDS = [(offset, length) for offset in (-2, -1, 0, 1, 2) for length in (1, 2, 3, 5, 8)]
@@ -72,6 +79,37 @@ def frame_stall(cases):
     return run
 
 
+# A flush request that reaches the core while a mid-line frame start waits for its pad: the pad completes the line,
+# the ten flush lines follow, and the held beat then enters as the new frame start (Requests that meet). In the
+# model that is the partial line, a flush and the next frame, with FRAME_ERROR set by the mid-line start. Two
+# plain flushes, first and last, measure how many cycles after the FLUSH write a request reaches the core.
+def flush_meet(cases):
+    run = cases.Scenario("flush_meet", 25)
+    config = run.config(run.detector(5, 250))
+    run.commit(config, together=True)
+    image = run.speckle(21, 400, targets=10)
+    run.frame(image)
+    run.op(AIM, MEET_CALIBRATE)
+    run.flush()
+    image = run.speckle(21, 400, targets=10)
+    run.frame(image[:20])
+    for column, offset in MEET_TRIALS:
+        if not 0 <= offset <= cases.LINE_BEATS - column:
+            sys.exit(f"decode_cases: request offset {offset} is outside the wait of a frame start at beat {column}")
+        run.line(image[20], stop=column)
+        run.op(AIM, offset)
+        run.model.status |= cases.STATUS_FRAME_ERROR
+        run.flush()
+        image = run.speckle(21, 400, targets=10)
+        bright_beat(run, image[0], 0)
+        run.frame(image[:20])
+    run.line(image[20])
+    run.op(AIM, MEET_CALIBRATE)
+    run.flush()
+    run.check_status()
+    return run
+
+
 def write_cases(model_dir, out_dir):
     sys.path.insert(0, str(Path(model_dir).resolve()))
     import make_cases
@@ -80,6 +118,7 @@ def write_cases(model_dir, out_dir):
     out.mkdir(parents=True, exist_ok=True)
     written = {}
     written.update(frame_stall(make_cases).files())
+    written.update(flush_meet(make_cases).files())
     written.update(flush_decode(make_cases, 0).files())
     base = written["flush_decode.exp"].splitlines()
     for withheld in range(1, WITHHELD_LIMIT + 1):
@@ -92,7 +131,7 @@ def write_cases(model_dir, out_dir):
         print(f"flush_decode: {changed} expected records change with {withheld} aimed beats withheld")
     for name, text in written.items():
         (out / name).write_text(text.replace("model/make_cases.py", "scripts/decode_cases.py", 1))
-    for name in ("flush_decode", "frame_stall"):
+    for name in ("flush_decode", "frame_stall", "flush_meet"):
         records = written[f"{name}.stim"].count("\n") - 1
         expected = written[f"{name}.exp"].count("\n") - 1
         print(f"{name}: {records} stimulus records, {expected} expected records")

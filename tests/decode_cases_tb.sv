@@ -9,6 +9,7 @@ module decode_cases_tb;
   localparam int CONFIG_WORDS = 67;
   localparam int WITHHELD_LIMIT = 2;
   localparam int TRIAL_DEPTH = 256;
+  localparam int MEET_CALIBRATE = 1 << 16;  // aim record of a plain flush that measures the request's lead
 
   localparam logic [3:0] OP_BEAT = 4'd0;
   localparam logic [3:0] OP_IDLE = 4'd1;
@@ -81,7 +82,11 @@ module decode_cases_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
-  cfar_1600 dut (
+  // The grade by default; release 1.3's top with DECODE_DUT=cfar.
+`ifndef DECODE_DUT
+`define DECODE_DUT cfar_1600
+`endif
+  `DECODE_DUT dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -119,6 +124,8 @@ module decode_cases_tb;
   int    seed = 1;
   int    errors = 0;
   bit    flush_test;
+  bit    stall_test;
+  bit    meet_test;
 
   logic [39:0]  stim [STIM_DEPTH];
   logic [111:0] expected [EXPECT_DEPTH];
@@ -246,9 +253,12 @@ module decode_cases_tb;
   // The ready of each cycle is set against what the interface document allows. A cycle is stalled when it
   // starts with both output entries full. The holds of this bench fall where decided beats stream out, so a
   // beat stands behind every held one and a cycle is stalled exactly when a beat was held in the cycle before.
-  // The ready is low in a stalled cycle. After a mid-line frame start transfers it stays low for the pad beats
-  // and the entry of the held beat, and after a flush request reaches the core for the cycle of its start and
-  // the pad and flush beats, all counted in unstalled cycles as in cfar. In every other cycle it is high.
+  // The ready is low in a stalled cycle. After a mid-line frame start transfers in place of beat c it stays low
+  // for 257 - c unstalled cycles, the pad beats and the entry of the held beat. After a flush request reaches the
+  // core it stays low for 1 + P + 2560 unstalled cycles, the flush start, P pad beats and ten flush lines. A
+  // request that reaches the core while a held frame start waits (from its transfer cycle to the cycle of its last
+  // pad beat) adds the 2560 flush beats between the pad and the held beat's entry, and one more cycle for the flush
+  // start when it reaches the core in the cycle of the last pad beat. In every other cycle the ready is high.
   bit     checks_on = 1'b0;
   bit     held_before = 1'b0;
   int     window_left = 0;
@@ -261,6 +271,8 @@ module decode_cases_tb;
   longint transfer_cycle [STIM_DEPTH];
   longint stalled_cycles = 0;
   int     ready_errors = 0;
+  longint meet_request = -1;         // cycle in which a flush aimed at a held frame start reaches the core
+  int     meet_window = -1;          // unstalled cycles of the held frame start's wait left after that cycle
   int     expect_index = 0;
   int     out_beats = 0;
   bit     output_held = 1'b0;
@@ -357,6 +369,15 @@ module decode_cases_tb;
       end
     end
 
+    // a flush request that meets a held frame start
+    if (checks_on && cycle == meet_request) begin
+      meet_window = window_left;
+      if (window_left >= 2) window_left += FLUSH_BEATS;
+      else if (window_left == 1) window_left += 1 + FLUSH_BEATS;
+      else fail("the aimed flush request reached the core with no held frame start waiting");
+      meet_request = -1;
+    end
+
     // output
     valid = core_edge.m_axis_tvalid === 1'b1;
     payload = {core_edge.m_axis_tlast, core_edge.m_axis_tuser, core_edge.m_axis_tdata};
@@ -420,13 +441,13 @@ module decode_cases_tb;
   function automatic int next_beat_record(input int index);
     int next;
     next = index + 1;
-    if (!flush_test && stim[next][39:36] == OP_AIM) next++;
+    if (stall_test && stim[next][39:36] == OP_AIM) next++;
     return stim[next][39:36] == OP_BEAT ? next : -1;
   endfunction
 
   task automatic plan_hold(input int index);
     logic [39:0] aim;
-    if (flush_test || index + 3 >= STIM_DEPTH || stim[index + 3][39:36] != OP_AIM) return;
+    if (!stall_test || index + 3 >= STIM_DEPTH || stim[index + 3][39:36] != OP_AIM) return;
     aim = stim[index + 3];
     hold_first = cycle + 1 + 3 + signed_offset(aim);
     hold_length = int'(aim[15:8]);
@@ -546,6 +567,122 @@ module decode_cases_tb;
     stim_index = first + count;
   endtask
 
+  // FLUSH MEETS A HELD FRAME START
+  // A plain flush at the start and at the end measures how many cycles after a FLUSH write on the fixed hclk phase
+  // the request reaches the core; both must agree. Each trial then writes FLUSH on an edge of that phase and offers
+  // the mid-line frame start so that the request reaches the core the aimed number of cycles after its transfer.
+  // The phase repeats every WRITE_PHASES hclk cycles, which must be a whole number of clk cycles.
+  int     meet_trials = 0;
+  int     calibrations = 0;
+  longint phase_cycle = -1;             // a cycle that ends on an hclk edge of the write phase
+  int     phase_cycles = 0;             // clk cycles in WRITE_PHASES hclk cycles
+  int     meet_transfer_hits = 0;       // request in the frame start's transfer cycle
+  int     meet_decode_hits = 0;         // in the cycle after it, the grade's decode cycle
+  int     meet_last_pad_hits = 0;       // in the cycle of the last pad beat
+  int     meet_between_hits = 0;
+  bit     meet_seen [LINE_BEATS][LINE_BEATS + 1];
+
+  task automatic calibrate_flush(input int aim_index);
+    longint write_cycle;
+    int     measured;
+    logic [31:0] unused;
+    if (stim[aim_index + 1][39:36] != OP_FLUSH) begin
+      fail($sformatf("calibration record %0d is not followed by a flush", aim_index));
+      finish_run();
+    end
+    idle_stream();
+    wait_status_clear(FLUSH_BUSY, 10000);
+    repeat (2) @(core_edge);
+    do @(fabric_edge); while (hclk_cycle % WRITE_PHASES != WRITE_PHASES - 1);
+    write_cycle = cycle;
+    flush_low_cycle = -1;
+    flush_requested = 1'b1;
+    fork
+      ahb_transfer(1'b1, CTRL, ENABLE | FLUSH, unused);
+      while (flush_low_cycle < 0) @(core_edge);
+    join
+    measured = int'(flush_low_cycle - 1 - write_cycle);
+    $display("%s calibration %0d: request %0d cycles after the write", label, calibrations, measured);
+    if (calibrations == 0) lead = measured;
+    else if (measured != lead) fail($sformatf("the request came %0d cycles after the write, %0d before", measured,
+                                              lead));
+    calibrations++;
+    phase_cycle = write_cycle;
+    wait_status_clear(FLUSH_BUSY, 10000);
+    stim_index = aim_index + 1;
+  endtask
+
+  task automatic meet_flush(input int aim_index);
+    int     offset;
+    int     start_column;
+    longint write_cycle;
+    longint planned;
+    longint transfer;
+    logic [31:0] unused;
+    if (stim[aim_index][16]) begin
+      calibrate_flush(aim_index);
+      return;
+    end
+    offset = int'(stim[aim_index][15:0]);
+    idle_stream();
+    @(core_edge);                        // the count has taken the last beat of the partial line
+    start_column = column;
+    if (stim[aim_index + 1][39:36] != OP_FLUSH || stim[aim_index + 2][39:36] != OP_BEAT
+        || stim[aim_index + 2][33] !== 1'b1 || !framed || start_column == 0 || calibrations == 0
+        || offset > LINE_BEATS - start_column) begin
+      fail($sformatf("aim record %0d: no partial line, flush and frame start for a request %0d cycles after it",
+                     aim_index, offset));
+      finish_run();
+    end
+    // the next write edge that leaves time to offer the frame start
+    write_cycle = phase_cycle;
+    while (write_cycle <= cycle + 1 || write_cycle + lead - offset <= cycle + 1) write_cycle += phase_cycles;
+    planned = write_cycle + lead - offset;
+    transfer = -1;
+    fork
+      begin
+        do @(fabric_edge); while (cycle < write_cycle);
+        if (cycle != write_cycle || hclk_cycle % WRITE_PHASES != WRITE_PHASES - 1)
+          fail($sformatf("FLUSH write on the hclk edge in cycle %0d, planned for cycle %0d", cycle, write_cycle));
+        meet_request = write_cycle + lead;
+        ahb_transfer(1'b1, CTRL, ENABLE | FLUSH, unused);
+      end
+      begin
+        while (cycle < planned - 1) @(core_edge);
+        present(stim[aim_index + 2]);
+        wait_transfer(aim_index + 2);
+        transfer = cycle;
+        idle_stream();
+      end
+    join
+    if (transfer != planned)
+      fail($sformatf("trial %0d: the frame start transferred in cycle %0d, planned for %0d", meet_trials, transfer,
+                     planned));
+    offset = int'(write_cycle + lead - transfer);
+    $display("%s trial %0d: frame start in place of beat %0d, request %0d cycles after its transfer (last pad beat %0d)",
+             label, meet_trials, start_column, offset, LINE_BEATS - start_column);
+    if (offset >= 0 && offset <= LINE_BEATS - start_column) meet_seen[start_column][offset] = 1'b1;
+    if (offset == 0) meet_transfer_hits++;
+    else if (offset == 1) meet_decode_hits++;
+    if (offset == LINE_BEATS - start_column) meet_last_pad_hits++;
+    else if (offset > 1) meet_between_hits++;
+    meet_trials++;
+    stim_index = aim_index + 2;
+  endtask
+
+  // Frame starts whose every cycle from the transfer to the last pad beat met a request.
+  function automatic string full_waits();
+    string text;
+    text = "";
+    for (int start = 1; start < LINE_BEATS; start++) begin
+      bit full;
+      full = 1'b1;
+      for (int offset = 0; offset <= LINE_BEATS - start; offset++) full &= meet_seen[start][offset];
+      if (full) text = {text, $sformatf(" %0d", start)};
+    end
+    return text;
+  endfunction
+
   // Trial frames in the order of the expected records, one a flush trial.
   task automatic list_trials();
     int frame;
@@ -590,7 +727,10 @@ module decode_cases_tb;
           checks_on = 1'b1;
         end
         OP_FLUSH: plain_flush();
-        OP_AIM: if (flush_test) aimed_flush(stim_index);
+        OP_AIM: begin
+          if (flush_test) aimed_flush(stim_index);
+          else if (meet_test) meet_flush(stim_index);
+        end
         OP_STATUS: begin
           #60;
           read_register(STATUS, value);
@@ -671,6 +811,19 @@ module decode_cases_tb;
                withheld_trials[1], withheld_trials[2]);
       if (decode_requests == 0) fail("no flush request reached the core in a decode cycle");
       if (decode_starts == 0) fail("no flush started with a beat waiting in the port register");
+    end else if (meet_test) begin
+      string full;
+      full = full_waits();
+      $display("%s: %0d trials, request %0d cycles after the FLUSH write (measured %0d times), %0d output beats checked",
+               label, meet_trials, lead, calibrations, out_beats);
+      $display("%s: request in the transfer cycle %0d, the cycle after it %0d, the last pad beat's cycle %0d, between %0d",
+               label, meet_transfer_hits, meet_decode_hits, meet_last_pad_hits, meet_between_hits);
+      $display("%s: every cycle of the wait met for frame starts in place of beat:%s", label, full);
+      if (calibrations < 2) fail("the request's lead was not measured at the start and at the end");
+      if (meet_transfer_hits == 0) fail("no request reached the core in a frame start's transfer cycle");
+      if (meet_decode_hits == 0) fail("no request reached the core in the cycle after a frame start's transfer");
+      if (meet_last_pad_hits == 0) fail("no request reached the core in the cycle of the last pad beat");
+      if (full.len() == 0) fail("no frame start met a request in every cycle of its wait");
     end else begin
       string lengths;
       lengths = "";
@@ -697,7 +850,20 @@ module decode_cases_tb;
     foreach (expected[index]) expected[index] = {OUT_END, 108'h0};
     #0.002;
     flush_test = test == "flush_decode";
-    label = flush_test ? "FLUSH DECODE" : "FRAME STALL";
+    stall_test = test == "frame_stall";
+    meet_test = test == "flush_meet";
+    label = flush_test ? "FLUSH DECODE" : stall_test ? "FRAME STALL" : meet_test ? "FLUSH MEET" : "DECODE CASES";
+    if (!flush_test && !stall_test && !meet_test) begin
+      fail($sformatf("unknown run %s", test));
+      finish_run();
+    end
+    phase_cycles = int'(WRITE_PHASES * HCLK_PERIOD_NS / period_ns);
+    if (meet_test && (phase_cycles < 1 || phase_cycles * period_ns < WRITE_PHASES * HCLK_PERIOD_NS - 0.0005
+                      || phase_cycles * period_ns > WRITE_PHASES * HCLK_PERIOD_NS + 0.0005)) begin
+      fail($sformatf("a clk period of %0.4f ns gives no whole number of cycles in %0d hclk cycles", period_ns,
+                     WRITE_PHASES));
+      finish_run();
+    end
     $readmemh($sformatf("%s/%s.stim", cases, test), stim);
     $readmemh($sformatf("%s/%s.exp", cases, test), expected);
     $readmemh($sformatf("%s/%s.cfg", cases, test), configs);
