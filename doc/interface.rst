@@ -245,6 +245,53 @@ stalled cycles. A frame start
 that follows a flush emits nothing for rows before it. Pad and flush beats
 stall with the pipeline and need no input.
 
+Input ready after a mid-line frame start or a flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` falls in the first cycle after the event and stays low for
+the number of cycles below; it rises in the cycle after the last of them.
+Only cycles in which the core advances with ENABLE high count: a stalled
+cycle and a cycle with ENABLE low at the core hold the count, and the ready
+is low in them too. A core reset ends the count (see Resets). c is the beat index (1 to 255) in whose place a
+mid-line frame start transfers, that is the number of beats of its line
+already transferred. P is the number of beats that the current line of a
+frame still lacks after every beat transferred up to and including the
+cycle in which the flush request reaches the core (0 at a line boundary and
+outside a frame). The rules are the same for ``cfar`` and ``cfar_1600``,
+counted from the cycle in which the beat transfers at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Event
+     - Cycles low
+     - First cycle counted, and what the cycles hold
+   * - mid-line frame start transfers in place of beat c
+     - 257 - c
+     - the cycle after the transfer; 256 - c pad beats, then the entry of
+       the held beat
+   * - flush request reaches the core, no frame start held
+     - 1 + P + 2560
+     - the cycle after the request reaches the core; the flush start, P pad
+       beats, then ten flush lines of 256 beats
+   * - flush request reaches the core while a held mid-line frame start
+       waits, in its transfer cycle or in the cycle of any pad beat but the
+       last
+     - 257 - c + 2560
+     - the cycle after the frame start's transfer; 256 - c pad beats (the
+       flush starts in the cycle of the pad beat after the request), ten
+       flush lines, then the entry of the held beat
+   * - the same, with the request in the cycle of the last pad beat
+     - 258 - c + 2560
+     - the cycle after the frame start's transfer; 256 - c pad beats, the
+       flush start in a cycle of its own, ten flush lines, then the entry of
+       the held beat
+
+A request that reaches the core before the frame start transfers is an
+ordinary flush (the second row): the ready is low from the next cycle, so the
+frame start transfers after the flush and starts a frame at column 0.
+
 Registers
 ---------
 
@@ -477,9 +524,12 @@ Requests that meet
    * - COMMIT, SNAPSHOT and FLUSH in one CTRL write
      - each proceeds on its own; a commit applies at the first frame start
        after the flush
-   * - FLUSH while a held mid-line frame start waits to enter
+   * - FLUSH while a held mid-line frame start waits to enter (the request
+       reaches the core from the frame start's transfer cycle to that of its
+       last pad beat)
      - the pad completes the line, the flush follows, and the held beat then
-       enters as the new frame start
+       enters as the new frame start; FRAME_ERROR is set; the ready follows
+       Input ready after a mid-line frame start or a flush
    * - commit request reaches the core while a held mid-line frame start
        is being padded
      - the held beat applies the commit when it enters after the pad
@@ -599,8 +649,9 @@ cycle, so every decision leaves one cycle later than in ``cfar``.
 - ``s_axis_tready`` follows the rules of ``cfar`` cycle for cycle. It is low
   in stalled cycles, while ENABLE is low, during a core reset, and from the
   cycle after a mid-line frame start transfers, or after a flush request
-  reaches the core, until the pad or the flush has entered. Throughput stays
-  one beat a cycle between stalls.
+  reaches the core, for the cycles that Input ready after a mid-line frame
+  start or a flush gives, counted as for ``cfar`` from the transfer at the
+  pins. Throughput stays one beat a cycle between stalls.
 - A frame start meets a commit in the cycle in which it is decoded, the
   first unstalled cycle after it transfers. A commit request that reaches
   the core in the transfer cycle therefore applies at that frame start, and

@@ -188,8 +188,9 @@ build = "make 1600-src && python3 tests/faults/stalls_carry_late.py build/1600/s
 command = "make 1600-stalls"
 says = "STALLS CHECK FAIL"
 
-# The directed runs of the input decode (make 1600-flush-decode and make 1600-frame-stall), on copies whose decode
-# of a beat that waits in the port register goes wrong. None of them fails a released run.
+# The directed runs of the input decode (make 1600-flush-decode, make 1600-frame-stall and make 1600-flush-meet), on
+# copies whose decode of a beat that waits in the port register, or of a held frame start that a flush meets, goes
+# wrong. None of them fails a released run.
 [[fault]]
 name = "g1600_flush_decode_dropped_beat"
 build = "make 1600-src && python3 tests/faults/decode_fault.py dropped build/1600/src/rtl/cfar_input.sv"
@@ -213,6 +214,12 @@ name = "g1600_frame_stall_early_ready"
 build = "make 1600-src && python3 tests/faults/decode_fault.py early-pad build/1600/src/rtl/cfar_input.sv"
 command = "make 1600-frame-stall"
 says = "s_axis_tready 1, expected 0"
+
+[[fault]]
+name = "g1600_flush_meet_held_dropped"
+build = "make 1600-src && python3 tests/faults/decode_fault.py meet-dropped build/1600/src/rtl/cfar_input.sv"
+command = "make 1600-flush-meet"
+says = "FLUSH MEET CHECK FAIL"
 
 # LAYOUT CHECK FAULTS
 # The grade's own checks (make 1600-checks and the CI steps). Each build damages the copy's sources or layout in
