@@ -645,12 +645,18 @@ METAL_DECODE_DIR := $(METAL_BUILD)/decode
 $(METAL_SRC)/rtl/cfar_config.sv:
 	@$(MAKE) --no-print-directory metal-src
 
-$(METAL_DECODE_DIR)/cases/flush_meet.stim: $(METAL_SRC)/rtl/cfar_config.sv scripts/decode_cases.py
+# Every case file that the runs read is a target, so that a case folder that lacks one (a copy of the project
+# that left out large files) is written again.
+decode_case_files = $(foreach run,flush_decode frame_stall flush_meet,$(addprefix $(1)/$(run).,stim exp cfg)) \
+  $(1)/flush_decode_withheld_1.exp $(1)/flush_decode_withheld_2.exp
+METAL_DECODE_FILES := $(call decode_case_files,$(METAL_DECODE_DIR)/cases)
+
+$(METAL_DECODE_FILES) &: $(METAL_SRC)/rtl/cfar_config.sv scripts/decode_cases.py
 	@mkdir -p $(METAL_DECODE_DIR)/cases
 	python3 scripts/decode_cases.py cases $(METAL_SRC)/model $(METAL_DECODE_DIR)/cases
 
 .PHONY: metal-flush-meet
-metal-flush-meet: $(METAL_DECODE_DIR)/cases/flush_meet.stim
+metal-flush-meet: $(METAL_DECODE_FILES)
 	@$(call decode_case_rule,flush_meet,release)
 	@python3 scripts/decode_cases.py check $(METAL_DECODE_DIR)/flush_meet_release.log flush_meet
 
@@ -1152,12 +1158,15 @@ $(G1600_SRC)/rtl/cfar_config.sv:
 G1600_DECODE_DIR := $(G1600_BUILD)/decode
 G1600_DECODE_CASES := $(G1600_DECODE_DIR)/cases
 
-$(G1600_DECODE_CASES)/flush_decode.stim: $(G1600_SRC)/rtl/cfar_config.sv scripts/decode_cases.py
+# Every case file that the runs read is a target (decode_case_files, defined with release 1.3's run above).
+G1600_DECODE_FILES := $(call decode_case_files,$(G1600_DECODE_CASES))
+
+$(G1600_DECODE_FILES) &: $(G1600_SRC)/rtl/cfar_config.sv scripts/decode_cases.py
 	@mkdir -p $(G1600_DECODE_CASES)
 	python3 scripts/decode_cases.py cases $(G1600_SRC)/model $(G1600_DECODE_CASES)
 
 .PHONY: 1600-flush-decode 1600-frame-stall 1600-flush-meet
-1600-flush-decode 1600-frame-stall 1600-flush-meet: 1600-%: $(G1600_DECODE_CASES)/flush_decode.stim
+1600-flush-decode 1600-frame-stall 1600-flush-meet: 1600-%: $(G1600_DECODE_FILES)
 	@$(call decode_case_rule,$(subst -,_,$*),rtl)
 	@python3 scripts/decode_cases.py check $(G1600_DECODE_DIR)/$(subst -,_,$*)_rtl.log $(subst -,_,$*)
 
@@ -1328,7 +1337,7 @@ G1600_SIM_NETLIST := $(G1600_NETLIST_DIR)/netlist.v
 	@tclsh scripts/xcheck_cells.tcl $(G1600_NETLIST_DIR)/cells.v > $(G1600_NETLIST_DIR)/cells.log
 
 1600-flush-decode-netlist 1600-frame-stall-netlist 1600-flush-meet-netlist: 1600-%-netlist: \
-  $(G1600_DECODE_CASES)/flush_decode.stim \
+  $(G1600_DECODE_FILES) \
   1600-sim-netlist
 	@$(call decode_case_rule,$(subst -,_,$*),netlist)
 	@python3 scripts/decode_cases.py check $(G1600_DECODE_DIR)/$(subst -,_,$*)_netlist.log $(subst -,_,$*)

@@ -174,11 +174,12 @@ the flush run, which has no stall, and fails the other two.
 Open points
 -----------
 
-- The interface document gives when the ready falls but not the cycle in
-  which it rises after a flush or a mid-line frame start. The runs take it
-  from cfar and checked it on release 1.3. The document could state it.
+- The interface document gave when the ready falls but not the cycle in
+  which it rises after a flush or a mid-line frame start. It now states both
+  (Input ready after a mid-line frame start or a flush).
 - A flush while a held mid-line frame start waits to enter (Requests that
-  meet) is not among these runs.
+  meet) was not among these runs. A later run covers it (run record Input
+  ready rules and a flush that meets a held frame start).
 - Each run uses one hclk phase, the seed's. Another phase moves the lead of
   the flush request, which the first trial measures.
 - The decode runs are not an extra bench of sign-off's coverage and

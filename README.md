@@ -23,7 +23,11 @@ integration notes show release 1.3, `cfar_x1` and `cfar_1600`.
 
 Each column's figures are its release's clean-checkout run, and a clean
 run of 4528616 rebuilt and signed off every level again with the same
-figures and final DEFs (runs, Speed grade hand-off). Figures that rest on the
+figures and final DEFs (runs, Speed grade hand-off). That run did not
+include the flush-meet run, which came later at 5292b46: it passed on
+release 1.3's RTL and on the grade's RTL and final netlist, run by its make
+targets on that clean run's layouts (runs, Input ready rules and a flush
+that meets a held frame start). Figures that rest on the
 SRAM models are estimates. The two benches measure throughput differently
 (interface, One-lane build).
 
@@ -136,9 +140,10 @@ None of these is a sign-off check.
   81.5 ps at SS against the 40 ps aim. The STALLS, stall-snapshot and
   decode runs run only in the project's simulator, the STALLS run on the RTL
   alone and the others on the RTL and the final netlist without timing. The
-  decode runs leave out a flush that meets a held mid-line frame start, and
-  the interface gives when `s_axis_tready` falls but not the cycle it rises
-  (runs, Speed grade decode cases). The router's marker
+  decode runs use one `hclk` phase a seed; the flush-meet run has no stall
+  inside a meet and no request in or after the held beat's entry cycle
+  (runs, Speed grade decode cases, and Input ready rules and a flush that
+  meets a held frame start). The router's marker
   clean-up has run only on a planted marker. One busy-flag term of the input
   unit still starts at the pins (two gates), and a commit that reaches the
   core in a frame start's transfer cycle applies at that frame start
@@ -175,6 +180,7 @@ the project's simulator and the lane-count check, then takes every level at
 full size through detailed routing, with sign-off's lock, design and bench
 checks, the flow check and the equivalence proof, and for release 1.1,
 `cfar_x1` and `cfar_1600` also coverage, mutants and the early and floorplan
-checks, with the grade's STALLS, stall-snapshot and decode runs.
+checks, with the grade's STALLS, stall-snapshot and decode runs and the
+flush-meet run on the grade's and release 1.3's RTL.
 On a fresh clone of 4528616 the last line read "40 passed, 0 failed"
 (20 min 43 s).
