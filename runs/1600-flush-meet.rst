@@ -177,8 +177,27 @@ pad, on a fresh copy of the grade's sources.
 - On the same copy these pass: sign-off's bench (``--only bench``, 15 of 15
   items), ``make 1600-flush-decode``, ``1600-frame-stall``, ``1600-stalls``
   and ``1600-stall-snapshots``. Only the new run catches it.
-- Sign-off's ``faults`` check on ``cfar_1600`` in its own folder: see
-  below.
+- The same fault on release 1.3's RTL (a copy of ``build/metal/src``,
+  by hand) fails ``make metal-flush-meet`` too (4,547 errors, 4,036 in
+  ``s_axis_tready``). It is not a sign-off fault of ``cfar_metal``.
+- Sign-off's ``faults`` check on ``cfar_1600`` alone, in its own folder, at
+  commit a4574b0 on the working build: **53 of 53 items passed** (332 s).
+  The new item reads "the command exited with 2 and printed 'FLUSH MEET
+  CHECK FAIL'".
+
+Case files in a project copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ``faults`` run, at 83bb16f, failed 7 of 53 items: every decode
+fault's command failed without its fault, with "no case records". The
+working build then held the decode case files, and sign-off's copy of a
+project over 3 GB leaves out built files over 1 MB. The copy kept each
+``.stim`` file (under 1 MB), which was the make target, and lacked the
+``.exp`` files, so make did not write the cases again. The clean run of
+4528616 did not meet this, because its ``faults`` check ran before any
+decode run had written cases. Every case file that the runs read is now a
+make target (one grouped rule), so a folder that lacks any of them is
+written again. With that the rerun above passed 53 of 53.
 
 Not covered
 -----------
