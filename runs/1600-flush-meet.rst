@@ -199,6 +199,17 @@ decode run had written cases. Every case file that the runs read is now a
 make target (one grouped rule), so a folder that lacks any of them is
 written again. With that the rerun above passed 53 of 53.
 
+CI
+--
+
+``1600-flush-meet`` and ``metal-flush-meet`` are CI steps after
+``1600-frame-stall``. ``.ci/run`` on a fresh clone of 506031f with an empty
+HOME, alone on the machine, ended "42 passed, 0 failed" in 19 min 30 s;
+both new steps printed FLUSH MEET CHECK PASS. ``make signoff`` runs
+``1600-flush-meet`` after the grade's other decode runs, ``metal-flush-meet``
+in ``metal-checks`` and ``1600-flush-meet-netlist`` in ``1600-checks``; no
+whole ``make signoff`` has run since these were added.
+
 Not covered
 -----------
 

@@ -182,5 +182,5 @@ checks, the flow check and the equivalence proof, and for release 1.1,
 `cfar_x1` and `cfar_1600` also coverage, mutants and the early and floorplan
 checks, with the grade's STALLS, stall-snapshot and decode runs and the
 flush-meet run on the grade's and release 1.3's RTL.
-On a fresh clone of 4528616 the last line read "40 passed, 0 failed"
-(20 min 43 s).
+On a fresh clone of 506031f the last line read "42 passed, 0 failed"
+(19 min 30 s).
