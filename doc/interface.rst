@@ -250,15 +250,16 @@ Input ready after a mid-line frame start or a flush
 
 ``s_axis_tready`` falls in the first cycle after the event and stays low for
 the number of cycles below; it rises in the cycle after the last of them.
-Only cycles in which the core advances with ENABLE high count: a stalled
-cycle and a cycle with ENABLE low at the core hold the count, and the ready
-is low in them too. A core reset ends the count (see Resets). c is the beat index (1 to 255) in whose place a
-mid-line frame start transfers, that is the number of beats of its line
-already transferred. P is the number of beats that the current line of a
-frame still lacks after every beat transferred up to and including the
-cycle in which the flush request reaches the core (0 at a line boundary and
-outside a frame). The rules are the same for ``cfar`` and ``cfar_1600``,
-counted from the cycle in which the beat transfers at the pins.
+Only cycles that are not stalled and have ENABLE high at the core count: a
+stalled cycle, or one with ENABLE low, holds the count, and the ready is low
+in it too. A core reset ends the count (see Resets). c is the beat index (1
+to 255) in whose place a mid-line frame start transfers, that is the number
+of beats of its line already transferred. P is the number of beats that the
+current line of a frame still lacks after every beat transferred up to and
+including the cycle in which the flush request reaches the core (0 at a line
+boundary and outside a frame). The rules are the same for ``cfar`` and
+``cfar_1600``, counted from the cycle in which the beat transfers at the
+pins.
 
 .. list-table::
    :header-rows: 1
