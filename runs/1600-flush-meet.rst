@@ -13,11 +13,11 @@ limit, layout setting or released final DEF changed.
 Rules as written
 ----------------
 
-Cycles are counted only where the core advances with ENABLE high; stalled
-cycles and cycles with ENABLE low hold the count. c is the beat in whose
-place a mid-line frame start transfers (the beats of its line already
-transferred), and P the beats that the current line of a frame still lacks
-after the beats transferred up to the cycle in which the flush request
+Cycles are counted only where they are not stalled and ENABLE is high at the
+core; stalled cycles and cycles with ENABLE low hold the count. c is the
+beat in whose place a mid-line frame start transfers (the beats of its line
+already transferred), and P the beats that the current line of a frame still
+lacks after the beats transferred up to the cycle in which the flush request
 reaches the core.
 
 .. list-table::
