@@ -207,8 +207,53 @@ CI
 HOME, alone on the machine, ended "42 passed, 0 failed" in 19 min 30 s;
 both new steps printed FLUSH MEET CHECK PASS. ``make signoff`` runs
 ``1600-flush-meet`` after the grade's other decode runs, ``metal-flush-meet``
-in ``metal-checks`` and ``1600-flush-meet-netlist`` in ``1600-checks``; no
-whole ``make signoff`` has run since these were added.
+in ``metal-checks`` and ``1600-flush-meet-netlist`` in ``1600-checks``.
+
+Clean run
+---------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of
+8f7a98a with an empty build folder, alone on the machine, ended with exit 0
+in 74 min 30 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Faults
+     - Final DEF (sha256, first 12)
+   * - ``cfar``
+     - SIGNOFF PASS, 30 passed
+     - 18 of 18
+     - 08461981cc12
+   * - ``cfar_eco``
+     - SIGNOFF PASS, 31 passed
+     - 3 of 3
+     - 967fdb4cb182
+   * - ``cfar_spare``
+     - SIGNOFF PASS, 30 passed
+     - 4 of 4
+     - 5ce43c54857a
+   * - ``cfar_metal``
+     - SIGNOFF PASS, 31 passed
+     - 4 of 4
+     - 2b9bd9f6fb2a
+   * - ``cfar_x1``
+     - SIGNOFF PASS, 30 passed
+     - 35 of 35
+     - fbb2744b32c1
+   * - ``cfar_1600``
+     - SIGNOFF PASS, 30 passed
+     - 53 of 53
+     - ed2d4c4f7ef7
+
+Every final DEF equals the release's and the working build's. The
+figures that ``--record`` wrote equal those in runs/signoff.csv, so the file
+did not change; the six rows ``meet-clean-signoff-*`` in runs/runs.csv repeat
+them. The three flush-meet runs each printed FLUSH MEET CHECK PASS in it,
+with every other own check passing. The README's Sign-off row still names
+the clean run of 4528616.
 
 Not covered
 -----------

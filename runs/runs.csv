@@ -74,3 +74,9 @@ handoff-clean-signoff-cfar_spare,4528616,signoff,29.7,0.0,6.0,0,0,10419,59430
 handoff-clean-signoff-cfar_metal,4528616,signoff,29.7,0.0,6.3,0,0,10419,59450
 handoff-clean-signoff-cfar_x1,4528616,signoff,30.5,0.0,6.6,,0,7000,37829
 handoff-clean-signoff-cfar_1600,4528616,signoff,17.6,0.0,4.8,,0,10488,60729
+meet-clean-signoff-cfar,8f7a98a,signoff,29.3,0.0,6.2,0,0,10276,58955
+meet-clean-signoff-cfar_eco,8f7a98a,signoff,29.8,0.0,5.9,0,0,10342,59430
+meet-clean-signoff-cfar_spare,8f7a98a,signoff,29.7,0.0,6.0,0,0,10419,59430
+meet-clean-signoff-cfar_metal,8f7a98a,signoff,29.7,0.0,6.3,0,0,10419,59450
+meet-clean-signoff-cfar_x1,8f7a98a,signoff,30.5,0.0,6.6,,0,7000,37829
+meet-clean-signoff-cfar_1600,8f7a98a,signoff,17.6,0.0,4.8,,0,10488,60729

@@ -26,8 +26,10 @@ run of 4528616 rebuilt and signed off every level again with the same
 figures and final DEFs (runs, Speed grade hand-off). That run did not
 include the flush-meet run, which came later at 5292b46: it passed on
 release 1.3's RTL and on the grade's RTL and final netlist, run by its make
-targets on that clean run's layouts (runs, Input ready rules and a flush
-that meets a held frame start). Figures that rest on the
+targets on that clean run's layouts. A clean run of 8f7a98a, which includes
+it, gave the same six SIGNOFF PASS, figures and final DEFs (runs, Input
+ready rules and a flush that meets a held frame start). Figures that rest
+on the
 SRAM models are estimates. The two benches measure throughput differently
 (interface, One-lane build).
 
