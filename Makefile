@@ -82,11 +82,11 @@ TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 LIBERTY_VIEWS := $(VIEWS)/cfar_ss.lib $(VIEWS)/cfar_tt.lib $(VIEWS)/cfar_ff.lib
 REFERENCE_LEF := views/reference/cfar-1.0.lef
 
-# Each release's views come from its own final layout: release 1.2's from the ECO layout and the current
-# release 1.3's from the metal-only change.
+# Each release's views come from its own final layout: release 1.2's from the ECO layout, release 1.3's from
+# the metal-only change and the current release 1.4's from its ECO.
 views: $(VIEWS)/cfar.lef
 	@$(MAKE) --no-print-directory check-abstract check-liberty check-drop-in
-	$(if $(filter $(BUILD),$(ECO_BUILD) $(METAL_BUILD)),,@$(MAKE) --no-print-directory eco-views metal-views)
+	$(if $(filter $(BUILD),$(ECO_BUILD) $(METAL_BUILD) $(R14_BUILD)),,@$(MAKE) --no-print-directory eco-views metal-views r14-views)
 
 $(VIEWS)/cfar.lef: $(STAMPS)/views.sum
 	$(views_rule)
@@ -105,9 +105,9 @@ check-drop-in:
 	python3 scripts/check_drop_in.py $(REFERENCE_LEF) $(VIEWS)/cfar.lef flow/settings.tcl
 
 # The LEF and Liberty views are committed, and sign-off's rebuilt check compares them with a new build. This
-# target copies a checked build over them: each release's into its own folder, and the current release 1.3's,
-# with BUILD=$(METAL_BUILD) as metal-update-views does, into views/.
-VIEWS_DIR = $(if $(filter $(METAL_BUILD),$(BUILD)),views,$(if $(filter $(ECO_BUILD),$(BUILD)),views/release-1.2,views/release-1.1))
+# target copies a checked build over them: each release's into its own folder, and the current release 1.4's,
+# with BUILD=$(R14_BUILD) as r14-update-views does, into views/.
+VIEWS_DIR = $(if $(filter $(R14_BUILD),$(BUILD)),views,$(if $(filter $(METAL_BUILD),$(BUILD)),views/release-1.3,$(if $(filter $(ECO_BUILD),$(BUILD)),views/release-1.2,views/release-1.1)))
 
 update-views: views
 	@mkdir -p $(VIEWS_DIR)
@@ -660,6 +660,115 @@ metal-flush-meet: $(METAL_DECODE_FILES)
 	@$(call decode_case_rule,flush_meet,release)
 	@python3 scripts/decode_cases.py check $(METAL_DECODE_DIR)/flush_meet_release.log flush_meet
 
+# RELEASE 1.4 SOURCES
+# The flush and bus-reset mends are a patch set of their own in eco/1.4, applied after release 1.3's to a copy
+# under $(R14_BUILD)/src. The derivatives take the same set before their own series.
+R14_BUILD := build/r14
+R14_SRC := $(R14_BUILD)/src
+R14_PATCHES := $(METAL_PATCHES) $(wildcard eco/1.4/rtl.patch eco/1.4/model.patch eco/1.4/bench.patch)
+
+.PHONY: r14-src r14-synth
+r14-src:
+	@rm -rf $(R14_SRC).new && mkdir -p $(R14_SRC).new
+	@cp -r rtl model tb tests sim $(R14_SRC).new/
+	@for patch in $(R14_PATCHES); do \
+	    echo "apply $$patch"; \
+	    patch -d $(R14_SRC).new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	@for cases in eco/cases eco/1.3/cases eco/1.4/cases; do \
+	    if [ -d $$cases ]; then cp $$cases/* $(R14_SRC).new/tests/cases/; fi; \
+	done
+	@rm -rf $(R14_SRC) && mv $(R14_SRC).new $(R14_SRC)
+
+R14_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/1.4/design.json"))["files"]))')
+
+# The release's functional constraints add the exception of the bus reset's path to hreadyout.
+R14_SDC := constraints/cfar_r14_func.sdc
+R14_CONSTRAINTS := $(R14_SDC) constraints/cfar_bus_reset.sdc $(CONSTRAINTS)
+
+r14-synth: r14-src
+	@$(MAKE) --no-print-directory synth BUILD=$(R14_BUILD) RTL="$(R14_RTL)" CFAR_SDC=$(R14_SDC) CONSTRAINTS="$(R14_CONSTRAINTS)"
+
+# RELEASE 1.4 LAYOUT
+# A functional ECO on release 1.3's final database, as release 1.2's was on release 1.1's. Every released cell
+# keeps its place, and the spare cells stay where the spare base put them. The ECO takes the fill out, so the
+# final stage places it again.
+R14_STAMPS := $(R14_BUILD)/stamps
+R14_ENV := CFAR_BUILD=$(R14_BUILD) CFAR_NETLIST=$(R14_BUILD)/synth.v CFAR_SDC=$(R14_SDC)
+INPUTS_r14-layout := $(R14_BUILD)/synth.v $(METAL_BUILD)/5_final.odb flow/settings.tcl flow/functional_eco.tcl \
+  scripts/eco_patch.py $(PNR_HOOKS) $(R14_CONSTRAINTS)
+INPUTS_r14-final := $(R14_BUILD)/4_eco.odb flow/settings.tcl flow/final.tcl $(PNR_HOOKS) $(R14_CONSTRAINTS)
+
+.PHONY: r14-layout r14-final r14-views r14-update-views
+ifneq ($(BUILD),$(R14_BUILD))
+$(R14_STAMPS)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R14_BUILD)/synth.v: r14-synth ;
+$(METAL_BUILD)/5_final.odb $(METAL_BUILD)/5_final.def: $(METAL_BUILD)/5_final.gds ;
+
+r14-layout: $(R14_BUILD)/4_eco.odb
+r14-final: $(R14_BUILD)/5_final.gds
+
+$(R14_BUILD)/4_eco.odb: $(R14_STAMPS)/r14-layout.sum
+	@mkdir -p $(R14_BUILD)/logs $(R14_BUILD)/reports
+	$(R14_ENV) CFAR_ECO_START=$(METAL_BUILD)/5_final.odb CFAR_ECO_PREFIX=r14 $(PNR) flow/functional_eco.tcl > $(R14_BUILD)/logs/eco_layout.log 2>&1 \
+	    || { tail -40 $(R14_BUILD)/logs/eco_layout.log; exit 1; }
+	@grep "^ECO:\|^patch:" $(R14_BUILD)/logs/eco_layout.log
+
+$(R14_BUILD)/5_final.gds: $(R14_STAMPS)/r14-final.sum
+	$(R14_ENV) $(PNR) flow/final.tcl > $(R14_BUILD)/logs/final.log 2>&1 || { tail -40 $(R14_BUILD)/logs/final.log; exit 1; }
+
+# The views of release 1.4 come from its final layout, with the same checks against release 1.0's abstract.
+r14-views: r14-final
+	@$(MAKE) --no-print-directory views BUILD=$(R14_BUILD) CFAR_SDC=$(R14_SDC) CONSTRAINTS="$(R14_CONSTRAINTS)" \
+	    -o $(R14_BUILD)/5_final.gds
+
+r14-update-views: r14-final
+	@$(MAKE) --no-print-directory update-views BUILD=$(R14_BUILD) CFAR_SDC=$(R14_SDC) CONSTRAINTS="$(R14_CONSTRAINTS)" \
+	    -o $(R14_BUILD)/5_final.gds
+endif
+
+# RELEASE 1.4 CHECKS
+# The project's own checks on the 1.4 layout, as on release 1.3's. CI stops the ECO at detailed routing, so its
+# flow check and equivalence take the routed database there.
+.PHONY: r14-checks r14-ties r14-ci-signoff r14-check-flow r14-equiv r14-except
+R14_SUB = $(MAKE) --no-print-directory BUILD=$(R14_BUILD) RTL="$(R14_RTL)" CFAR_SDC=$(R14_SDC) CONSTRAINTS="$(R14_CONSTRAINTS)"
+
+r14-checks:
+	@status=0; \
+	$(R14_SUB) xcheck || status=1; \
+	$(R14_SUB) xcheck NETLIST=$(R14_BUILD)/synth.v || status=1; \
+	$(R14_SUB) scan-shift NETLIST=$(R14_BUILD)/5_final.def || status=1; \
+	$(R14_SUB) vt-share DB=$(R14_BUILD)/5_final.odb || status=1; \
+	$(R14_SUB) check-flow || status=1; \
+	$(R14_SUB) closure || status=1; \
+	$(R14_SUB) clock-tree || status=1; \
+	$(R14_SUB) lanes || status=1; \
+	$(R14_SUB) floorplan-check || status=1; \
+	$(MAKE) --no-print-directory r14-ties || status=1; \
+	exit $$status
+
+# The spares that the ECO left, reported as after release 1.3's change.
+r14-ties:
+	@mkdir -p $(R14_BUILD)/reports
+	python3 scripts/spare_report.py $(R14_BUILD)/5_final.def --after-change --report $(R14_BUILD)/reports/spares_final.rpt
+
+r14-ci-signoff: r14-src
+	signoff run signoff/cfar_r14.toml --only lock,design,bench --out $(SIGNOFF_OUT)-r14-ci
+
+r14-check-flow: r14-layout
+	@$(R14_SUB) check-flow CFAR_CHECK_STAGE=$(if $(wildcard $(R14_BUILD)/5_final.odb),5_final,4_eco)
+
+r14-equiv: r14-layout
+	@$(R14_SUB) equiv
+
+# The removed cells of the last ECO run, written into the [frozen] except list of the release's sign-off.
+r14-except: r14-layout
+	python3 scripts/eco_except.py $(R14_BUILD)/reports/eco_cells.rpt signoff/cfar_r14.toml
+
 clean:
 	rm -rf $(BUILD)
 
@@ -668,7 +777,7 @@ clean:
 # patches to a copy under $(X1_BUILD)/src, with every release's case files and the derivative's beside them.
 X1_BUILD := build/x1
 X1_SRC := $(X1_BUILD)/src
-X1_PATCHES := $(METAL_PATCHES) $(wildcard x1/rtl.patch x1/model.patch x1/bench.patch)
+X1_PATCHES := $(R14_PATCHES) $(wildcard x1/rtl.patch x1/model.patch x1/bench.patch)
 
 .PHONY: x1-src
 x1-src:
@@ -692,7 +801,8 @@ X1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("x1/desi
 # the derivative's. The released stages find settings.tcl beside themselves, so they run unchanged.
 X1_STAMPS = $(X1_BUILD)/stamps
 X1_FLOW = $(X1_BUILD)/flow
-X1_CONSTRAINTS := constraints/cfar_x1_func.sdc constraints/cfar_x1_shift.sdc constraints/cfar_ports.tcl
+X1_CONSTRAINTS := constraints/cfar_x1_func.sdc constraints/cfar_x1_shift.sdc constraints/cfar_ports.tcl \
+  constraints/cfar_bus_reset.sdc
 X1_ENV = CFAR_BUILD=$(X1_BUILD) CFAR_NETLIST=$(X1_BUILD)/synth.v CFAR_SDC=constraints/cfar_x1_func.sdc \
   CFAR_SHIFT_SDC=constraints/cfar_x1_shift.sdc
 X1_SETTINGS := flow/settings.tcl flow/x1/settings.tcl
@@ -966,7 +1076,7 @@ x1-picture: x1-final
 # module under test and sets the clk period to 625 ps.
 G1600_BUILD := build/1600
 G1600_SRC := $(G1600_BUILD)/src
-G1600_PATCHES := $(METAL_PATCHES) $(wildcard 1600/rtl.patch 1600/model.patch 1600/bench.patch)
+G1600_PATCHES := $(R14_PATCHES) $(wildcard 1600/rtl.patch 1600/model.patch 1600/bench.patch)
 
 .PHONY: 1600-src
 1600-src:
@@ -990,7 +1100,8 @@ G1600_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("1600
 # the release's settings and then the grade's.
 G1600_STAMPS = $(G1600_BUILD)/stamps
 G1600_FLOW = $(G1600_BUILD)/flow
-G1600_CONSTRAINTS := constraints/cfar_1600_func.sdc constraints/cfar_shift.sdc constraints/cfar_ports.tcl
+G1600_CONSTRAINTS := constraints/cfar_1600_func.sdc constraints/cfar_shift.sdc constraints/cfar_ports.tcl \
+  constraints/cfar_bus_reset.sdc
 G1600_ENV = CFAR_BUILD=$(G1600_BUILD) CFAR_NETLIST=$(G1600_BUILD)/synth.v CFAR_SDC=constraints/cfar_1600_func.sdc \
   CFAR_SHIFT_SDC=constraints/cfar_shift.sdc
 G1600_SETTINGS := flow/settings.tcl flow/1600/settings.tcl

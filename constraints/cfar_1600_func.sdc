@@ -16,6 +16,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/cfar_ports.tcl
+source constraints/cfar_bus_reset.sdc
 
 # SCAN PORTS
 # The chains are idle in functional use. A 100 ps budget keeps their end registers timed while asking almost

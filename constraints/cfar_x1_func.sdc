@@ -16,6 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 set sram_masters {fakeram_256x128 fakeram_256x64}
 set clk_to_hclk_hold_by_mode 1
 source constraints/cfar_ports.tcl
+source constraints/cfar_bus_reset.sdc
 
 # No hold check from clk to hclk: the clocks are asynchronous and the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

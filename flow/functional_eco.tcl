@@ -19,6 +19,7 @@ set new_leaf_registers 8               ;# new registers of one clock that get a 
 set eco_repair_setup_margin 25.0       ;# ps
 
 set block [ord::get_db_block]
+set eco_prefix [expr {[info exists ::env(CFAR_ECO_PREFIX)] ? $::env(CFAR_ECO_PREFIX) : "eco"}]
 
 # The router follows the edits from here on and routes again only the nets
 # that they touch.
@@ -61,7 +62,7 @@ proc touch {net} {
 }
 
 proc patch_net {name} {
-  set net_name eco_net[string map {[ _ ] _ . _ $ _ \\ _} $name]
+  set net_name ${::eco_prefix}_net[string map {[ _ ] _ . _ $ _ \\ _} $name]
   set net [$::block findNet $net_name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $net_name]
@@ -71,7 +72,11 @@ proc patch_net {name} {
 
 # An input port is taken after its port buffer, which keeps the port's own load.
 proc port_net {name} {
-  set net [[$::block findBTerm $name] getNet]
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "ECO: port $name of the patch is not in the layout"
+  }
+  set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
@@ -88,9 +93,12 @@ proc inst_net {name pin} {
     error "ECO: instance $name of the patch is not in the layout"
   }
   set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: instance $name of the patch has no pin $pin"
+  }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block eco_net_[incr ::tie_count]_open]
+    set net [odb::dbNet_create $::block ${::eco_prefix}_net_[incr ::tie_count]_open]
     $iterm connect $net
   }
   return $net
@@ -98,7 +106,7 @@ proc inst_net {name pin} {
 
 proc tie_net {value} {
   set master [[ord::get_db] findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
-  set name eco_tie[incr ::tie_count]
+  set name ${::eco_prefix}_tie[incr ::tie_count]
   set inst [odb::dbInst_create $::block $master $name]
   dict set ::added_cells $name 1
   set net [odb::dbNet_create $::block ${name}_net]
@@ -112,7 +120,7 @@ proc inverted_net {net} {
   if {[dict exists $::inverted [$net getName]]} {
     return [dict get $::inverted [$net getName]]
   }
-  set name eco_inv[incr ::tie_count]
+  set name ${::eco_prefix}_inv[incr ::tie_count]
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] $name]
   dict set ::added_cells $name 1
   set output [odb::dbNet_create $::block ${name}_net]
@@ -140,8 +148,9 @@ proc resolve {ref} {
 
 # CELLS OF THE PATCH
 # Registers keep the synthesized names, with brackets escaped as in the rest
-# of the database, and plain flip-flops become their scan twins. Logic cells
-# take the prefix eco_.
+# of the database, and plain flip-flops become their scan twins. Other cells
+# take the ECO's prefix, so that a later ECO on the same layout names its
+# cells apart from an earlier one's.
 set new_registers [dict get $patch registers_added]
 set clocks [dict get $patch clocks]
 
@@ -149,7 +158,7 @@ proc cell_name {name} {
   if {$name in $::new_registers} {
     return [string map {[ \\[ ] \\]} $name]
   }
-  return eco[string map {[ _ ] _ . _ $ _ \\ _} $name]
+  return ${::eco_prefix}[string map {[ _ ] _ . _ $ _ \\ _} $name]
 }
 
 proc cell_master {master_name sibling} {
@@ -190,8 +199,12 @@ foreach cell [dict get $patch cells] {
       lappend deferred [list [$inst getName] $pin $ref]
       continue
     }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO: $name ([dict get $cell master]) has no pin $pin"
+    }
     set net [resolve $ref]
-    [$inst findITerm $pin] connect $net
+    $iterm connect $net
     touch $net
   }
 }
@@ -405,7 +418,7 @@ foreach name $new_registers {
   set sibling_net [[$sibling findITerm CLK] getNet]
   if {![dict exists $gate_buffers [$sibling_net getName]]} {
     set beside [net_driver $sibling_net]
-    set buffer [odb::dbInst_create $block [$beside getMaster] eco_clkbuf_gate[incr clock_cells]]
+    set buffer [odb::dbInst_create $block [$beside getMaster] ${::eco_prefix}_clkbuf_gate[incr clock_cells]]
     dict set added_cells [$buffer getName] 1
     set tree_net [[$beside findITerm A] getNet]
     [$buffer findITerm A] connect $tree_net
@@ -454,7 +467,7 @@ foreach name $new_registers {
     if {![llength $group]} {
       continue
     }
-    set buffer [odb::dbInst_create $block [lindex $leaf_masters $index] eco_clkbuf_${index}_[string map {. _ [ _ ] _} $name]]
+    set buffer [odb::dbInst_create $block [lindex $leaf_masters $index] ${::eco_prefix}_clkbuf_${index}_[string map {. _ [ _ ] _} $name]]
     dict set added_cells [$buffer getName] 1
     incr clock_cells
     [$buffer findITerm A] connect $gated
@@ -531,7 +544,7 @@ dict for {key names} $leaf_groups {
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   set beside [net_driver [nearest_leaf $x $y $siblings]]
-  set buffer [odb::dbInst_create $block [$beside getMaster] eco_clkbuf_leaf[incr clock_cells]]
+  set buffer [odb::dbInst_create $block [$beside getMaster] ${::eco_prefix}_clkbuf_leaf[incr clock_cells]]
   dict set added_cells [$buffer getName] 1
   set tree_net [[$beside findITerm A] getNet]
   [$buffer findITerm A] connect $tree_net
@@ -834,7 +847,7 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {[string match eco_clkbuf* $name]} {
+  if {[string match ${::eco_prefix}_clkbuf* $name]} {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[$iterm getInst] ne $inst} {
         set unit [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] .] 0]

@@ -6,7 +6,8 @@ Usage: eco_patch.py LAYOUT.v NEW.v OUT LIBERTY...
 Registers, clock gates, macros and ports bound the logic. Both netlists are simulated on the same random values
 at those bounds, so that every net gets a signature of its function. A register of the new netlist is new when
 the layout has no register of its name, and changed when one of its data or enable inputs has another signature
-than in the layout or reads a new register. The cones of both are copied from the new netlist, down to nets whose
+than in the layout or reads a new register. An output whose function differs is changed at its port buffer's
+input. The cones of both are copied from the new netlist, down to nets whose
 function the layout already has, over the same registers and ports (taken there, or through an inverter where
 the layout has the complement). Nets that are almost constant over the patterns are never taken, since their
 signatures say too little. OUT is a Tcl dict, or JSON where its name ends in .json.
@@ -332,17 +333,23 @@ def make_patch():
             if pin not in old_inputs or layout.value(old_inputs[pin]) != new.value(net) \
                     or any(not in_layout(key) for key in new.support(net)):
                 changed.setdefault(cell, []).append(pin)
+    # An output that changes takes its new cone at the input of its port buffer.
+    changed_ports = {}
     for port, kind in new.ports.items():
         if kind == "output" and port in new.driver and port in layout.ports:
             if not port.startswith("scan_out") and (layout.value(port) != new.value(port)
                                                     or any(not in_layout(k) for k in new.support(port))):
-                raise SystemExit(f"eco_patch: output {port} changes, which the patch does not cover")
+                buffer = layout.driver.get(port, ("", ""))[0]
+                if not buffer or not layout.cells[buffer][0].startswith("BUF"):
+                    raise SystemExit(f"eco_patch: output {port} changes and has no port buffer in the layout")
+                changed_ports[port] = buffer
 
     # Patch cells: the new cones down to functions that the layout has
     patch_cells = set()
     units = {}
     seeds = [(cell, [n for p, n in new.inputs(cell).items() if p not in CLOCK_PINS]) for cell in added]
     seeds += [(cell, [new.inputs(cell)[p] for p in pins]) for cell, pins in changed.items()]
+    seeds += [(new.driver[port][0], [port]) for port in sorted(changed_ports)]
     seen = set()
     for seed, nets in seeds:
         unit = seed.split(".")[0]
@@ -401,6 +408,9 @@ def make_patch():
         "reconnect": [
             {"inst": cell, "pin": pin, "ref": reference(new.inputs(cell)[pin])}
             for cell in sorted(changed) for pin in changed[cell]
+        ] + [
+            {"inst": changed_ports[port], "pin": "A", "ref": reference(port)}
+            for port in sorted(changed_ports)
         ],
         "clocks": clocks,
         "units": units,
@@ -411,7 +421,7 @@ def make_patch():
         else:
             out.write(tcl_value(patch)[1:-1] + "\n")
     inverted = sum(1 for c in patch["cells"] for r in c["pins"].values() if r.get("invert"))
-    print(f"patch: {len(added)} registers and gates added, {len(changed)} changed, "
+    print(f"patch: {len(added)} registers and gates added, {len(changed)} changed, {len(changed_ports)} outputs changed, "
           f"{len(patch_cells)} logic cells, {len(patch['reconnect'])} pins reconnected, "
           f"{inverted} inputs taken through an inverter")
 

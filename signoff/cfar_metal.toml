@@ -152,12 +152,11 @@ max = 0
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/cfar.lef"
+committed = "views/release-1.3/cfar.lef"
 built = "$build/views/cfar.lef"
 
-# The corner takes two letters, so the pattern leaves out the one-lane macro's views committed beside these.
 [[rebuilt]]
-committed = "views/cfar_??.lib"
+committed = "views/release-1.3/cfar_??.lib"
 built = "$build/views/cfar_??.lib"
 
 # FAULTS
