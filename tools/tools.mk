@@ -209,10 +209,11 @@ endef
 # exit, so that the summary can tell a run that stopped short from one that finished. Times are read in ticks of
 # the 1 ps precision.
 SIM_RELEASED_DIR := build/sim
-SIM_RELEASED_LEVELS := cfar cfar_eco cfar_metal
+SIM_RELEASED_LEVELS := cfar cfar_eco cfar_metal cfar_r14
 SIM_RELEASED_DESIGN_cfar := design.json
 SIM_RELEASED_DESIGN_cfar_eco := eco/design.json
 SIM_RELEASED_DESIGN_cfar_metal := eco/1.3/design.json
+SIM_RELEASED_DESIGN_cfar_r14 := eco/1.4/design.json
 SIM_RELEASED_JOBS := 4
 SIM_RELEASED_TIMEOUT := 600
 SIM_TICKS_PER_NS := 1000
@@ -221,12 +222,13 @@ SIM_TICKS_PER_NS := 1000
 # The resets run drives traffic with rst_n high from time zero, and the released assertions one_access_a_macro
 # (cfar_line_buffer) and edge_slots_empty (cfar_output) judge the pipeline before its first reset, so in four
 # states they fail at every clk edge until rst_n falls. The released RTL stays frozen. A listed run passes the
-# summary only when these assertions are its sole failures and the bench itself ends with BENCH PASS.
-SIM_EXPECTED_FAILURES := cfar/resets cfar_eco/resets cfar_metal/resets
+# summary only when these assertions are its sole failures, each of them before the run's first rst_n assertion
+# (tests/reset_mark.sv prints its time), and the bench itself ends with BENCH PASS.
+SIM_EXPECTED_FAILURES := cfar/resets cfar_eco/resets cfar_metal/resets cfar_r14/resets
 SIM_EXPECTED_ASSERTIONS := one_access_a_macro edge_slots_empty
 
 .PHONY: sim-released sim-released-summary
-sim-released: eco-src metal-src
+sim-released: eco-src metal-src r14-src
 	@rm -rf $(SIM_RELEASED_DIR)
 	@$(foreach level,$(SIM_RELEASED_LEVELS),\
 	    python3 scripts/bench_runs.py $(SIM_RELEASED_DESIGN_$(level)) $(SIM_RELEASED_DIR)/$(level) || exit 1;)
@@ -240,7 +242,7 @@ sim-released: eco-src metal-src
 $(SIM_RELEASED_DIR)/%.log:
 	@plusargs=$$(awk -F'\t' -v run=$(*F) '$$1 == run {print $$3}' $(@D)/runs.txt); \
 	echo "timeout $(SIM_RELEASED_TIMEOUT) $(SIM) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top $$(cat $(@D)/top.txt)" \
-	    "-f $(@D)/files.f sim/ICGx2_ASAP7_75t_L.sv $$plusargs" > $(@:.log=.cmd); \
+	    "-f $(@D)/files.f sim/ICGx2_ASAP7_75t_L.sv tests/reset_mark.sv $$plusargs" > $(@:.log=.cmd); \
 	start=$$(date +%s%N); \
 	sh $(@:.log=.cmd) > $@ 2>&1; \
 	status=$$?; \

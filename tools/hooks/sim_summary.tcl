@@ -23,7 +23,7 @@ proc short {text} {
 # Returns a dict: exit status, wall time, verdict, and the failures in order, each with its line, time in ns
 # and, for an assertion, its name.
 proc judge {path ticks_per_ns} {
-  set result [dict create exit {} seconds {} verdict {} failures {} problem {}]
+  set result [dict create exit {} seconds {} verdict {} failures {} problem {} reset_ns {}]
   if {![file exists $path]} {
     dict set result problem "no log"
     return $result
@@ -52,6 +52,12 @@ proc judge {path ticks_per_ns} {
     set line [lindex $lines $index]
     set time {}
     set assertion {}
+    if {[regexp {^RESET MARK: rst_n first low at (\d+) ps$} $line -> ticks]} {
+      if {[dict get $result reset_ns] eq ""} {
+        dict set result reset_ns [format %.3f [expr {double($ticks) / $ticks_per_ns}]]
+      }
+      continue
+    }
     if {[regexp {^(ERROR|FATAL): } $line]} {
       set next [lindex $lines [expr {$index + 1}]]
       if {[regexp {^\s+Time: (\d+)\s+Scope: (\S+)} $next -> ticks scope]} {
@@ -105,7 +111,8 @@ foreach level $levels {
       set first_line "$problem; $first_line"
     }
 
-    # An expected failure must fail on the listed assertions alone, with the bench's own checks passing.
+    # An expected failure must fail on the listed assertions alone, each before the run's first rst_n assertion,
+    # with the bench's own checks passing.
     if {$clean} {
       set outcome pass
       incr passed
@@ -113,21 +120,34 @@ foreach level $levels {
         lappend problems "$key: listed as an expected failure but passed"
       }
     } elseif {$key in $expected} {
+      set reset_ns [dict get $result reset_ns]
       set names {}
       set others 0
+      set late {}
       foreach failure $failures {
         set name [dict get $failure assertion]
-        if {$name in $assertions} {
-          dict lappend names $name [dict get $failure time]
-        } else {
+        set time [dict get $failure time]
+        if {$name ni $assertions} {
           incr others
+        } elseif {$reset_ns eq "" || $time eq "" || $time >= $reset_ns} {
+          lappend late "$name at [expr {$time eq "" ? "an unread time" : "$time ns"}]"
+        } else {
+          dict lappend names $name $time
         }
       }
-      if {$problem eq "" && $others == 0 && [dict size $names] > 0 && [dict get $result verdict] eq "BENCH PASS"} {
+      if {$reset_ns eq ""} {
+        set outcome fail
+        lappend problems "$key: no time of the first rst_n assertion in the log"
+      } elseif {[llength $late] > 0} {
+        set outcome fail
+        lappend problems "$key: [llength $late] listed failures at or after rst_n first fell at $reset_ns ns,\
+          the first [lindex $late 0]"
+      } elseif {$problem eq "" && $others == 0 && [dict size $names] > 0 && [dict get $result verdict] eq "BENCH PASS"} {
         set outcome "fail, expected"
         incr failed_as_expected
         dict for {name times} $names {
-          lappend notes "$key: $name failed [llength $times] times, from [lindex $times 0] to [lindex $times end] ns"
+          lappend notes "$key: $name failed [llength $times] times, from [lindex $times 0] to [lindex $times end] ns,\
+            before rst_n first fell at $reset_ns ns"
         }
       } else {
         set outcome fail
