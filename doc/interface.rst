@@ -288,10 +288,20 @@ pins.
      - the cycle after the frame start's transfer; 256 - c pad beats, the
        flush start in a cycle of its own, ten flush lines, then the entry of
        the held beat
+   * - flush request reaches the core while a flush runs whose own request
+       ``ahb_hresetn`` has cleared
+     - 2 + 2560
+     - the cycle after the running flush's last flush beat; the cycle in
+       which the running flush ends, the flush start, then ten flush lines
 
 A request that reaches the core before the frame start transfers is an
 ordinary flush (the second row): the ready is low from the next cycle, so the
-frame start transfers after the flush and starts a frame at column 0.
+frame start transfers after the flush and starts a frame at column 0. This
+holds in stalled cycles too: a request that reaches the core while the output
+stalls the block holds the ready low from the next cycle, and the count
+starts with the first unstalled cycle. A request that reaches the core while
+a flush runs keeps the ready low until that flush ends, and the next flush
+then follows (the last row).
 
 Registers
 ---------
