@@ -20,7 +20,7 @@ include tools/tools.mk
 .PHONY: tools all synth floorplan place cts route eco final views picture signoff early equiv ci model cases clean FORCE
 .DEFAULT_GOAL := final
 
-all: final views eco-final eco-views metal-final metal-views x1-final x1-views 1600-final 1600-views
+all: final views eco-final eco-views metal-final metal-views r14-final r14-views x1-final x1-views 1600-final 1600-views
 
 # STAGE INPUTS
 INPUTS_synth := design.json $(RTL) tools/synth.tcl $(CONSTRAINTS)
@@ -157,6 +157,9 @@ signoff: final views
 	$(MAKE) metal-final metal-layers || status=1; \
 	signoff run signoff/cfar_metal.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) metal-checks || status=1; \
+	$(MAKE) r14-final r14-views || status=1; \
+	signoff run signoff/cfar_r14.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) r14-checks || status=1; \
 	$(MAKE) x1-final || status=1; \
 	$(MAKE) x1-views || status=1; \
 	signoff run signoff/cfar_x1.toml $(SIGNOFF_ARGS) || status=1; \
@@ -189,7 +192,7 @@ cases:
 # Each step runs in turn and is counted; a layout step that fails stops the steps that need its database.
 CI_STEPS := model cases sim-released lanes ci-signoff place early final check-flow equiv check-floorplan \
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
-  saturated-wrap metal-check-flow metal-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
+  saturated-wrap metal-check-flow metal-equiv r14-layout r14-ci-signoff r14-check-flow r14-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
   x1-check-floorplan x1-equiv 1600-ci-signoff 1600-stall-snapshots 1600-stalls 1600-flush-decode 1600-frame-stall \
   1600-flush-meet metal-flush-meet \
   1600-place 1600-early 1600-eco 1600-check-flow 1600-check-floorplan 1600-equiv
@@ -200,7 +203,7 @@ ci: tools
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; \
-	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout|x1-place|x1-eco|1600-place|1600-eco) break;; esac; fi; \
+	        case $$step in place|final|eco-layout|spare-layout|spare-final|metal-layout|r14-layout|x1-place|x1-eco|1600-place|1600-eco) break;; esac; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -682,12 +685,15 @@ r14-src:
 
 R14_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/1.4/design.json"))["files"]))')
 
-# The release's functional constraints add the exception of the bus reset's path to hreadyout.
+# The patched RTL is synthesized with release 1.3's script and constraints, as release 1.2's was with release
+# 1.1's, so that the registers keep the names and kinds that the layout has and the patch stays with the change.
+# The layout stages and sign-off take the release's own functional constraints, which add the exception of the
+# bus reset's path to hreadyout.
 R14_SDC := constraints/cfar_r14_func.sdc
 R14_CONSTRAINTS := $(R14_SDC) constraints/cfar_bus_reset.sdc $(CONSTRAINTS)
 
 r14-synth: r14-src
-	@$(MAKE) --no-print-directory synth BUILD=$(R14_BUILD) RTL="$(R14_RTL)" CFAR_SDC=$(R14_SDC) CONSTRAINTS="$(R14_CONSTRAINTS)"
+	@$(MAKE) --no-print-directory synth BUILD=$(R14_BUILD) RTL="$(R14_RTL)"
 
 # RELEASE 1.4 LAYOUT
 # A functional ECO on release 1.3's final database, as release 1.2's was on release 1.1's. Every released cell

@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/cfar_func.sdc"
+      "constraints/cfar_r14_func.sdc"
     ]
   },
   "goal": {

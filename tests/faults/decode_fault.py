@@ -13,7 +13,7 @@ text = open(path).read()
 STREAM = "  assign stream_beat = take & ~port_user & in_frame_q;\n"
 TAKE = "  assign take = waiting & advance & (core_enable | ~port_midline);\n"
 HELD = "  assign held_d = midline_start | (held_q & ~held_beat);\n"
-READY = "  assign ready_d = ~(pad_d | (flush_left_d != '0) | held_d | flush_pending_d);\n"
+READY = "  assign ready_d = ~(pad_d | (flush_left_d != '0) | held_d | flush_pending_d | flush_waiting);\n"
 
 changes = {
     "dropped": (STREAM, "  assign stream_beat = take & ~port_user & in_frame_q & ~flush_start;\n"),
@@ -26,9 +26,9 @@ changes = {
   assign take = waiting & advance & (core_enable | ~port_midline) & (advance_before | ~port_midline);
 """),
     "early-flush": (READY, "  assign ready_d = ~(pad_d | ((flush_left_d != '0) & ~((flush_left_d == 4'd1) "
-                           "& (column_d == LAST_BEAT))) | held_d | flush_pending_d);\n"),
+                           "& (column_d == LAST_BEAT))) | held_d | flush_pending_d | flush_waiting);\n"),
     "meet-dropped": (HELD, "  assign held_d = midline_start | (held_q & ~held_beat & ~flush_start);\n"),
-    "early-pad": (READY, "  assign ready_d = ~(pad_d | (flush_left_d != '0) | flush_pending_d);\n"),
+    "early-pad": (READY, "  assign ready_d = ~(pad_d | (flush_left_d != '0) | flush_pending_d | flush_waiting);\n"),
 }
 
 if kind not in changes:

@@ -6,7 +6,7 @@ import sys
 
 path = sys.argv[1]
 text = open(path).read()
-old = "(~advance & beat_valid)"
+old = "(~advance & odd_turn_q)"
 if text.count(old) != 1:
     sys.exit("x1_idle_lane: ready term of the waiting odd pixel not found")
 open(path, "w").write(text.replace(old, "beat_valid"))
