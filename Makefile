@@ -172,6 +172,9 @@ signoff: final views
 	$(MAKE) 1600-flush-decode || status=1; \
 	$(MAKE) 1600-frame-stall || status=1; \
 	$(MAKE) 1600-flush-meet || status=1; \
+	$(MAKE) 1600-flush-stall || status=1; \
+	$(MAKE) 1600-flush-twice || status=1; \
+	$(MAKE) 1600-bus-reset-ready || status=1; \
 	$(MAKE) 1600-stall-snapshots || status=1; \
 	$(MAKE) 1600-sram-leads || status=1; \
 	exit $$status
@@ -194,7 +197,8 @@ CI_STEPS := model cases sim-released lanes ci-signoff place early final check-fl
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
   saturated-wrap metal-check-flow metal-equiv r14-layout r14-ci-signoff r14-check-flow r14-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
   x1-check-floorplan x1-equiv 1600-ci-signoff 1600-stall-snapshots 1600-stalls 1600-flush-decode 1600-frame-stall \
-  1600-flush-meet metal-flush-meet \
+  1600-flush-meet metal-flush-meet 1600-flush-stall 1600-flush-twice 1600-bus-reset-ready r14-flush-meet \
+  r14-flush-stall r14-flush-twice r14-bus-reset-ready \
   1600-place 1600-early 1600-eco 1600-check-flow 1600-check-floorplan 1600-equiv
 
 ci: tools
@@ -650,7 +654,8 @@ $(METAL_SRC)/rtl/cfar_config.sv:
 
 # Every case file that the runs read is a target, so that a case folder that lacks one (a copy of the project
 # that left out large files) is written again.
-decode_case_files = $(foreach run,flush_decode frame_stall flush_meet,$(addprefix $(1)/$(run).,stim exp cfg)) \
+DECODE_RUNS := flush_decode frame_stall flush_meet flush_stall flush_twice bus_reset_ready
+decode_case_files = $(foreach run,$(DECODE_RUNS),$(addprefix $(1)/$(run).,stim exp cfg)) \
   $(1)/flush_decode_withheld_1.exp $(1)/flush_decode_withheld_2.exp
 METAL_DECODE_FILES := $(call decode_case_files,$(METAL_DECODE_DIR)/cases)
 
@@ -684,6 +689,27 @@ r14-src:
 	@rm -rf $(R14_SRC) && mv $(R14_SRC).new $(R14_SRC)
 
 R14_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/1.4/design.json"))["files"]))')
+
+# RELEASE 1.4 DECODE CASES
+# The directed runs of the mends on release 1.4's RTL, top cfar, with its model: a flush written while the output
+# stalls the block (r14-flush-stall), a flush requested again while a flush runs whose own request a fabric reset
+# cleared (r14-flush-twice), and a fabric reset in a cycle with hreadyout low (r14-bus-reset-ready), with the
+# flush-meet run of release 1.3 (r14-flush-meet). They keep the bench's 625 ps clk for the fixed phase of hclk
+# against it, as metal-flush-meet does.
+R14_DECODE_DIR := $(R14_BUILD)/decode
+R14_DECODE_FILES := $(call decode_case_files,$(R14_DECODE_DIR)/cases)
+
+$(R14_SRC)/rtl/cfar_config.sv:
+	@$(MAKE) --no-print-directory r14-src
+
+$(R14_DECODE_FILES) &: $(R14_SRC)/rtl/cfar_config.sv scripts/decode_cases.py
+	@mkdir -p $(R14_DECODE_DIR)/cases
+	python3 scripts/decode_cases.py cases $(R14_SRC)/model $(R14_DECODE_DIR)/cases
+
+.PHONY: r14-flush-stall r14-flush-twice r14-bus-reset-ready r14-flush-meet
+r14-flush-stall r14-flush-twice r14-bus-reset-ready r14-flush-meet: r14-%: $(R14_DECODE_FILES)
+	@$(call decode_case_rule,$(subst -,_,$*),r14)
+	@python3 scripts/decode_cases.py check $(R14_DECODE_DIR)/$(subst -,_,$*)_r14.log $(subst -,_,$*)
 
 # The patched RTL is synthesized with release 1.3's script and constraints, as release 1.2's was with release
 # 1.1's, so that the registers keep the names and kinds that the layout has and the patch stays with the change.
@@ -755,6 +781,10 @@ r14-checks:
 	$(R14_SUB) lanes || status=1; \
 	$(R14_SUB) floorplan-check || status=1; \
 	$(MAKE) --no-print-directory r14-ties || status=1; \
+	$(MAKE) --no-print-directory r14-flush-meet || status=1; \
+	$(MAKE) --no-print-directory r14-flush-stall || status=1; \
+	$(MAKE) --no-print-directory r14-flush-twice || status=1; \
+	$(MAKE) --no-print-directory r14-bus-reset-ready || status=1; \
 	exit $$status
 
 # The spares that the ECO left, reported as after release 1.3's change.
@@ -1270,8 +1300,9 @@ $(G1600_SRC)/rtl/cfar_config.sv:
 # Directed runs of the grade's input decode on the sources of the last 1600-src: a flush request that reaches the
 # core around the decode cycle of aimed beats (1600-flush-decode), mid-line frame starts under output holds
 # around their transfer (1600-frame-stall), and a flush request that reaches the core in each cycle of a held
-# mid-line frame start's wait (1600-flush-meet). scripts/decode_cases.py writes their cases from the grade's model
-# copy and reads the verdict from the log.
+# mid-line frame start's wait (1600-flush-meet), and the runs of release 1.4's mends (1600-flush-stall,
+# 1600-flush-twice and 1600-bus-reset-ready, as on release 1.4's RTL). scripts/decode_cases.py writes their cases
+# from the grade's model copy and reads the verdict from the log.
 G1600_DECODE_DIR := $(G1600_BUILD)/decode
 G1600_DECODE_CASES := $(G1600_DECODE_DIR)/cases
 
@@ -1282,8 +1313,11 @@ $(G1600_DECODE_FILES) &: $(G1600_SRC)/rtl/cfar_config.sv scripts/decode_cases.py
 	@mkdir -p $(G1600_DECODE_CASES)
 	python3 scripts/decode_cases.py cases $(G1600_SRC)/model $(G1600_DECODE_CASES)
 
-.PHONY: 1600-flush-decode 1600-frame-stall 1600-flush-meet
-1600-flush-decode 1600-frame-stall 1600-flush-meet: 1600-%: $(G1600_DECODE_FILES)
+G1600_DECODE_TARGETS := 1600-flush-decode 1600-frame-stall 1600-flush-meet 1600-flush-stall 1600-flush-twice \
+  1600-bus-reset-ready
+
+.PHONY: $(G1600_DECODE_TARGETS)
+$(G1600_DECODE_TARGETS): 1600-%: $(G1600_DECODE_FILES)
 	@$(call decode_case_rule,$(subst -,_,$*),rtl)
 	@python3 scripts/decode_cases.py check $(G1600_DECODE_DIR)/$(subst -,_,$*)_rtl.log $(subst -,_,$*)
 
@@ -1337,6 +1371,9 @@ G1600_CLOCK_SPREAD_AIM := 30.0
 	$(MAKE) --no-print-directory 1600-flush-decode-netlist || status=1; \
 	$(MAKE) --no-print-directory 1600-frame-stall-netlist || status=1; \
 	$(MAKE) --no-print-directory 1600-flush-meet-netlist || status=1; \
+	$(MAKE) --no-print-directory 1600-flush-stall-netlist || status=1; \
+	$(MAKE) --no-print-directory 1600-flush-twice-netlist || status=1; \
+	$(MAKE) --no-print-directory 1600-bus-reset-ready-netlist || status=1; \
 	$(MAKE) --no-print-directory 1600-stall-snapshots-netlist || status=1; \
 	exit $$status
 
@@ -1446,14 +1483,15 @@ G1600_NETLIST_DIR := $(G1600_BUILD)/netlist_sim
 G1600_SIM_NETLIST := $(G1600_NETLIST_DIR)/netlist.v
 
 .PHONY: 1600-sim-netlist 1600-flush-decode-netlist 1600-frame-stall-netlist 1600-flush-meet-netlist \
-  1600-stall-snapshots-netlist
+  1600-flush-stall-netlist 1600-flush-twice-netlist 1600-bus-reset-ready-netlist 1600-stall-snapshots-netlist
 1600-sim-netlist:
 	@test -f $(G1600_BUILD)/5_final.odb || { echo "1600-sim-netlist: no $(G1600_BUILD)/5_final.odb"; exit 1; }
 	@mkdir -p $(G1600_NETLIST_DIR)
 	@CFAR_KEEP_SCAN_OUT=1 $(call netlist_rule,$(G1600_BUILD)/5_final.odb,$(G1600_SIM_NETLIST))
 	@tclsh scripts/xcheck_cells.tcl $(G1600_NETLIST_DIR)/cells.v > $(G1600_NETLIST_DIR)/cells.log
 
-1600-flush-decode-netlist 1600-frame-stall-netlist 1600-flush-meet-netlist: 1600-%-netlist: \
+1600-flush-decode-netlist 1600-frame-stall-netlist 1600-flush-meet-netlist 1600-flush-stall-netlist \
+  1600-flush-twice-netlist 1600-bus-reset-ready-netlist: 1600-%-netlist: \
   $(G1600_DECODE_FILES) \
   1600-sim-netlist
 	@$(call decode_case_rule,$(subst -,_,$*),netlist)

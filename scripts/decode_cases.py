@@ -24,6 +24,22 @@ MEET_CALIBRATE = 1 << 16
 # the frame start is offered, and the number of cycles it stays low.
 HOLDS = [(offset, length) for offset in (-2, -1, 0, 1, 2) for length in (1, 2, 3, 5, 8)]
 
+# Flush written while the output stalls the block: the beats of row 20 sent (256 for a whole line), the cycle after
+# the last beat's transfer in which m_axis_tready falls (2 to 15), the clk cycles that the stall goes on after the
+# six hclk cycles that follow the write, and the hclk phase of the write.
+STALL_TRIALS = [(256, 3, 50, 0), (100, 15, 150, 1), (256, 9, 97, 2), (100, 2, 50, 3), (256, 15, 150, 4),
+                (100, 6, 123, 0)]
+
+# Flush requested again while a flush runs whose own request a fabric reset cleared: the clk cycles into the flush
+# at which ahb_hresetn falls (on the next hclk edge of the phase) and the hclk phase. Each setting runs twice, with
+# ENABLE alone written after the reset and then with ENABLE and FLUSH.
+TWICE_TRIALS = [(300, 0), (2280, 2), (1100, 4), (1750, 1)]
+
+# Fabric resets in a cycle with hreadyout low: the transfer (0 a word write in its wait state, 1 a byte read in the
+# first cycle of its ERROR response), the fall of ahb_hresetn in tenths of a ns after the hclk edge that starts the
+# cycle, and the first transfer after the release (0 a write, 1 a read).
+RESET_TRIALS = [(kind, fall, (kind + index) % 2) for kind in (0, 1) for index, fall in enumerate((2, 6, 10, 14, 18))]
+
 
 def aim(run, offset, count):
     run.op(AIM, (offset & 0xFF) | (count << 8))
@@ -110,6 +126,69 @@ def flush_meet(cases):
     return run
 
 
+# Each trial ends with the next frame's first beat after the flush, so it waits through the flush.
+def flush_stall(cases):
+    run = cases.Scenario("flush_stall", 27)
+    config = run.config(run.detector(5, 250))
+    run.commit(config, together=True)
+    for sent, fall, wait, phase in STALL_TRIALS:
+        image = run.speckle(21, 400, targets=10)
+        run.frame(image[:20])
+        run.line(image[20], stop=sent)
+        run.op(AIM, fall | (wait << 8) | (phase << 16))
+        run.flush()
+    image = run.speckle(21, 400, targets=10)
+    run.frame(image)
+    run.flush()
+    run.check_status()
+    return run
+
+
+# The configuration was applied at the first frame start, so the fabric resets leave it in place. In the model the
+# second request is a flush of no frame, which emits nothing.
+def flush_twice(cases):
+    run = cases.Scenario("flush_twice", 29)
+    config = run.config(run.detector(5, 250))
+    run.commit(config, together=True)
+    for offset, phase in TWICE_TRIALS:
+        for again in (0, 1):
+            image = run.speckle(21, 400, targets=10)
+            run.frame(image)
+            run.op(AIM, offset | (phase << 16) | (again << 20))
+            run.flush(fabric_reset=True)
+    image = run.speckle(21, 400, targets=10)
+    run.frame(image)
+    run.flush()
+    run.check_status()
+    return run
+
+
+# The resets fall in gaps of one frame's stream. ENABLE is set again after each, and the stream resumes where it
+# stopped.
+def bus_reset_ready(cases):
+    run = cases.Scenario("bus_reset_ready", 31)
+    config = run.config(run.detector(5, 250))
+    run.commit(config, together=True)
+    image = run.speckle(21, 400, targets=10)
+    for row, pixels in enumerate(image):
+        trial = (row - 1) // 2
+        if row % 2 == 0 or trial >= len(RESET_TRIALS):
+            run.line(pixels, first=row == 0)
+            continue
+        kind, fall, first = RESET_TRIALS[trial]
+        stop = 40 + 17 * trial
+        run.line(pixels, stop=stop)
+        run.op(AIM, kind | (fall << 8) | (first << 16))
+        run.model.fabric_reset()
+        run.line(pixels, start=stop)
+    run.flush()
+    run.check_status()
+    return run
+
+
+RUNS = ("flush_decode", "frame_stall", "flush_meet", "flush_stall", "flush_twice", "bus_reset_ready")
+
+
 def write_cases(model_dir, out_dir):
     sys.path.insert(0, str(Path(model_dir).resolve()))
     import make_cases
@@ -119,6 +198,9 @@ def write_cases(model_dir, out_dir):
     written = {}
     written.update(frame_stall(make_cases).files())
     written.update(flush_meet(make_cases).files())
+    written.update(flush_stall(make_cases).files())
+    written.update(flush_twice(make_cases).files())
+    written.update(bus_reset_ready(make_cases).files())
     written.update(flush_decode(make_cases, 0).files())
     base = written["flush_decode.exp"].splitlines()
     for withheld in range(1, WITHHELD_LIMIT + 1):
@@ -131,7 +213,7 @@ def write_cases(model_dir, out_dir):
         print(f"flush_decode: {changed} expected records change with {withheld} aimed beats withheld")
     for name, text in written.items():
         (out / name).write_text(text.replace("model/make_cases.py", "scripts/decode_cases.py", 1))
-    for name in ("flush_decode", "frame_stall", "flush_meet"):
+    for name in RUNS:
         records = written[f"{name}.stim"].count("\n") - 1
         expected = written[f"{name}.exp"].count("\n") - 1
         print(f"{name}: {records} stimulus records, {expected} expected records")

@@ -36,6 +36,7 @@ module decode_cases_tb;
   localparam logic [11:0] PIXELS = 12'h014;
   localparam logic [11:0] DETECTIONS = 12'h018;
   localparam logic [11:0] STALLS = 12'h01C;
+  localparam logic [11:0] ID = 12'h020;
   localparam logic [11:0] TABLE = 12'h100;
 
   localparam logic [31:0] ENABLE = 32'h1;
@@ -46,6 +47,7 @@ module decode_cases_tb;
   localparam logic [31:0] FLUSH_BUSY = 32'h4;
   localparam logic [31:0] SNAPSHOT_BUSY = 32'h8;
   localparam logic [31:0] ERROR_BITS = 32'h300;
+  localparam logic [31:0] ID_VALUE = 32'h0CFA_0B02;
 
   localparam real HCLK_PERIOD_NS = 2.0;
   localparam real RESET_NS = 16.0;
@@ -82,7 +84,7 @@ module decode_cases_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
-  // The grade by default; release 1.3's top with DECODE_DUT=cfar.
+  // The grade by default; the top of release 1.3 or 1.4 with DECODE_DUT=cfar.
 `ifndef DECODE_DUT
 `define DECODE_DUT cfar_1600
 `endif
@@ -126,6 +128,9 @@ module decode_cases_tb;
   bit    flush_test;
   bit    stall_test;
   bit    meet_test;
+  bit    stall_flush_test;
+  bit    twice_test;
+  bit    bus_reset_test;
 
   logic [39:0]  stim [STIM_DEPTH];
   logic [111:0] expected [EXPECT_DEPTH];
@@ -180,6 +185,13 @@ module decode_cases_tb;
     errors++;
     if (reported < 20) $display("ERROR %0.3f ns cycle %0d test=%s: %s", $realtime, cycle, test, message);
     reported++;
+  endtask
+
+  // A failure that ends the run is reported even after many others.
+  task automatic give_up(input string message);
+    reported = 0;
+    fail(message);
+    finish_run();
   endtask
 
   // AHB-LITE MASTER
@@ -259,6 +271,9 @@ module decode_cases_tb;
   // request that reaches the core while a held frame start waits (from its transfer cycle to the cycle of its last
   // pad beat) adds the 2560 flush beats between the pad and the held beat's entry, and one more cycle for the flush
   // start when it reaches the core in the cycle of the last pad beat. In every other cycle the ready is high.
+  // A request that reaches the core in a stall cannot be seen at the ports, so the flush stall run marks it and the
+  // count starts with the first unstalled cycle. The runs with fabric resets judge the ready themselves while ENABLE
+  // is low.
   bit     checks_on = 1'b0;
   bit     held_before = 1'b0;
   int     window_left = 0;
@@ -272,6 +287,12 @@ module decode_cases_tb;
   longint stalled_cycles = 0;
   int     ready_errors = 0;
   longint meet_request = -1;         // cycle in which a flush aimed at a held frame start reaches the core
+  bit     stall_request = 1'b0;      // a flush request reached the core in a stall
+  longint stall_release = -1;        // first cycle of m_axis_tready high after that stall
+  int     stall_trials = 0;
+  int     stall_whole_lines = 0;     // trials whose take ends on a line boundary
+  int     stall_short_lines = 0;
+  bit     ready_unjudged = 1'b0;     // ENABLE is low or on its way back after a fabric reset
   int     meet_window = -1;          // unstalled cycles of the held frame start's wait left after that cycle
   int     expect_index = 0;
   int     out_beats = 0;
@@ -311,6 +332,91 @@ module decode_cases_tb;
     out_beats++;
   endtask
 
+  task automatic stall_window(input int missing);
+    int pad;
+    pad = missing % LINE_BEATS;
+    $display("%s trial %0d: count starts %0d cycles after the hold ends, P = %0d", label, stall_trials,
+             cycle - stall_release, pad);
+    if (cycle != stall_release + 1)
+      fail($sformatf("trial %0d: the count started %0d cycles after the hold ended, not in the first unstalled cycle",
+                     stall_trials, cycle - stall_release));
+    if (pad == 0) stall_whole_lines++;
+    else stall_short_lines++;
+    stall_trials++;
+  endtask
+
+  task automatic start_flush_window();
+    flush_low_cycle = cycle;
+    transfers_at_flush = transfers;
+    window_left = 1 + (LINE_BEATS - column) % LINE_BEATS + FLUSH_BEATS;
+    framed = 1'b0;
+    column = 0;
+  endtask
+
+  // FLUSH TWICE LOW RUN
+  // The low run starts with the running flush's first low cycle. It has the length that the trial expects, or is
+  // measured when the trial has none.
+  localparam int LOW_RUN_LIMIT = 3 * FLUSH_BEATS + 2000;
+
+  int     twice_phase = 0;           // 1 before the running flush lowers the ready, 2 in the low run
+  longint twice_first_low = -1;
+  longint twice_expected = -1;
+  longint twice_length = -1;
+  realtime twice_reset_time = 0;
+  realtime twice_enable_time = -1;   // end of the ENABLE write after the reset
+  longint twice_reference = -1;      // low run of the last trial that wrote ENABLE alone
+  int     twice_references = 0;
+  int     twice_repeats = 0;
+
+  task automatic judge_twice(input bit stalled, input bit ready);
+    longint low;
+    bit     expect_ready;
+    if (stalled) fail("stalled cycle in a flush twice trial, where m_axis_tready stays high");
+    if (twice_phase == 1) begin
+      if (ready) return;
+      twice_phase = 2;
+      twice_first_low = cycle;
+      framed = 1'b0;
+      column = 0;
+    end
+    low = cycle - twice_first_low;
+    expect_ready = twice_expected >= 0 && low >= twice_expected;
+    if (twice_expected >= 0 && ready != expect_ready) begin
+      ready_errors++;
+      fail($sformatf("s_axis_tready %b, expected %0b (cycle %0d of the low run, %0s)", core_edge.s_axis_tready,
+                     expect_ready, low, twice_expected >= 0 ? $sformatf("%0d expected", twice_expected) : "measured"));
+    end
+    if (ready || low > LOW_RUN_LIMIT) begin
+      twice_length = low;
+      twice_phase = 0;
+      if (twice_expected < 0) settle_reference();
+      else twice_repeats++;
+    end
+  endtask
+
+  // With ENABLE alone written after the reset, the ready stays low for the 1 + 2560 cycles of the first flush and
+  // the cycles in which ENABLE is low at the core. The bounds take ENABLE to fall within three clk cycles of the
+  // reset and to return within three hclk and three clk cycles of the write's end, as a request does, with one more
+  // cycle either way for the edges.
+  task automatic settle_reference();
+    longint held;
+    longint least;
+    longint most;
+    if (twice_enable_time < 0) begin
+      fail($sformatf("the first flush ended %0d cycles after it started, before ENABLE was set again", twice_length));
+      return;
+    end
+    held = twice_length - (1 + FLUSH_BEATS);
+    least = longint'($floor((twice_enable_time - twice_reset_time) / period_ns)) - 4;
+    most = longint'($ceil((twice_enable_time - twice_reset_time + 3.0 * HCLK_PERIOD_NS) / period_ns)) + 4;
+    $display("%s reference %0d: low run %0d cycles, %0d of them with ENABLE low (%0d to %0d allowed)", label,
+             twice_references, twice_length, held, least, most);
+    if (held < least || held > most)
+      fail($sformatf("the first flush held for %0d cycles with ENABLE low, outside %0d to %0d", held, least, most));
+    twice_reference = twice_length;
+    twice_references++;
+  endtask
+
   // The stalled cycles of a hold are the cycles after those of m_axis_tready low.
   task automatic note_midline(input longint transfer);
     longint first_stalled;
@@ -334,21 +440,26 @@ module decode_cases_tb;
     stalled = held_before;
     ready = core_edge.s_axis_tready === 1'b1;
     if (checks_on) begin
-      if (window_left == 0 && !stalled && !ready && flush_requested) begin
-        flush_low_cycle = cycle;
-        transfers_at_flush = transfers;
-        window_left = 1 + (LINE_BEATS - column) % LINE_BEATS + FLUSH_BEATS;
-        flush_requested = 1'b0;
-        framed = 1'b0;
-        column = 0;
+      if (twice_phase != 0) begin
+        judge_twice(stalled, ready);
+      end else if (!ready_unjudged) begin
+        if (window_left == 0 && !stalled && stall_request) begin
+          stall_request = 1'b0;
+          stall_window(LINE_BEATS - column);
+          start_flush_window();
+        end
+        if (window_left == 0 && !stalled && !ready && flush_requested) begin
+          flush_requested = 1'b0;
+          start_flush_window();
+        end
+        expect_ready = !stalled && window_left == 0;
+        if (ready != expect_ready) begin
+          ready_errors++;
+          fail($sformatf("s_axis_tready %b, expected %0b (%s, %0d unstalled cycles of pad or flush left)",
+                         core_edge.s_axis_tready, expect_ready, stalled ? "stalled" : "not stalled", window_left));
+        end
+        if (window_left > 0 && !stalled) window_left--;
       end
-      expect_ready = !stalled && window_left == 0;
-      if (ready != expect_ready) begin
-        ready_errors++;
-        fail($sformatf("s_axis_tready %b, expected %0b (%s, %0d unstalled cycles of pad or flush left)",
-                       core_edge.s_axis_tready, expect_ready, stalled ? "stalled" : "not stalled", window_left));
-      end
-      if (window_left > 0 && !stalled) window_left--;
       if (stalled) stalled_cycles++;
     end
 
@@ -702,6 +813,256 @@ module decode_cases_tb;
       end
   endtask
 
+  // FLUSH IN A STALL
+  // m_axis_tready falls soon after the last beat of a take and stays low while the decided beats fill both output
+  // entries. The next frame start is offered in the stall, FLUSH is written, and the hold ends once the request has
+  // had time to reach the core.
+  int     request_cycles = 0;           // clk cycles in which a request reaches the core after its write ends
+
+  task automatic stall_flush(input int aim_index);
+    int     fall;
+    int     wait_cycles;
+    int     phase;
+    longint hold_start;
+    longint hold_end;
+    longint write_start;
+    longint write_end;
+    logic [31:0] unused;
+    fall = int'(stim[aim_index][7:0]);
+    wait_cycles = int'(stim[aim_index][15:8]);
+    phase = int'(stim[aim_index][18:16]);
+    if (stim[aim_index + 1][39:36] != OP_FLUSH || stim[aim_index + 2][39:36] != OP_BEAT
+        || stim[aim_index + 2][33] !== 1'b1 || stim[aim_index - 1][39:36] != OP_BEAT || fall < 2 || fall > 15) begin
+      give_up($sformatf("aim record %0d: no take, flush and frame start for a flush in a stall", aim_index));
+    end
+
+    // The beat before this record has just transferred, in the cycle that this edge ends.
+    hold_start = cycle + fall;
+    hold_end = -1;
+    hold_length = 1 << 30;
+    hold_first = hold_start;
+
+    fork
+      // the output stays held from the hold's first cycle to the cycle before it ends
+      begin
+        while (cycle < hold_start) @(core_edge);
+        while (hold_end < 0 || cycle < hold_end) begin
+          if (core_edge.m_axis_tvalid !== 1'b1 || core_edge.m_axis_tready !== 1'b0) begin
+            give_up($sformatf("trial %0d: the output was not held in cycle %0d of the stall", stall_trials,
+                              cycle - hold_start));
+          end
+          @(core_edge);
+        end
+      end
+      begin
+        while (cycle < hold_start + 150) @(core_edge);
+        present(stim[aim_index + 2]);
+        do @(fabric_edge); while (hclk_cycle % WRITE_PHASES != phase);
+        write_start = cycle;
+        ahb_transfer(1'b1, CTRL, ENABLE | FLUSH, unused);
+        write_end = cycle;
+        repeat (6) @(fabric_edge);
+        repeat (wait_cycles) @(core_edge);
+        hold_end = cycle + 2;
+        if (hold_end - write_end <= request_cycles)
+          fail($sformatf("trial %0d: the hold ends %0d cycles after the write, before the request must be in the core",
+                         stall_trials, hold_end - write_end));
+        $display("%s trial %0d: hold from %0d cycles after the last transfer, FLUSH written %0d cycles into it,%s",
+                 label, stall_trials, fall, write_start - hold_start,
+                 $sformatf(" hold ends %0d cycles after the write", hold_end - write_end));
+        stall_release = hold_end;
+        stall_request = 1'b1;
+        hold_length = int'(hold_end - hold_start);
+      end
+    join
+
+    // Back at the edge that ends the last stalled cycle, so the wait for the frame start sees the first unstalled
+    // one.
+    stim_index = aim_index + 1;
+  endtask
+
+  // FLUSH REQUESTED AGAIN
+  // FLUSH is written on an hclk edge of one phase, and ahb_hresetn falls on an edge of the same phase the set number
+  // of cycles into the flush and is released 16 ns later. Each setting runs first with ENABLE alone written after
+  // the reset, which measures the low run, and then with ENABLE and FLUSH, which must add 2 + 2560 cycles to it.
+  int     twice_trials = 0;
+  longint twice_key [4];                // offset, phase, reset cycle and ENABLE write, from the first low cycle
+
+  task automatic twice_flush(input int aim_index);
+    int     offset;
+    int     phase;
+    bit     again;
+    longint write_end;
+    longint reset_cycle;
+    longint enable_cycle;
+    logic [31:0] value;
+    logic [31:0] unused;
+    offset = int'(stim[aim_index][15:0]);
+    phase = int'(stim[aim_index][18:16]);
+    again = stim[aim_index][20];
+    if (stim[aim_index + 1][39:36] != OP_FLUSH || stim[aim_index + 2][39:36] != OP_BEAT
+        || stim[aim_index + 2][33] !== 1'b1 || offset + 16 >= 1 + FLUSH_BEATS) begin
+      give_up($sformatf("aim record %0d: no flush and frame start for a reset %0d cycles into the flush", aim_index,
+                        offset));
+    end
+    if (again && (twice_reference < 0 || twice_key[0] != offset || twice_key[1] != phase)) begin
+      give_up($sformatf("trial %0d: no reference trial with a reset %0d cycles into the flush on phase %0d",
+                        twice_trials, offset, phase));
+    end
+    idle_stream();
+    wait_status_clear(FLUSH_BUSY, 10000);
+    read_register(STATUS, value);
+    if ((value & ERROR_BITS) != 0)
+      fail($sformatf("trial %0d: STATUS %h before the fabric reset clears it", twice_trials, value));
+    repeat (2) @(core_edge);
+    twice_expected = again ? twice_reference + 2 + FLUSH_BEATS : -1;
+    twice_enable_time = -1;
+    twice_phase = 1;
+
+    do @(fabric_edge); while (hclk_cycle % WRITE_PHASES != phase);
+    ahb_transfer(1'b1, CTRL, ENABLE | FLUSH, unused);
+    write_end = cycle;
+    while (twice_phase == 1 && cycle <= write_end + request_cycles + 1) @(core_edge);
+    if (twice_phase != 2) begin
+      give_up($sformatf("trial %0d: the ready did not fall within %0d cycles of the FLUSH write", twice_trials,
+                        request_cycles + 1));
+    end
+
+    // fabric reset at the minimum length
+    do @(fabric_edge); while (cycle < twice_first_low + offset || hclk_cycle % WRITE_PHASES != phase);
+    reset_cycle = cycle - twice_first_low;
+    ahb_hresetn <= 1'b0;
+    #0.001;
+    twice_reset_time = $realtime;
+    repeat (8) @(fabric_edge);
+    ahb_hresetn <= 1'b1;
+    ahb_transfer(1'b0, STATUS, 32'h0, value);
+    if ((value & FLUSH_BUSY) != 0) fail($sformatf("trial %0d: STATUS %h after the fabric reset", twice_trials, value));
+    read_register(CTRL, value);
+    if (value != 0) fail($sformatf("trial %0d: CTRL %h after the fabric reset", twice_trials, value));
+
+    do @(fabric_edge); while (hclk_cycle % WRITE_PHASES != phase);
+    enable_cycle = cycle - twice_first_low;
+    ahb_transfer(1'b1, CTRL, again ? ENABLE | FLUSH : ENABLE, unused);
+    twice_enable_time = $realtime;
+    repeat (6) @(fabric_edge);
+    if (twice_phase != 2) begin
+      give_up($sformatf("trial %0d: the first flush ended before the second request could reach the core",
+                        twice_trials));
+    end
+    $display("%s trial %0d: %0s after a reset %0d cycles into the flush, written %0d cycles into it, on phase %0d",
+             label, twice_trials, again ? "ENABLE and FLUSH" : "ENABLE alone", reset_cycle, enable_cycle, phase);
+    if (again && (twice_key[2] != reset_cycle || twice_key[3] != enable_cycle))
+      fail($sformatf("trial %0d: reset and write at cycles %0d and %0d, the reference at %0d and %0d", twice_trials,
+                     reset_cycle, enable_cycle, twice_key[2], twice_key[3]));
+    twice_key = '{offset, phase, reset_cycle, enable_cycle};
+    present(stim[aim_index + 2]);
+    twice_trials++;
+    stim_index = aim_index + 1;
+  endtask
+
+  // BUS RESET IN A LOW HREADYOUT
+  // ahb_hresetn falls inside a cycle in which hreadyout is low, and hreadyout must then be high from just after the
+  // fall until the release. The stream pauses in a gap meanwhile, and ENABLE is written again afterwards.
+  int  reset_trials = 0;
+  int  reset_kinds [2];
+  int  reset_first_reads = 0;
+  bit  reset_watch = 1'b0;
+
+  always @(ahb_hreadyout)
+    if (reset_watch && ahb_hreadyout !== 1'b1)
+      fail($sformatf("trial %0d: hreadyout %b during ahb_hresetn", reset_trials, ahb_hreadyout));
+
+  task automatic bus_reset(input int aim_index);
+    bit     byte_read;
+    real    fall_ns;
+    bit     read_first;
+    realtime cycle_start;
+    realtime fall_time;
+    longint enable_end;
+    logic [31:0] value;
+    logic [31:0] floor_value;
+    logic [31:0] unused;
+    byte_read = stim[aim_index][0];
+    fall_ns = int'(stim[aim_index][15:8]) / 10.0;
+    read_first = stim[aim_index][16];
+    if (fall_ns < 0.1 || fall_ns > HCLK_PERIOD_NS - 0.15) begin
+      give_up($sformatf("aim record %0d: a fall %0.1f ns into the cycle leaves no time to check before the next edge",
+                        aim_index, fall_ns));
+    end
+    idle_stream();
+    read_register(STATUS, value);
+    if ((value & ERROR_BITS) != 0)
+      fail($sformatf("trial %0d: STATUS %h before the fabric reset clears it", reset_trials, value));
+
+    // address phase, then the cycle with hreadyout low
+    @(fabric_edge);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= byte_read ? ID : CTRL;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= !byte_read;
+    ahb_hsize <= byte_read ? 3'd0 : 3'd2;
+    @(fabric_edge);
+    if (fabric_edge.ahb_hreadyout !== 1'b1)
+      fail($sformatf("trial %0d: hreadyout low in the address phase", reset_trials));
+    cycle_start = $realtime;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    ahb_hwdata <= ENABLE;
+    #(fall_ns - 0.05);
+    if (ahb_hreadyout !== 1'b0 || (byte_read && ahb_hresp !== 1'b1)) begin
+      give_up($sformatf("trial %0d: hreadyout %b hresp %b before the fall, not the %0s", reset_trials, ahb_hreadyout,
+                        ahb_hresp, byte_read ? "first ERROR cycle" : "write's wait state"));
+    end
+    #0.05;
+    ahb_hresetn = 1'b0;
+    fall_time = $realtime;
+    ready_unjudged = 1'b1;
+    #0.05;
+    if (ahb_hreadyout !== 1'b1)
+      fail($sformatf("trial %0d: hreadyout %b %0.2f ns after ahb_hresetn fell, %0.2f ns before the next hclk edge",
+                     reset_trials, ahb_hreadyout, $realtime - fall_time, cycle_start + HCLK_PERIOD_NS - $realtime));
+    reset_watch = 1'b1;
+
+    // release on the first hclk edge at least 16 ns after the fall, and a transfer in the next cycle
+    do @(fabric_edge); while ($realtime - fall_time < RESET_NS);
+    if (fabric_edge.ahb_hreadyout !== 1'b1) fail($sformatf("trial %0d: hreadyout low at the release", reset_trials));
+    reset_watch = 1'b0;
+    ahb_hresetn <= 1'b1;
+    floor_value = 32'(16'h1000 + 16'(reset_trials));
+    if (read_first) begin
+      ahb_transfer(1'b0, ID, 32'h0, value);
+      if (value !== ID_VALUE)
+        fail($sformatf("trial %0d: ID reads %h in the first transfer after the release", reset_trials, value));
+    end else begin
+      ahb_transfer(1'b1, FLOOR, floor_value, unused);
+      read_register(FLOOR, value);
+      if (value !== floor_value)
+        fail($sformatf("trial %0d: FLOOR reads %h after the first transfer wrote %h", reset_trials, value,
+                       floor_value));
+    end
+    read_register(CTRL, value);
+    if (value !== 32'h0) fail($sformatf("trial %0d: CTRL %h after the fabric reset", reset_trials, value));
+
+    // the stream resumes once ENABLE is back at the core
+    write_register(CTRL, ENABLE);
+    enable_end = cycle;
+    do @(core_edge); while (core_edge.s_axis_tready !== 1'b1 && cycle <= enable_end + request_cycles + 1);
+    if (core_edge.s_axis_tready !== 1'b1) begin
+      give_up($sformatf("trial %0d: the ready did not rise within %0d cycles of the ENABLE write", reset_trials,
+                        request_cycles + 1));
+    end
+    ready_unjudged = 1'b0;
+    $display("%s trial %0d: %0s, ahb_hresetn fell %0.1f ns into the cycle, first transfer after the release a %0s",
+             label, reset_trials, byte_read ? "byte read in its first ERROR cycle" : "word write in its wait state",
+             fall_ns, read_first ? "read" : "write");
+    reset_kinds[byte_read]++;
+    if (read_first) reset_first_reads++;
+    reset_trials++;
+  endtask
+
   // STIMULUS PLAYER
   task automatic plain_flush();
     flush_low_cycle = -1;
@@ -730,6 +1091,9 @@ module decode_cases_tb;
         OP_AIM: begin
           if (flush_test) aimed_flush(stim_index);
           else if (meet_test) meet_flush(stim_index);
+          else if (stall_flush_test) stall_flush(stim_index);
+          else if (twice_test) twice_flush(stim_index);
+          else if (bus_reset_test) bus_reset(stim_index);
         end
         OP_STATUS: begin
           #60;
@@ -824,6 +1188,22 @@ module decode_cases_tb;
       if (meet_decode_hits == 0) fail("no request reached the core in the cycle after a frame start's transfer");
       if (meet_last_pad_hits == 0) fail("no request reached the core in the cycle of the last pad beat");
       if (full.len() == 0) fail("no frame start met a request in every cycle of its wait");
+    end else if (stall_flush_test) begin
+      $display("%s: %0d trials, %0d with the take ending on a line boundary and %0d in mid-line, %0d stalled cycles",
+               label, stall_trials, stall_whole_lines, stall_short_lines, stalled_cycles);
+      if (stall_whole_lines == 0) fail("no flush in a stall with the take ending on a line boundary");
+      if (stall_short_lines == 0) fail("no flush in a stall with the take ending in mid-line");
+    end else if (twice_test) begin
+      $display("%s: %0d trials, %0d low runs measured with ENABLE alone, %0d with the flush requested again", label,
+               twice_trials, twice_references, twice_repeats);
+      if (twice_references == 0 || twice_repeats != twice_references)
+        fail("the trials with the flush requested again do not each follow a measured trial");
+    end else if (bus_reset_test) begin
+      $display("%s: %0d trials, %0d in a write's wait state and %0d in a read's first ERROR cycle, %0d read first",
+               label, reset_trials, reset_kinds[0], reset_kinds[1], reset_first_reads);
+      if (reset_kinds[0] == 0 || reset_kinds[1] == 0) fail("a kind of transfer met no fabric reset with hreadyout low");
+      if (reset_first_reads == 0 || reset_first_reads == reset_trials)
+        fail("the first transfers after the release were not both reads and writes");
     end else begin
       string lengths;
       lengths = "";
@@ -852,14 +1232,21 @@ module decode_cases_tb;
     flush_test = test == "flush_decode";
     stall_test = test == "frame_stall";
     meet_test = test == "flush_meet";
-    label = flush_test ? "FLUSH DECODE" : stall_test ? "FRAME STALL" : meet_test ? "FLUSH MEET" : "DECODE CASES";
-    if (!flush_test && !stall_test && !meet_test) begin
+    stall_flush_test = test == "flush_stall";
+    twice_test = test == "flush_twice";
+    bus_reset_test = test == "bus_reset_ready";
+    label = flush_test ? "FLUSH DECODE" : stall_test ? "FRAME STALL" : meet_test ? "FLUSH MEET"
+          : stall_flush_test ? "FLUSH STALL" : twice_test ? "FLUSH TWICE" : bus_reset_test ? "BUS RESET READY"
+          : "DECODE CASES";
+    if (!flush_test && !stall_test && !meet_test && !stall_flush_test && !twice_test && !bus_reset_test) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
     phase_cycles = int'(WRITE_PHASES * HCLK_PERIOD_NS / period_ns);
-    if (meet_test && (phase_cycles < 1 || phase_cycles * period_ns < WRITE_PHASES * HCLK_PERIOD_NS - 0.0005
-                      || phase_cycles * period_ns > WRITE_PHASES * HCLK_PERIOD_NS + 0.0005)) begin
+    request_cycles = int'($ceil(3.0 * HCLK_PERIOD_NS / period_ns)) + 3;
+    if ((meet_test || twice_test)
+        && (phase_cycles < 1 || phase_cycles * period_ns < WRITE_PHASES * HCLK_PERIOD_NS - 0.0005
+            || phase_cycles * period_ns > WRITE_PHASES * HCLK_PERIOD_NS + 0.0005)) begin
       fail($sformatf("a clk period of %0.4f ns gives no whole number of cycles in %0d hclk cycles", period_ns,
                      WRITE_PHASES));
       finish_run();
