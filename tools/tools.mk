@@ -144,10 +144,10 @@ define stall_snapshot_netlist_rule
 endef
 
 # SPEED GRADE DECODE CASES
-# One directed run of the input decode. $(1) is the run and $(2) the design: rtl (the grade's RTL) or release
-# (release 1.3's RTL, top cfar) on one thread, or netlist (the grade's final netlist) on the kit's cell models
-# without timing. The simulator's exit closes the log.
-decode_case_dir = $(if $(filter release,$(2)),$(METAL_DECODE_DIR),$(G1600_DECODE_DIR))
+# One directed run of the input decode. $(1) is the run and $(2) the design: rtl (the grade's RTL), release
+# (release 1.3's RTL, top cfar) or r14 (release 1.4's RTL, top cfar) on one thread, or netlist (the grade's final
+# netlist) on the kit's cell models without timing. The simulator's exit closes the log.
+decode_case_dir = $(if $(filter release,$(2)),$(METAL_DECODE_DIR),$(if $(filter r14,$(2)),$(R14_DECODE_DIR),$(G1600_DECODE_DIR)))
 define decode_case_rule
 	$(SIM) sim --timescale 1ns/1ps --threads $(if $(filter netlist,$(2)),$(THREADS),1 --build-threads 1) \
 	    --top decode_cases_tb +test=$(1) +cases=$(call decode_case_dir,$(1),$(2))/cases \
@@ -155,6 +155,7 @@ define decode_case_rule
 	    $(if $(filter netlist,$(2)),-nospecify $(G1600_SIM_NETLIST) $(G1600_NETLIST_DIR)/cells.v \
 	        $(G1600_MACROS:%=sim/%.sv)) \
 	    $(if $(filter release,$(2)),-DDECODE_DUT=cfar $(METAL_RTL) sim/ICGx2_ASAP7_75t_L.sv $(SIM_MACROS)) \
+	    $(if $(filter r14,$(2)),-DDECODE_DUT=cfar $(R14_RTL) sim/ICGx2_ASAP7_75t_L.sv $(SIM_MACROS)) \
 	    tests/decode_cases_tb.sv > $(call decode_case_dir,$(1),$(2))/$(1)_$(2).log 2>&1; \
 	    echo "simulator exit $$?" >> $(call decode_case_dir,$(1),$(2))/$(1)_$(2).log
 endef
