@@ -501,3 +501,22 @@ command = "make 1600-check-library"
 says = "FAIL LEF macro or FOREIGN names in more than one view: cfar"
 needs = ["build/1600/views/cfar_1600.lef", "build/1600/views/cfar_1600_ss.lib", "build/1600/views/cfar_1600_tt.lib",
   "build/1600/views/cfar_1600_ff.lib"]
+
+# The grade's runs of release 1.4's mends: each fault undoes one mend in the grade's patched RTL of the copy.
+[[fault]]
+name = "g1600_flush_waits_for_stall"
+build = "make 1600-src && python3 tests/faults/mend_fault.py stall-wait build/1600/src/rtl/cfar_config.sv"
+command = "make 1600-flush-stall"
+says = "FLUSH STALL CHECK FAIL"
+
+[[fault]]
+name = "g1600_ready_between_flushes"
+build = "make 1600-src && python3 tests/faults/mend_fault.py waiting-ready build/1600/src/rtl/cfar_input.sv"
+command = "make 1600-flush-twice"
+says = "FLUSH TWICE CHECK FAIL"
+
+[[fault]]
+name = "g1600_hreadyout_low_in_reset"
+build = "make 1600-src && python3 tests/faults/mend_fault.py reset-ready build/1600/src/rtl/cfar_regs.sv"
+command = "make 1600-bus-reset-ready"
+says = "BUS RESET READY CHECK FAIL"

@@ -167,3 +167,31 @@ built = "$build/views/cfar.lef"
 [[rebuilt]]
 committed = "views/cfar_??.lib"
 built = "$build/views/cfar_??.lib"
+
+# FAULTS
+# Each undoes one of the mends in the patched RTL of the copy, so that its directed run must catch it.
+[[fault]]
+name = "r14_flush_waits_for_stall"
+build = "make r14-src && python3 tests/faults/mend_fault.py stall-wait build/r14/src/rtl/cfar_config.sv"
+command = "make r14-flush-stall"
+says = "FLUSH STALL CHECK FAIL"
+
+[[fault]]
+name = "r14_ready_between_flushes"
+build = "make r14-src && python3 tests/faults/mend_fault.py waiting-ready build/r14/src/rtl/cfar_input.sv"
+command = "make r14-flush-twice"
+says = "FLUSH TWICE CHECK FAIL"
+
+[[fault]]
+name = "r14_hreadyout_low_in_reset"
+build = "make r14-src && python3 tests/faults/mend_fault.py reset-ready build/r14/src/rtl/cfar_regs.sv"
+command = "make r14-bus-reset-ready"
+says = "BUS RESET READY CHECK FAIL"
+
+# The summary of the simulator's released bench runs takes a listed assertion's failure only before the run's
+# first rst_n assertion.
+[[fault]]
+name = "sim_summary_failure_after_reset"
+build = "python3 tests/faults/late_assertion_log.py tests/cases/sim_summary/cfar_r14/resets.log"
+command = "make sim-summary-planted"
+says = "listed failures at or after rst_n first fell"

@@ -1,0 +1,26 @@
+# DELIBERATE TEST BUG
+# Undoes one of release 1.4's mends in a patched RTL copy in place. "stall-wait" (cfar_config.sv) holds the flush
+# start pulse off while the output stalls the block. "waiting-ready" (cfar_input.sv) lets the ready rise while a
+# flush request waits for the running flush to end. "reset-ready" (cfar_regs.sv) drives hreadyout from the
+# data-phase flops alone.
+import re
+import sys
+
+kind = sys.argv[1]
+path = sys.argv[2]
+text = open(path).read()
+
+changes = {
+    "stall-wait": (r"assign flush_go = flush_request_sync && !core_rst && ",
+                   "assign flush_go = flush_request_sync && !core_rst && !stall && "),
+    "waiting-ready": (r" \| flush_waiting\)", ")"),
+    "reset-ready": (r"assign ahb_hreadyout = bus_ready \|\| !ahb_hresetn;", "assign ahb_hreadyout = bus_ready;"),
+}
+
+if kind not in changes:
+    sys.exit(f"mend_fault: unknown kind {kind} ({', '.join(changes)})")
+pattern, replacement = changes[kind]
+found = len(re.findall(pattern, text))
+if found != 1:
+    sys.exit(f"mend_fault: {pattern!r} found {found} times in {path}, not once")
+open(path, "w").write(re.sub(pattern, lambda match: replacement, text))
