@@ -254,6 +254,16 @@ sim-released-summary:
 	tclsh tools/hooks/sim_summary.tcl $(SIM_RELEASED_DIR) "$(SIM_RELEASED_LEVELS)" "$(SIM_EXPECTED_FAILURES)" \
 	    "$(SIM_EXPECTED_ASSERTIONS)" $(SIM_TICKS_PER_NS)
 
+# The summary on a planted log of a listed run (tests/cases/sim_summary), whose listed failures lie before its
+# first rst_n assertion. A planted fault adds later ones, which must fail it.
+SIM_PLANTED_DIR := build/sim-planted
+
+.PHONY: sim-summary-planted
+sim-summary-planted:
+	@rm -rf $(SIM_PLANTED_DIR) && mkdir -p $(SIM_PLANTED_DIR) && cp -r tests/cases/sim_summary/* $(SIM_PLANTED_DIR)/
+	tclsh tools/hooks/sim_summary.tcl $(SIM_PLANTED_DIR) cfar_r14 cfar_r14/resets "$(SIM_EXPECTED_ASSERTIONS)" \
+	    $(SIM_TICKS_PER_NS)
+
 # SPEED GRADE STALLS COUNTER
 # The directed bench of the grade's STALLS counter, on the configuration unit of the last 1600-src.
 define stalls_rule
