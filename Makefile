@@ -164,6 +164,10 @@ signoff: final views
 	$(MAKE) x1-views || status=1; \
 	signoff run signoff/cfar_x1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) x1-checks || status=1; \
+	$(MAKE) x1-flush-stall || status=1; \
+	$(MAKE) x1-flush-rerun || status=1; \
+	$(MAKE) x1-idle-ready || status=1; \
+	$(MAKE) x1-bus-reset || status=1; \
 	$(MAKE) 1600-final || status=1; \
 	$(MAKE) 1600-views || status=1; \
 	signoff run signoff/cfar_1600.toml $(SIGNOFF_ARGS) || status=1; \
@@ -196,7 +200,7 @@ cases:
 CI_STEPS := model cases sim-released lanes ci-signoff place early final check-flow equiv check-floorplan \
   eco-layout eco-ci-signoff eco-check-flow eco-equiv spare-layout spare-final metal-layout metal-ci-signoff \
   saturated-wrap metal-check-flow metal-equiv r14-layout r14-ci-signoff r14-check-flow r14-equiv x1-ci-signoff x1-place x1-early x1-eco x1-check-flow \
-  x1-check-floorplan x1-equiv 1600-ci-signoff 1600-stall-snapshots 1600-stalls 1600-flush-decode 1600-frame-stall \
+  x1-check-floorplan x1-equiv x1-flush-stall x1-flush-rerun x1-idle-ready x1-bus-reset 1600-ci-signoff 1600-stall-snapshots 1600-stalls 1600-flush-decode 1600-frame-stall \
   1600-flush-meet metal-flush-meet 1600-flush-stall 1600-flush-twice 1600-bus-reset-ready r14-flush-meet \
   r14-flush-stall r14-flush-twice r14-bus-reset-ready \
   1600-place 1600-early 1600-eco 1600-check-flow 1600-check-floorplan 1600-equiv
@@ -1024,6 +1028,36 @@ x1-stall-mark: $(X1_STALL_DIR)/cfar_stall_tb.sv
 	    $(call stall_mark_rule,$$run); \
 	done
 	python3 scripts/stall_bench.py check $(X1_STALL_RUNS:%=$(X1_STALL_DIR)/%.log)
+
+# DERIVATIVE CFAR_X1 DIRECTED RUNS
+# Port-only runs of tests/x1_cases_tb.sv on the RTL of the last x1-src: a flush written while the output stalls
+# the block (x1-flush-stall), a flush cut by a fabric reset and requested again (x1-flush-rerun), the ready after a
+# high-ready cycle that enters nothing against STALLS (x1-idle-ready), and hreadyout at a bus reset that falls
+# between hclk edges (x1-bus-reset). scripts/x1_cases.py writes the cases from the derivative's model copy and
+# reads the verdict from the log. X1_DIRECTED_SRC names another patched copy whose RTL the runs take.
+X1_DIRECTED_DIR := $(X1_BUILD)/directed
+X1_DIRECTED_CASES := $(X1_DIRECTED_DIR)/cases
+X1_DIRECTED_SRC ?= $(X1_SRC)
+X1_DIRECTED_RTL = $(patsubst $(X1_SRC)/%,$(X1_DIRECTED_SRC)/%,$(X1_RTL))
+X1_DIRECTED_TIMEOUT := 120
+X1_DIRECTED_FILES := $(foreach run,flush_stall flush_rerun idle_ready,$(addprefix $(X1_DIRECTED_CASES)/$(run).,stim exp cfg))
+
+$(X1_SRC)/model/make_cases.py:
+	@echo "x1 directed runs: run make x1-src first"; exit 1
+
+$(X1_DIRECTED_FILES) &: $(X1_SRC)/model/make_cases.py $(X1_SRC)/model/cfar_model.py scripts/x1_cases.py
+	@mkdir -p $(X1_DIRECTED_CASES)
+	python3 scripts/x1_cases.py cases $(X1_SRC)/model $(X1_DIRECTED_CASES)
+
+.PHONY: x1-flush-stall x1-flush-rerun x1-idle-ready x1-bus-reset
+x1-flush-stall x1-flush-rerun x1-idle-ready: x1-%: $(X1_DIRECTED_FILES)
+	@$(call x1_directed_rule,$(subst -,_,$*))
+	@python3 scripts/x1_cases.py check $(X1_DIRECTED_DIR)/$(subst -,_,$*).log $(subst -,_,$*)
+
+x1-bus-reset: $(X1_SRC)/model/make_cases.py
+	@mkdir -p $(X1_DIRECTED_DIR)
+	@$(call x1_directed_rule,bus_reset)
+	@python3 scripts/x1_cases.py check $(X1_DIRECTED_DIR)/bus_reset.log bus_reset
 
 # CI steps, which follow the layout steps and build nothing themselves. The flow check takes the last stage that
 # the layout reached, and the floorplan check the placed one.

@@ -375,3 +375,30 @@ command = "make x1-check-library"
 says = "bus type m_axis_tdata differs"
 needs = ["build/x1/views/cfar_x1.lef", "build/x1/views/cfar_x1_ss.lib", "build/x1/views/cfar_x1_tt.lib",
   "build/x1/views/cfar_x1_ff.lib"]
+
+# The one-lane runs of release 1.4's mends: each fault undoes one mend in the derivative's patched RTL of the copy.
+[[fault]]
+name = "x1_flush_waits_for_stall"
+build = "make x1-src && python3 tests/faults/mend_fault.py stall-wait build/x1/src/rtl/cfar_config.sv"
+command = "make x1-flush-stall"
+says = "FLUSH STALL CHECK FAIL"
+
+# The one-lane ready is low in the cycle after each flush beat anyway, so the waiting request's ready term is
+# planted on the start of the next flush instead.
+[[fault]]
+name = "x1_next_flush_not_started"
+build = "make x1-src && python3 tests/faults/mend_fault.py idle-start build/x1/src/rtl/cfar_config.sv"
+command = "make x1-flush-rerun"
+says = "FLUSH RERUN CHECK FAIL"
+
+[[fault]]
+name = "x1_turn_lost_in_stall"
+build = "make x1-src && python3 tests/faults/mend_fault.py turn-valid build/x1/src/rtl/cfar_input.sv"
+command = "make x1-idle-ready"
+says = "IDLE READY CHECK FAIL"
+
+[[fault]]
+name = "x1_hreadyout_low_in_reset"
+build = "make x1-src && python3 tests/faults/mend_fault.py reset-ready build/x1/src/rtl/cfar_regs.sv"
+command = "make x1-bus-reset"
+says = "BUS RESET CHECK FAIL"
