@@ -126,6 +126,16 @@ define stall_mark_rule
 	    > $(X1_STALL_DIR)/$(1).log 2>&1 || echo "STALL MARK FAIL: simulator exit $$?" >> $(X1_STALL_DIR)/$(1).log
 endef
 
+# ONE-LANE DIRECTED RUNS
+# One run of the one-lane port bench on one thread. $(1) is the run. The simulator's exit, 124 at the time limit,
+# closes the log.
+define x1_directed_rule
+	timeout $(X1_DIRECTED_TIMEOUT) $(SIM) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top x1_cases_tb \
+	    +test=$(1) +seed=$(SEED) +cases=$(X1_DIRECTED_CASES) $(X1_DIRECTED_RTL) sim/ICGx2_ASAP7_75t_L.sv \
+	    $(X1_MACROS:%=sim/%.sv) tests/x1_cases_tb.sv > $(X1_DIRECTED_DIR)/$(1).log 2>&1; \
+	    echo "simulator exit $$?" >> $(X1_DIRECTED_DIR)/$(1).log
+endef
+
 # SPEED GRADE STALL SNAPSHOTS
 # One run of the speed grade's bench copy with counter snapshots in long output holds, on one thread. An exit of
 # the simulator is written into the log, so that the check reads it as a failure.
