@@ -26,6 +26,7 @@ module stalls_count_tb;
   logic [64*16-1:0] active_table;
   logic             core_enable;
   logic             flush_go;
+  logic             flush_waiting;
   logic [31:0]      snapshot_pixels;
   logic [31:0]      snapshot_detections;
   logic [31:0]      snapshot_saturated;
@@ -36,7 +37,6 @@ module stalls_count_tb;
   ) dut (
     .clk                  (clk),
     .core_rst             (core_rst),
-    .advance              (1'b1),
     .scan_en              (1'b0),
     .enable_request       (1'b1),
     .commit_request       (1'b0),
@@ -61,6 +61,7 @@ module stalls_count_tb;
     .active_table         (active_table),
     .core_enable          (core_enable),
     .flush_go             (flush_go),
+    .flush_waiting        (flush_waiting),
     .flush_done           (1'b0),
     .line_error_event     (1'b0),
     .frame_error_event    (1'b0),
