@@ -17,19 +17,19 @@ cfar,timed_endpoints,71456
 cfar,wire_length_um,414736
 cfar_1600,bench_latency_cycles,40
 cfar_1600,bench_pixels_per_lane_cycle,1
-cfar_1600,cell_area_um2,10487.8
+cfar_1600,cell_area_um2,10595
 cfar_1600,core_area_um2,24653.6
 cfar_1600,die_area_um2,44385.1
-cfar_1600,excepted_endpoints,4912
-cfar_1600,exceptions,8
-cfar_1600,hold_slack_ns,0.004829
+cfar_1600,excepted_endpoints,4913
+cfar_1600,exceptions,9
+cfar_1600,hold_slack_ns,0.006564
 cfar_1600,max_delays_ns,5.625
 cfar_1600,period_ns,0.625
-cfar_1600,power_mw,151.465
-cfar_1600,setup_slack_ns,0.01759
-cfar_1600,synth_cells,60729
+cfar_1600,power_mw,151.466
+cfar_1600,setup_slack_ns,0.017291
+cfar_1600,synth_cells,62072
 cfar_1600,timed_endpoints,72024
-cfar_1600,wire_length_um,412093
+cfar_1600,wire_length_um,413368
 cfar_eco,bench_latency_cycles,39
 cfar_eco,bench_pixels_per_lane_cycle,1
 cfar_eco,cell_area_um2,10342.3
@@ -60,6 +60,21 @@ cfar_metal,setup_slack_ns,0.029732
 cfar_metal,synth_cells,59450
 cfar_metal,timed_endpoints,71872
 cfar_metal,wire_length_um,420821
+cfar_r14,bench_latency_cycles,39
+cfar_r14,bench_pixels_per_lane_cycle,1
+cfar_r14,cell_area_um2,10420.2
+cfar_r14,core_area_um2,24653.6
+cfar_r14,die_area_um2,44385.1
+cfar_r14,excepted_endpoints,4913
+cfar_r14,exceptions,9
+cfar_r14,hold_slack_ns,0.006323
+cfar_r14,max_delays_ns,5.7092
+cfar_r14,period_ns,0.7092
+cfar_r14,power_mw,133.733
+cfar_r14,setup_slack_ns,0.029705
+cfar_r14,synth_cells,59448
+cfar_r14,timed_endpoints,71872
+cfar_r14,wire_length_um,420912
 cfar_spare,bench_latency_cycles,39
 cfar_spare,bench_pixels_per_lane_cycle,1
 cfar_spare,cell_area_um2,10419.1
@@ -77,16 +92,16 @@ cfar_spare,timed_endpoints,71872
 cfar_spare,wire_length_um,420705
 cfar_x1,bench_latency_cycles,40
 cfar_x1,bench_pixels_per_lane_cycle,1.0003
-cfar_x1,cell_area_um2,7000.02
+cfar_x1,cell_area_um2,7037.78
 cfar_x1,core_area_um2,28604.3
 cfar_x1,die_area_um2,30084.2
-cfar_x1,excepted_endpoints,4915
-cfar_x1,exceptions,9
-cfar_x1,hold_slack_ns,0.006646
+cfar_x1,excepted_endpoints,4916
+cfar_x1,exceptions,10
+cfar_x1,hold_slack_ns,0.005144
 cfar_x1,max_delays_ns,5.7092
 cfar_x1,period_ns,0.7092
-cfar_x1,power_mw,101.839
-cfar_x1,setup_slack_ns,0.030525
-cfar_x1,synth_cells,37829
-cfar_x1,timed_endpoints,51852
-cfar_x1,wire_length_um,316577
+cfar_x1,power_mw,102
+cfar_x1,setup_slack_ns,0.022485
+cfar_x1,synth_cells,37979
+cfar_x1,timed_endpoints,51856
+cfar_x1,wire_length_um,313029
