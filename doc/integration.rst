@@ -3,10 +3,113 @@ Integration notes
 
 These notes are for the SoC team that places the four copies of the block.
 The ports and registers are specified in the interface document. The
-figures are those of release 1.1 unless a section says otherwise; Release
-1.3 and Release 1.2 below give what changed with each. One-lane macro
-``cfar_x1`` and Faster speed grade ``cfar_1600`` describe the other two
-macros.
+figures are those of release 1.1 unless a section says otherwise. Release
+1.4, Release 1.3 and Release 1.2 below give what changed with each release.
+One-lane macro ``cfar_x1`` and Faster speed grade ``cfar_1600`` describe the
+other two macros.
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3 that are seen at the ports. It
+was made as a functional ECO on release 1.3's final layout, and ``cfar_x1``
+and ``cfar_1600`` take the same RTL change (see their sections). At the
+ports:
+
+- A flush request that reaches the core while the output stalls the block
+  now holds ``s_axis_tready`` low from the next cycle, through the stall,
+  and the flush's count starts with the first unstalled cycle. Release 1.3
+  let a waiting frame start transfer in that cycle, and the new frame's
+  later beats were discarded.
+- A flush request that reaches the core while a flush runs whose own
+  request ``ahb_hresetn`` has cleared now keeps the ready low until the
+  running flush ends, and the next flush follows at once. The ready stays
+  low for 2 + 2560 cycles after the running flush's last flush beat. Release
+  1.3 raised the ready for two cycles between the flushes, and the frame was
+  lost.
+- ``ahb_hreadyout`` is high from the moment ``ahb_hresetn`` is asserted, as
+  the interface requires (Transfers). Release 1.3 kept it low until the next
+  ``hclk`` edge when the reset fell in a write's wait state or in a refused
+  read's first ERROR cycle.
+
+Both flush rules stand with the other ready rules in the interface, Input
+ready after a mid-line frame start or a flush. A source that follows
+``s_axis_tready`` needs no change. The faults, the mends and their tests are
+in the run record Release 1.4.
+
+Bus reset arc
+~~~~~~~~~~~~~
+
+The mend makes ``ahb_hreadyout`` equal to ``bus_ready || !ahb_hresetn``, so
+the Liberty views carry a new combinational arc from ``ahb_hresetn`` to
+``ahb_hreadyout``. At SS it takes 74.4 to 93.3 ps with a fast input edge and
+only the pin's own load. With 1.0 ns in and 1.0 ns out of a 2.0 ns cycle it
+cannot be met as a bus path, so the block's functional constraints declare
+this one pair a false path. Every other ``ahb_*`` path keeps its budget.
+
+The reason is written with the constraint. The assertion of the reset has no
+clock. At its release the data-phase flip-flops behind the port have been
+cleared at the ``hclk`` edges while the reset was low, so ``bus_ready`` is
+already high when the reset term falls and ``hreadyout`` does not change.
+The RTL assertion ``ready_at_reset_release`` checks the second point in
+every bench run. Shift mode times the arc and meets it with 2.74 ns to spare
+at SS.
+
+A top that drives ``ahb_hresetn`` from a register on ``hclk`` will find the
+arc among its bus paths and should exclude it for the same reason (for
+example ``set_false_path -through [get_pins cfar_*/ahb_hresetn] -through
+[get_pins cfar_*/ahb_hreadyout]``, with ``cfar_*`` matching the four copies).
+The release rule is unchanged, and ``ahb_hresetn`` must still be released on
+an ``hclk`` edge.
+
+What stayed
+~~~~~~~~~~~
+
+- Outline, notch, pins, supply pins, budgets, modes and reset rules are
+  those of release 1.3. The drop-in check passes against release 1.0's
+  abstract with the same two notes, and the abstract differs from release
+  1.3's only in obstructions over the L.
+- VERSION still reads 0x00000103 and ID is unchanged, so software cannot
+  tell release 1.4 from release 1.3 by its registers.
+- Scan: the ECO added no flip-flop, so the chains are release 1.3's (eight
+  chains, the longest 2,316 flip-flops). The 68 spare flip-flops stay on no
+  chain.
+- Clocks: neither tree changed. At SS the skew is 28.2 ps on ``clk`` and
+  13.1 ps on ``hclk`` (28.1 and 13.1 in release 1.3), and the insertion
+  figures of Release 1.3 hold to within 0.1 ps.
+- The ECO placed 24 cells for the patch and 7 hold and repair buffers and
+  removed 14 cells. It moved and resized no released cell and used no spare,
+  so every spare but the eight that carry VERSION is still free.
+- New views: ``views/`` holds release 1.4's LEF and Liberty, written from
+  its final layout, and release 1.3's moved to ``views/release-1.3``.
+
+.. list-table:: Figures before and after the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup slack at SS
+     - +29.7 ps
+     - +29.7 ps
+   * - hold slack at FF, at SS
+     - +6.3 ps, +7.1 ps
+     - +6.3 ps, +8.2 ps
+   * - worst Liberty setup margin at SS (``s_axis`` inputs)
+     - 27.6 ps
+     - 28.8 ps
+   * - placed cells, spares included
+     - 65,719
+     - 65,736
+   * - cell area
+     - 10,419.1 um²
+     - 10,420.2 um²
+   * - area attribute of the Liberty views
+     - 21,426.6 um²
+     - 21,427.7 um²
+   * - power at TT on the workload (estimate)
+     - 133.73 mW
+     - 133.73 mW
 
 Release 1.3
 -----------
@@ -24,11 +127,12 @@ adds 714 spare cells (34 clusters: inverters, NAND2, NOR2, AO22, XNOR2,
 scan flip-flops, TIEHI and TIELO, all LVT) in release 1.2's fill and moves
 no cell; VERSION then uses eight of them. For the SoC:
 
-- New views: ``views/`` holds release 1.3's LEF and Liberty, written from
-  its final layout; release 1.2's moved to ``views/release-1.2``. The
-  abstract differs from release 1.2's in M1 obstructions over the spare
-  cells; in the Liberty views the area attribute grows from 21,349.8 to
-  21,426.6 um² and the arcs move slightly. The worst Liberty setup margin is
+- New views: release 1.3's LEF and Liberty were written from its final
+  layout and have been in ``views/release-1.3`` since release 1.4. Release
+  1.2's moved to ``views/release-1.2``. The abstract differs from release
+  1.2's in M1 obstructions over the spare cells; in the Liberty views the
+  area attribute grows from 21,349.8 to 21,426.6 um² and the arcs move
+  slightly. The worst Liberty setup margin is
   27.6 ps on the ``s_axis`` inputs at SS (27.3 in release 1.2).
 - Scan: the chains are release 1.2's (eight chains, the longest 2,316
   flip-flops). The 68 spare flip-flops are on no chain (Scan below).
@@ -69,10 +173,10 @@ The release was made as a functional ECO on release 1.1's final layout, so
 only the new cells, the touched nets and fill changed. For the SoC:
 
 - New views: ``make views`` writes both releases' views, release 1.2's under
-  ``build/eco/views/`` from the ECO layout, and ``views/`` holds release
-  1.2's (release 1.1's are in ``views/release-1.1``). The Liberty check
-  passes with derated arcs; the worst setup margin is 27.3 ps on the
-  ``s_axis`` inputs at SS (28.8 in release 1.1).
+  ``build/eco/views/`` from the ECO layout. Release 1.2's are committed in
+  ``views/release-1.2`` and release 1.1's in ``views/release-1.1``. The
+  Liberty check passes with derated arcs; the worst setup margin is 27.3 ps
+  on the ``s_axis`` inputs at SS (28.8 in release 1.1).
 - Scan: chain 4 holds 2,316 flip-flops and chain 7 holds 1,270 (2,245 and
   1,238 in release 1.1), so a full shift takes 2,316 cycles. The other
   chains are unchanged.
@@ -105,30 +209,34 @@ only the new cells, the touched nets and fill changed. For the SoC:
 Faster speed grade ``cfar_1600``
 --------------------------------
 
-``cfar_1600`` is release 1.3 for SoCs whose core clock runs at 1.6 GHz. It
+``cfar_1600`` is release 1.4 for SoCs whose core clock runs at 1.6 GHz. It
 drops into the slot of ``cfar``: the outline, notch, pins, supply pins,
-layers, port budgets in ps, modes, reset rules, register map (ID, SATURATED
-and VERSION read as in release 1.3) and formats are those of release 1.3,
-and the drop-in check passes against release 1.0's abstract with only the
-MACRO and FOREIGN names differing. Its LEF macro, Liberty cell and netlist
-module are named ``cfar_1600``, so it can sit in one library with ``cfar``
-and ``cfar_x1``. The figures below come from the grade's signed-off layout
-(run records Speed grade: placed gate, first whole sign-off, RTL freeze and
-closure, and Release 1600-v1.0 of the faster speed grade).
+layers, port budgets in ps, modes, reset rules, register map and formats are
+those of release 1.4, and the drop-in check passes against release 1.0's
+abstract with only the MACRO and FOREIGN names differing. ID, SATURATED and
+VERSION read as in releases 1.3 and 1.4 (VERSION 0x00000103). Its LEF macro,
+Liberty cell and netlist module are named ``cfar_1600``, so it can sit in
+one library with ``cfar`` and ``cfar_x1``.
+
+The figures below are those of 1600-v1.1, a fresh synthesis and layout of
+the grade on release 1.4's sources (run record Release 1.4), read from its
+final layout and its sign-off run. The design and closure of the grade are
+in the run records Speed grade: placed gate, first whole sign-off, RTL
+freeze and closure, and Release 1600-v1.0 of the faster speed grade. The
+clean run of 32c882a rebuilt the same final layout and signed it off.
 
 .. image:: images/cfar_1600_layout.png
    :width: 360
 
-The grade's final layout from the layout inputs of commit 3d30a76 (``make
-1600-picture``; final DEF sha256 ed2d4c4f7ef7..., the same in the release
-run), a fresh synthesis and layout in release 1.0's L with its own spare
-clusters.
+The final layout of 1600-v1.1 in release 1.0's L with its own spare
+clusters, drawn at commit 32c882a (``make 1600-picture``, final DEF sha256
+364ab23c344f...).
 
-.. list-table:: What differs from release 1.3
+.. list-table:: What differs from release 1.4
    :header-rows: 1
 
    * - Item
-     - Release 1.3
+     - Release 1.4
      - ``cfar_1600``
    * - ``clk``, func
      - 709.2 ps, 21.3 ps setup uncertainty
@@ -138,11 +246,11 @@ clusters.
      - 40 cycles, at the bound
    * - input stream
      - decode behind the pins
-     - each beat is registered at the pins and decoded in the next cycle;
-       ``s_axis_tready`` behaves cycle for cycle as in release 1.3
+     - each beat is registered at the pins and decoded in the next cycle,
+       and ``s_axis_tready`` behaves cycle for cycle as in release 1.4
    * - power at TT on the workload (estimate)
      - 133.73 mW
-     - 151.46 mW: 104.03 in the SRAMs, 11.34 clock, 28.03 registers, 8.06
+     - 151.47 mW: 104.05 in the SRAMs, 11.13 clock, 28.07 registers, 8.22
        logic
    * - SRAM power for IR drop
      - 4 mW a 256x128, 1.5 mW a 128x64
@@ -151,20 +259,25 @@ clusters.
      - within 2.5%
      - 1.57% (11.0 mV), within 2.5%
    * - cells, SLVT share
-     - 59,450 synthesized
-     - 60,729 synthesized; 66,123 placed, 5.0% SLVT
+     - 59,448 synthesized
+     - 62,072 synthesized, 67,298 placed with the spares, 3.5% SLVT
    * - spares
      - 714 cells in 34 clusters, laid into release 1.2's fill
      - 777 LVT cells in 37 clusters, placed with the first layout, each
        TIEHI on one input of its cluster
    * - Liberty setup margin at SS, least
-     - 27.6 ps (``s_axis`` inputs)
-     - 44.7 ps (``m_axis_tready``); ``s_axis`` inputs 67.1 ps
+     - 28.8 ps (``s_axis`` inputs)
+     - 32.0 ps (``m_axis`` outputs), ``s_axis`` inputs 110.7 ps
+   * - arc from ``ahb_hresetn`` to ``ahb_hreadyout`` at SS (Release 1.4)
+     - 74.4 to 93.3 ps
+     - 141.0 to 168.2 ps
 
 A frame start now meets a commit in the cycle in which it is decoded, one
 cycle after its transfer, so a commit request that reaches the core in the
 transfer cycle applies at that frame start (interface document, Faster speed
-grade). The host's rule for a commit is unchanged.
+grade). The host's rule for a commit is unchanged. The flush rules and the
+bus reset arc of release 1.4 apply to the grade as to ``cfar``, and the top
+treats the arc in the same way.
 
 Clocks at 1.6 GHz
 ~~~~~~~~~~~~~~~~~
@@ -173,26 +286,47 @@ Clocks at 1.6 GHz
   5.0 ns in shift mode, with the port budgets of ``cfar`` in ps: 320 ps on
   ``s_axis_*``, 250 ps on ``m_axis_*`` and 1.0 ns on ``ahb_*``, counted from
   the mean clock arrival at the block's registers.
-- At SS the ``clk`` flip-flops see 263.8 to 297.2 ps of insertion (mean
-  278.1) and the ``hclk`` ones 174.4 to 199.4 ps (mean 189.0); at FF 127.3
-  to 145.2 ps and 85.7 to 98.1 ps (``make 1600-clock-tree``). The views'
-  reference arrivals of ``clk`` are 222.2 and 259.1 ps at SS, 161.3 and
-  191.0 ps at TT and 129.2 and 149.8 ps at FF (early, late).
-- Hold inside the block is +4.8 ps at FF at sign-off. A top that times the
+- At SS the ``clk`` flip-flops see 260.5 to 289.8 ps of insertion (mean
+  276.0) and the ``hclk`` ones 161.7 to 188.4 ps (mean 175.8). At FF they
+  see 123.8 to 141.3 ps and 79.5 to 94.3 ps (``make 1600-clock-tree``, late
+  arrivals at SS and early ones at FF).
+- The 14 SRAM clock pins see 227.9 to 269.2 ps at SS and 114.1 to 130.3 ps
+  at FF. Each is clocked 5.6 to 50.3 ps (SS) and 1.3 to 20.4 ps (FF) before
+  the mean arrival at the registers that drive its inputs.
+- Hold inside the block is +6.6 ps at FF at sign-off. A top that times the
   block flat should leave that margin, as for ``cfar``.
 - Scan: eight chains, seven of 2,255 to 2,261 ``clk`` flip-flops and chain
   7 of the 1,270 ``hclk`` ones, shifted at 5.0 ns.
+
+The views' reference arrivals, from which the port budgets count, are below
+(ps, early / late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 218.49 / 259.63
+     - 160.91 / 187.45
+     - 126.55 / 148.46
+   * - ``hclk``
+     - 129.25 / 153.43
+     - 97.23 / 114.77
+     - 79.03 / 92.65
 
 Views
 ~~~~~
 
 ``make 1600-views`` writes the GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF and SDC from the final layout, one corner a session; LEF and Liberty
+SPEF and SDC from the final layout, one corner a session. LEF and Liberty
 are committed in ``views/`` as ``cfar_1600.lef`` and ``cfar_1600_*.lib``.
-The abstract, Liberty, drop-in and library checks pass: the clock-to-output
-arcs lie within 0.26% of the block's own arrivals, every budgeted port keeps
-its margin at every corner, and the three macros' views share one
-library's names, bus types and units.
+The abstract, Liberty, drop-in and library checks pass. The 102 budgeted
+clock-to-output arcs lie within 1.45% of the block's own arrivals (the
+check allows 2%), every budgeted port keeps its margin at every corner, and
+the three macros' views share one library's names, bus types and units.
 
 One-lane macro ``cfar_x1``
 --------------------------
@@ -202,24 +336,26 @@ One-lane macro ``cfar_x1``
 are named ``cfar_x1``, so both macros can sit in one library of the SoC. It is
 not a drop-in for ``cfar``, because its outline and pins differ.
 
-The figures in this section come from the layout of release x1-v1.0 and
-its sign-off (run record Release x1-v1.0 of the one-lane derivative), and
-the sizing from the run record of its first pass (One-lane derivative:
+The figures in this section are those of x1-v1.1, a fresh synthesis and
+layout of the one-lane macro on release 1.4's sources (run record Release
+1.4), read from its final layout and its sign-off, which passed. The design
+is described in the run record Release x1-v1.0 of the one-lane derivative,
+and the sizing in the run record of its first pass (One-lane derivative:
 first synthesis, placement, route and sign-off).
 
 .. image:: images/cfar_x1_layout.png
    :width: 360
 
-The final layout of the release, from the layout inputs of commit f37bf3c
-(``make x1-picture``): the line-buffer
-macros along the north edge, the column macros below their west end with the
-hub and the read-path band between, and the lane to the east.
+The final layout of x1-v1.1, drawn at commit 32c882a (``make x1-picture``,
+final DEF sha256 7f218469fbd4...). The line-buffer macros stand along the
+north edge and the column macros below their west end, with the hub and the
+read-path band between them and the lane to the east.
 
 .. list-table:: What differs from ``cfar``
    :header-rows: 1
 
    * - Item
-     - ``cfar`` (release 1.3)
+     - ``cfar`` (release 1.4)
      - ``cfar_x1``
    * - lanes, pixels decided a cycle between stalls
      - 2
@@ -256,16 +392,17 @@ hub and the read-path band between, and the lane to the east.
      - 32 mW
    * - scan chains
      - eight, one clock each, longest 2,316
-     - eight of 1,528, chain 7 from ``clk`` into ``hclk``
+     - eight, seven of 1,529 and chain 7 of 1,522 from ``clk`` into
+       ``hclk``
    * - spares
      - 714 in 34 clusters, added in release 1.2's fill, TIEHI unconnected
      - 609 in 29 clusters, placed with the first layout, each TIEHI on a NAND2
    * - synthesized cells
-     - 59,450
-     - 37,829
+     - 59,448
+     - 37,979
    * - power at TT on the workload (estimate)
      - 133.73 mW
-     - 101.84 mW
+     - 102.00 mW
    * - clock trees
      - mean arrivals held to release 1.0's
      - its own, not balanced against ``cfar``
@@ -274,16 +411,19 @@ Function and rates
 ~~~~~~~~~~~~~~~~~~
 
 The ports, port widths, registers, formats, clocks, modes, reset rules and
-port budgets are those of ``cfar`` release 1.3. A beat still carries two
+port budgets are those of ``cfar`` release 1.4. A beat still carries two
 pixels on each stream, even column in the low half. ID bits 7:0 read 1, and
-VERSION reads 0x00000103 as in release 1.3, so software tells the two macros
-apart by ID. The interface document's section One-lane build specifies the
-ports. In normal operation:
+VERSION reads 0x00000103 as in releases 1.3 and 1.4, so software tells the
+two macros apart by ID. The interface document's section One-lane build
+specifies the ports. In normal operation:
 
 - The block takes a beat on ``s_axis`` at most every other cycle.
   ``s_axis_tready`` is low in the first unstalled cycle after each cycle in
   which it was high, so a stream of one beat every two cycles runs at the
-  full rate of one pixel a cycle.
+  full rate of one pixel a cycle. In x1-v1.0 a stalled cycle could stand in
+  for that low cycle after a high-ready cycle in which no beat entered, so
+  the stalled cycles read from the ports came out one short. From release
+  1.4 on, only an unstalled cycle counts as that low cycle.
 - Decided beats are presented on ``m_axis`` at most every other cycle. The
   five right-edge beats (columns 502 to 511) leave one a cycle right after
   the beat of columns 500 and 501. After backpressure, a beat held in the
@@ -293,7 +433,8 @@ ports. In normal operation:
   beat of their line, and the last right-edge beat follows at 40, the bound.
   The threshold lane's operand stage was kept at the RTL freeze, because the
   placements without it missed the placed-timing aim in the column unit
-  (first-pass record, One stage less). The bench measured 40 cycles.
+  (first-pass record, One stage less). Sign-off's bench measured 40 cycles
+  on x1-v1.1.
 - The derivative's testbench reports throughput on its workload run, under
   random output backpressure, as ``FIGURE pixels_per_lane_cycle``. It
   divides the output pixels (two a beat) by the lane count times the cycles
@@ -311,8 +452,8 @@ first synthesis and fixed at the RTL freeze: 37,847 cells, whose 6,497 um²
 after the scan swap and the 11,236 um² of the ten macros need 28,602 um² of
 core at 62%. The die is 173.286 x 173.610 um (30,084 um², within the limit of
 30,100 um²) and the core 168.966 x 169.290 um (3,129 sites by 627 rows),
-2.16 um inside the die on every side. Utilization was 62.0% at the
-floorplan and 64.0% on the final layout (sign-off).
+2.16 um inside the die on every side. On x1-v1.1 utilization is 62.0% at
+the floorplan and 64.1% on the final layout (sign-off).
 The die, core, rows, macro places and pin places are fixed in the flow
 settings, so later netlist changes move none of them.
 
@@ -361,8 +502,8 @@ the edge.
 
 The floorplan check measures every wire, via, special wire, pin and macro
 against the east edge on the placed layout in CI and on the final layout,
-and fails below any clearance. On the final layout at the RTL freeze
-(design review, DR-58):
+and fails below any clearance (design review, DR-58). On the final layout
+of x1-v1.1:
 
 .. list-table::
    :header-rows: 1
@@ -372,17 +513,17 @@ and fails below any clearance. On the final layout at the RTL freeze
      - Nearest shape on the final layout (um)
    * - M1
      - 0.031
-     - 1.939 or more
+     - 2.160
    * - M2, M3
      - 0.031
      - 0.067, 0.072 (pin access of the output nets)
    * - M4
      - 0.072
-     - 1.939, besides the output pins and the 136 router wire and via
+     - 2.174, besides the output pins and the 136 router wire and via
        boxes inside them
    * - M5 to M7
      - 0.072
-     - 1.939 or more
+     - 2.166 or more
    * - M8, M9
      - 1.0
      - 4.626
@@ -398,12 +539,11 @@ and M2 along the rows, straps on M5, M6 and M7, and a mesh on M8 and M9
 that starts at the core edge. The supply pins ``VDD`` and ``VSS`` lie on
 M9, as in ``cfar``. Static IR drop is held within 2.5% of each rail, with
 4 mW for each of the six 256x128 macros and 2 mW for each of the four
-256x64 macros (32 mW in all). Sign-off measured 1.29% on VDD and 1.43% on
-VSS (estimates). The SoC's budget must leave the block
-that share.
+256x64 macros (32 mW in all). Sign-off measured 1.19% on VDD and 1.20% on
+VSS (estimates). The SoC's budget must leave the block that share.
 
-Power at TT on the workload run is 101.84 mW (estimate), 7.23 mW of it
-in the clock network. It rests on the SRAM models and leaves out
+Power at TT on the workload run is 102.00 mW (estimate), 7.27 mW of it in
+the clock network. It rests on the SRAM models and leaves out
 glitches, as for ``cfar``.
 
 Clocks, resets and scan
@@ -411,18 +551,20 @@ Clocks, resets and scan
 
 - Clocks, resets and budgets are as for ``cfar`` (Clocks and resets below).
   Its clock trees are its own and are not balanced against ``cfar``. At SS
-  the ``clk`` flip-flops see 267.7 to 298.6 ps of insertion (mean 280.8)
-  and the ``hclk`` ones 168.4 to 188.3 ps (mean 179.2), and at FF 128.1 to
-  146.2 ps and 89.2 to 101.9 ps (``make x1-clock-tree``, late arrivals at SS
-  and early ones at FF, derates included). The views' reference arrivals
-  are in Views below.
-- Scan: eight chains of 1,528 flip-flops. Chains 0 to 6
-  are on ``clk``. Chain 7 starts with 258 ``clk`` flip-flops and ends with
-  the 1,270 ``hclk`` ones, so in shift mode both clock ports take the
+  the ``clk`` flip-flops see 264.0 to 294.6 ps of insertion (mean 278.5)
+  and the ``hclk`` ones 160.1 to 183.1 ps (mean 171.8), and at FF 124.7 to
+  144.9 ps and 79.3 to 92.9 ps (``make x1-clock-tree``, late arrivals at SS
+  and early ones at FF, derates included). The ten SRAM clock pins see
+  232.8 to 266.0 ps at SS and 115.0 to 128.4 ps at FF. The views' reference
+  arrivals are in Views below.
+- Scan: eight chains. Chains 0 to 6 hold 1,529 ``clk`` flip-flops each.
+  Chain 7 starts with 252 ``clk`` flip-flops and ends with the 1,270
+  ``hclk`` ones (1,522 in all), so in shift mode both clock ports take the
   tester's clock, as in ``cfar``, and ``scan_out[7]`` is timed against
   ``hclk``. The one link from ``clk`` to ``hclk`` runs from the later tree
-  to the earlier one and needs no lockup latch. It holds by +42.8 ps at FF
-  and +103.9 ps at SS in shift mode.
+  to the earlier one and needs no lockup latch. Shift mode times it with
+  every other path, and no hold path in shift mode has less than +5.1 ps at
+  FF or +13.8 ps at SS.
 - Spares: 29 clusters of 21 LVT cells (609) were placed with the first
   layout, each TIEHI driving one input of its cluster's first NAND2, so a
   later change of ``cfar_x1`` can be made in metal alone (plan, Spares from
@@ -437,7 +579,7 @@ constraints without ``set_driving_cell``, as for ``cfar``: ``cfar_x1.lef``,
 ``cfar_x1_ss.lib``, ``cfar_x1_tt.lib``, ``cfar_x1_ff.lib``, ``cfar_x1.v``,
 ``cfar_x1.spef`` and ``cfar_x1.sdc``. The GDS is the final layout's,
 ``build/x1/5_final.gds``. The LEF and Liberty views are committed in
-``views/`` beside release 1.3's (``make x1-update-views``), and the
+``views/`` beside those of ``cfar`` (``make x1-update-views``), and the
 derivative's sign-off fails when they differ from a new build.
 
 The abstract is 173.286 x 173.61 um. The input stream's 36 pins lie on the
@@ -458,31 +600,33 @@ arrivals that the port budgets count from are below (ps, early / late).
      - TT
      - FF
    * - ``clk``
-     - 216.44 / 257.31
-     - 159.29 / 186.63
-     - 126.85 / 147.18
+     - 215.89 / 253.68
+     - 159.87 / 184.52
+     - 126.68 / 146.22
    * - ``hclk``
-     - 144.49 / 171.17
-     - 110.17 / 131.14
-     - 92.07 / 108.03
+     - 125.67 / 146.62
+     - 94.41 / 109.90
+     - 76.16 / 89.45
 
-At SS the worst Liberty setup margin is 28.0 ps, on the ``s_axis`` inputs,
-and at FF the worst hold margin is 8.4 ps, on the ``ahb`` inputs. The 102
+At SS the worst Liberty setup margin is 25.4 ps, on the ``s_axis`` inputs,
+and at FF the worst hold margin is 6.8 ps, on the ``ahb`` inputs. The 102
 budgeted clock-to-output arcs lie within 0.24% of the block's own arrivals
-at every corner. The eight ``scan_out`` outputs have no budget.
+at every corner. The eight ``scan_out`` outputs have no budget. The arc from
+``ahb_hresetn`` to ``ahb_hreadyout`` (Release 1.4) takes 152.8 to 183.1 ps
+at SS, and the top treats it as for ``cfar``.
 ``make x1-views`` ends with three checks: the abstract (size, pin edges and
 layers, obstructions, east-edge clearances, supply pins), the Liberty
 (budgets against the margin and the block's own arrivals) and the library.
 The library check holds the macro, FOREIGN, Liberty library and cell names
-apart from release 1.3's views, and requires shared bus types and defines
-to match, both LEFs to use one technology LEF's layers and units, and each
-corner's views to share one operating point. ``cfar`` and ``cfar_x1`` can
-therefore sit in one library. The check does not compare
+apart from those of ``cfar`` release 1.4, and requires shared bus types and
+defines to match, both LEFs to use one technology LEF's layers and units,
+and each corner's views to share one operating point. ``cfar`` and
+``cfar_x1`` can therefore sit in one library. The check does not compare
 ``lu_table_template`` names, which each Liberty keeps to itself.
 
 The SRAM Liberty is typical only, so every figure that rests on it (macro
 timing, insertion through the SRAM branches, power and IR drop) is an
-estimate. The figures above are those of the release layout.
+estimate. The figures above are those of the x1-v1.1 layout.
 
 Views
 -----

@@ -370,7 +370,8 @@ OKAY response.
      - VERSION
      - RO
      - bits 15:8 major release, bits 7:0 minor release (0x0103 for release
-       1.3), other bits zero; from release 1.3 on
+       1.3, and release 1.4 reads the same), other bits zero; from release
+       1.3 on
    * - 0x100 to 0x1FC
      - TABLE[0..63]
      - RW
@@ -602,8 +603,8 @@ each stream, even column in the low half. The table gives what differs.
   flags of both pixels of a transferred beat, and SATURATED counts every
   saturated interior pixel of a transferred beat (up to two a beat), as in
   ``cfar``.
-- VERSION reads 0x00000103, as in release 1.3. Software tells the two
-  macros apart by ID.
+- VERSION reads 0x00000103, as in releases 1.3 and 1.4. Software tells the
+  two macros apart by ID.
 
 Stalled cycles
 ~~~~~~~~~~~~~~
@@ -635,7 +636,7 @@ Faster speed grade
 
 ``cfar_1600`` is ``cfar`` with ``clk`` at 1.6 GHz (625 ps). It has the ports
 and port widths, registers (ID, SATURATED and VERSION read as in release
-1.3), formats, order, reset rules and latency bound of ``cfar``, and the same
+1.4), formats, order, reset rules and latency bound of ``cfar``, and the same
 stream budgets in ps (320 ps on ``s_axis_*``, 250 ps on ``m_axis_*``). The
 block registers each ``s_axis`` beat at the pins and decodes it in the next
 cycle, so every decision leaves one cycle later than in ``cfar``.

@@ -886,6 +886,35 @@ A later value is set the same way, bit by bit:
   AO22 and an inverter on the first, so the tie is moved by a short edit of
   the database instead.
 
+Release 1.4 flush and bus-reset mends
+-------------------------------------
+
+Release 1.4 changes the flush control and ``hreadyout`` and nothing else, so
+VERSION still reads 0x00000103. The patch set in ``eco/1.4`` follows release
+1.3's, and the derivatives take it before their own series.
+
+- The flush start pulse (``flush_go``) no longer waits for an advance cycle.
+  The input stage's pending flag runs on the free clock, so a request that
+  reaches the core during an output stall holds ``s_axis_tready`` low from
+  the next cycle, and the flush starts with the first unstalled cycle.
+- A request that the fabric raises again while a flush runs, after a fabric
+  reset dropped the running flush's own request, is held as
+  ``flush_waiting``. It keeps the ready low and starts the next flush in the
+  running flush's ``flush_done`` cycle.
+- ``ahb_hreadyout`` is ``bus_ready || !ahb_hresetn``. The reset's path to the
+  port is a false path in the functional constraints. Its assertion has no
+  clock, and at its release ``bus_ready`` is already high (assertion
+  ``ready_at_reset_release``), so the port does not change then.
+- In ``cfar_x1`` the one-lane turn is carried across a stall by a flip-flop
+  of its own (``odd_turn_q``), so the cycle after an idle high-ready cycle is
+  low even when a stall comes between.
+
+The release is a functional ECO on release 1.3's final layout, like release
+1.2's on release 1.1's. The patch is synthesized with release 1.3's
+constraints, so the registers keep their names, and it takes the changed
+register inputs and ``hreadyout`` at its port buffer. ``cfar_x1`` and
+``cfar_1600`` are new runs of their own flows on release 1.4's sources.
+
 Verification
 ------------
 
@@ -956,10 +985,10 @@ macros, and the patches of releases 1.2 and 1.3 would stop applying (DR-X2).
 
 The derivative's changes are therefore a patch series of their own. The build
 copies the released RTL to ``build/x1/src`` and applies the patches of
-releases 1.2 and 1.3 and then the derivative's, as it does for the ECOs. The
+releases 1.2 to 1.4 and then the derivative's, as it does for the ECOs. The
 same holds for the bench, the model and the test cases. ``make signoff`` still
 rebuilds release 1.1 to the same final DEF and signs off releases 1.1 and 1.2,
-the spare base and release 1.3 as before.
+the spare base, release 1.3 and release 1.4 as before.
 
 Memories at one lane
 ~~~~~~~~~~~~~~~~~~~~
@@ -1377,14 +1406,18 @@ checks) with the released configurations. The outline was sized from the
 first synthesis (37,847 cells; 6,497 um² after the scan swap and 11,236 um²
 of macros need 28,602 um² of core at 62%) and is fixed at a die of
 173.286 x 173.610 um and a core of 168.966 x 169.290 um. A later RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. Release 1.4's
+mends were such a change (x1-v1.1, commit 32c882a): the series was rebased
+onto release 1.4's sources, and its input stage now carries the one-lane
+turn across a stall.
 
 Faster speed grade ``cfar_1600``
 --------------------------------
 
-The grade is release 1.3's design with ``clk`` at 625 ps (1.6 GHz), with the
-same function, ports, registers, port budgets in ps and latency bound. Its
-sources are release 1.3's with a patch series of the grade's own, which the
+The grade is release 1.4's design (release 1.3's before 1600-v1.1) with
+``clk`` at 625 ps (1.6 GHz), with the same function, ports, registers, port
+budgets in ps and latency bound. Its sources are release 1.4's with a patch
+series of the grade's own, which the
 build applies to a copy in ``build/1600/src`` after the released patches, as
 for ``cfar_x1``. A stage has about 480 ps of logic at SS.
 

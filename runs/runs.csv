@@ -80,3 +80,18 @@ meet-clean-signoff-cfar_spare,8f7a98a,signoff,29.7,0.0,6.0,0,0,10419,59430
 meet-clean-signoff-cfar_metal,8f7a98a,signoff,29.7,0.0,6.3,0,0,10419,59450
 meet-clean-signoff-cfar_x1,8f7a98a,signoff,30.5,0.0,6.6,,0,7000,37829
 meet-clean-signoff-cfar_1600,8f7a98a,signoff,17.6,0.0,4.8,,0,10488,60729
+r14-eco-1-no-reset-exception,28e4979-dirty,eco,-192.9,-192.9,8.1,,0,,59448
+r14-eco-2-synthesis-with-1.4-sdc,28e4979-dirty,eco,25.7,0.0,8.1,,0,,
+r14-eco-3-synthesis-with-1.3-sdc,8eac49b,eco,25.7,0.0,8.1,,0,10420,59448
+r14-signoff-working,8eac49b,signoff,29.7,0.0,6.3,,0,10420,59448
+x1-v1.1-final,28e4979,final,11.9,0.0,8.1,,0,7038,37979
+x1-v1.1-signoff-working,1103100,signoff,22.5,0.0,5.1,,0,7038,37979
+1600-v1.1-final,28e4979,final,13.0,0.0,8.1,,0,10595,62072
+1600-v1.1-signoff-working,1103100,signoff,17.3,0.0,6.6,,0,10595,62072
+r14-clean-signoff-cfar,32c882a,signoff,29.3,0.0,6.2,0,0,10276,58955
+r14-clean-signoff-cfar_eco,32c882a,signoff,29.8,0.0,5.9,0,0,10342,59430
+r14-clean-signoff-cfar_spare,32c882a,signoff,29.7,0.0,6.0,0,0,10419,59430
+r14-clean-signoff-cfar_metal,32c882a,signoff,29.7,0.0,6.3,0,0,10419,59450
+r14-clean-signoff-cfar_r14,32c882a,signoff,29.7,0.0,6.3,0,0,10420,59448
+r14-clean-signoff-cfar_x1,32c882a,signoff,22.5,0.0,5.1,,0,7038,37979
+r14-clean-signoff-cfar_1600,32c882a,signoff,17.3,0.0,6.6,,0,10595,62072
