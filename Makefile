@@ -771,7 +771,9 @@ endif
 # The project's own checks on the 1.4 layout, as on release 1.3's. CI stops the ECO at detailed routing, so its
 # flow check and equivalence take the routed database there.
 .PHONY: r14-checks r14-ties r14-ci-signoff r14-check-flow r14-equiv r14-except
-R14_SUB = $(MAKE) --no-print-directory BUILD=$(R14_BUILD) RTL="$(R14_RTL)" CFAR_SDC=$(R14_SDC) CONSTRAINTS="$(R14_CONSTRAINTS)"
+# The checks time the layout with the release's functional SDC. They keep release 1.3's constraint list, which the
+# synthesis stamp holds, so that a check that needs the synthesized netlist does not synthesize it again.
+R14_SUB = $(MAKE) --no-print-directory BUILD=$(R14_BUILD) RTL="$(R14_RTL)" CFAR_SDC=$(R14_SDC)
 
 r14-checks:
 	@status=0; \
