@@ -198,7 +198,9 @@ endef
 # DIFFERENCES BEFORE A METAL-ONLY CHANGE
 # The layout's netlist against the new synthesis, register by register, with scan_en held low. The checker ends
 # with exit 1 where they differ, which is what the patch needs; the hook lists each differing register input with
-# its witness. $(1) is the layout database, $(2) the new netlist, $(3) the list.
+# its witness. $(1) is the layout database, $(2) the new netlist, $(3) the list. On the same inputs the checker
+# once cut its list short after the scan outputs (8 of 11 differences), so a list that it cuts short is compared
+# once more, and a second one fails.
 DIFF_DIR = $(dir $(3))differences
 
 define difference_rule
@@ -209,7 +211,17 @@ define difference_rule
 	    -e 's|@THREADS@|$(THREADS)|' tools/hooks/difference_job.yaml > $(DIFF_DIR)/job.yaml
 	cd $$(realpath $(DIFF_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	    status=$$?; grep "Verdict" equiv.log; [ $$status -le 1 ]
-	tclsh tools/hooks/differences.tcl $(DIFF_DIR)/equiv.json 'scan_out*' > $(3).new
+	@tclsh tools/hooks/differences.tcl $(DIFF_DIR)/equiv.json 'scan_out*' > $(3).new; status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	    echo "differences: the comparison runs once more"; \
+	    mv $(DIFF_DIR)/equiv.log $(DIFF_DIR)/equiv_cut_short.log; \
+	    mv $(DIFF_DIR)/equiv.json $(DIFF_DIR)/equiv_cut_short.json; \
+	    (cd $$(realpath $(DIFF_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; [ $$? -le 1 ]) || exit 1; \
+	    grep "Verdict" $(DIFF_DIR)/equiv.log; \
+	    tclsh tools/hooks/differences.tcl $(DIFF_DIR)/equiv.json 'scan_out*' > $(3).new || exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	    exit 1; \
+	fi
 	@mv $(3).new $(3)
 	@grep -c "^input" $(3) | xargs echo "register inputs that differ:"
 endef

@@ -18,9 +18,10 @@ if {$verdict ne "NOT-EQUIVALENT"} {
   exit 1
 }
 set comparison [dict get $report comparison]
+# A list that the checker cut short ends with exit 3, so that the stage can compare once more.
 if {[dict get $comparison differences_truncated]} {
   puts stderr "differences: the report is cut short"
-  exit 1
+  exit 3
 }
 
 # Register pins as the checker names them, and as the netlists name them
