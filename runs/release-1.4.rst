@@ -29,8 +29,8 @@ Faults and mends
      - Mend
    * - FLUSH written while the output stalls the block: in the first unstalled
        cycle the waiting frame start transfers, the flush then pads its line,
-       and the new frame's later beats are discarded (2,835 beats left after
-       the stall against 5,395)
+       and the new frame's later beats are discarded (in ``flush_stall`` on
+       release 1.3, one row of the new frame left)
      - ``cfar_config`` formed ``flush_go`` from FLUSH_IDLE, the synchronized
        request and ``advance``, so the stall held the request off, and in
        the first unstalled cycle the ready still came from the cycle before
@@ -371,6 +371,30 @@ stall-snapshot runs, the reset check, scan shift and floorplan checks on all
 seven layouts. The three final DEFs of release 1.4 and the derivatives
 equal the working builds', and ``--record`` wrote the same figures that
 runs/signoff.csv holds, so that file did not change.
+
+CI (``.ci/run`` with an empty HOME, fresh clones, alone on the machine):
+
+- aa68845: "56 passed, 1 failed" in 34 min 28 s. ``r14-equiv`` failed: its
+  sub-make passed release 1.4's constraint list, which changed the synthesis
+  stamp, so the patched RTL was synthesized again with release 1.4's SDC
+  (59,329 cells, ``write_wait`` and ``error_first`` of another kind), and the
+  proof of the routed ECO database against the RTL found no relation between
+  the registers within its budget ("Verdict: INCONCLUSIVE (exit 2)"). The
+  checks now keep release 1.3's constraint list and still time the layout
+  with the release's SDC (bec16bf). ``make r14-equiv`` then gave EQUIVALENT
+  (exit 0) in 24 s without synthesis, and ``make r14-checks`` passed again in
+  1 min 27 s. ``make signoff`` was not affected: the clean run synthesized
+  release 1.4 once.
+- bec16bf: "17 passed, 1 failed" in 8 min 52 s. ``metal-layout`` stopped at
+  the differences step ahead of release 1.3's metal-only change: the
+  equivalence checker, on inputs equal byte for byte to every other run's,
+  listed only the eight scan outputs and marked its list as cut short, so the
+  hook refused it ("differences: the report is cut short"). Seven runs by
+  hand on the same inputs listed all eleven points. The stage now compares
+  once more on a cut-short list and fails on a second one (31b587a), tried
+  with a stand-in checker that cuts its first list short and with one that
+  cuts every list short.
+- FINALCI
 
 Not covered
 -----------
