@@ -394,7 +394,9 @@ CI (``.ci/run`` with an empty HOME, fresh clones, alone on the machine):
   once more on a cut-short list and fails on a second one (31b587a), tried
   with a stand-in checker that cuts its first list short and with one that
   cuts every list short.
-- FINALCI
+- b5be167: "57 passed, 0 failed" in 21 min 13 s. The second comparison was
+  not needed. Every directed run of the mends passed in it, on release 1.4,
+  ``cfar_x1`` and the grade.
 
 Not covered
 -----------

@@ -209,4 +209,5 @@ checks, the flow check and the equivalence proof, and for release 1.1,
 checks, with the grade's STALLS, stall-snapshot and decode runs, the
 flush-meet run on the grade's and release 1.3's RTL, and the directed runs
 of release 1.4's mends on the RTL of release 1.4, `cfar_x1` and `cfar_1600`.
-CI passes on the final commit of each landing; runs, Release 1.4 gives its time.
+On a fresh clone of b5be167 the last line read "57 passed, 0 failed"
+(21 min 13 s).
