@@ -31,7 +31,7 @@ benches measure throughput differently (interface, One-lane build).
 | Sign-off | SIGNOFF PASS | pass | pass | pass |
 | Core clock | 1.41 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +29.7 ps at SS, hold +6.3 ps at FF and +8.2 ps at SS | setup +22.5 ps at SS, hold +5.1 ps at FF | 1.6 GHz: setup +17.3 ps at SS, hold +6.6 ps at FF |
 | Fabric clock | 500 MHz, asynchronous | met, crossings bounded and listed | met, crossings bounded and listed | met, crossings bounded and listed |
-| Ports | 320 ps in, 250 ps out on the streams, 1.0 ns on AHB-Lite | met, worst Liberty setup margin 28.8 ps at SS; `ahb_hresetn` to `ahb_hreadyout` not timed as a bus path (interface, Transfers) | met, worst Liberty setup margin 25.4 ps at SS; the same reset path | met, worst Liberty setup margin 32.0 ps at SS; the same reset path |
+| Ports | 320 ps in, 250 ps out on the streams, 1.0 ns on AHB-Lite | met, worst Liberty setup margin 28.8 ps at SS; `ahb_hresetn` to `ahb_hreadyout` not timed as a bus path (integration notes, Bus reset arc) | met, worst Liberty setup margin 25.4 ps at SS; the same reset path | met, worst Liberty setup margin 32.0 ps at SS; the same reset path |
 | Modes | functional, and scan shift at 200 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF |
 | Outline | L, notch about 40% x 45%, die at most 44,400 um² (`cfar_x1`: rectangle, 30,100 um²) | 211.842 x 209.52 um (44,385 um²), notch 85.2 x 94.5 um, abstract as release 1.0's | 173.286 x 173.610 um (30,084 um²) | release 1.0's L and abstract (44,385 um²) |
 | Utilization | 62% at the start | 62% at the floorplan | 62.0% at the floorplan, 63.9% final | 60.9% at the floorplan, 62.7% final |
