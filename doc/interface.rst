@@ -225,7 +225,8 @@ checked.
      - the beat is taken and held; the block completes the current line with
        zero pixels, holding ``s_axis_tready`` low for those beats, and the
        held beat then enters as row 0 of a new frame; STATUS.FRAME_ERROR is
-       set
+       set. The beat is judged as column 0 of the new frame, so its ``tlast``
+       must be low.
    * - ``tlast`` high on a beat other than the 256th of a line, or low on the
        256th
      - STATUS.LINE_ERROR is set; counts and data are unchanged
@@ -239,11 +240,12 @@ checked.
 A padded line is a real line. Its 512 decisions are emitted (zero pixels never
 detect). The ten flush lines are not emitted, but they release the last ten
 rows of the take, so every row of a take leaves once the flush has ended.
-STATUS.FLUSH_BUSY stays high until the flush lines have entered the pipeline;
-the last decisions leave within 40 cycles after it falls, not counting
-stalled cycles. A frame start
-that follows a flush emits nothing for rows before it. Pad and flush beats
-stall with the pipeline and need no input.
+STATUS.FLUSH_BUSY is set from the FLUSH write and stays high until the flush
+lines have entered the pipeline; the last decisions leave within 40 cycles
+after it falls, not counting stalled cycles. A FLUSH written while it is set
+is ignored, and FLUSH_BUSY as it stands in the write's last data-phase cycle
+decides. A frame start that follows a flush emits nothing for rows before it.
+Pad and flush beats stall with the pipeline and need no input.
 
 Input ready after a mid-line frame start or a flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,38 +261,48 @@ current line of a frame still lacks after every beat transferred up to and
 including the cycle in which the flush request reaches the core (0 at a line
 boundary and outside a frame). The rules are the same for ``cfar`` and
 ``cfar_1600``, counted from the cycle in which the beat transfers at the
-pins.
+pins. In ``cfar_x1`` every pad, flush and held beat takes two unstalled
+cycles, as a beat from the pins does, and the flush start F takes one cycle,
+or two when a beat enters the core in the cycle in which the request reaches
+it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 14 16 36
 
    * - Event
      - Cycles low
+     - Cycles low, ``cfar_x1``
      - First cycle counted, and what the cycles hold
    * - mid-line frame start transfers in place of beat c
      - 257 - c
+     - 2(257 - c)
      - the cycle after the transfer; 256 - c pad beats, then the entry of
        the held beat
    * - flush request reaches the core, no frame start held
      - 1 + P + 2560
+     - F + 2P + 5120
      - the cycle after the request reaches the core; the flush start, P pad
        beats, then ten flush lines of 256 beats
    * - flush request reaches the core while a held mid-line frame start
-       waits, in its transfer cycle or in the cycle of any pad beat but the
-       last
+       waits, in its transfer cycle or in a later cycle before that of the
+       last pad beat
      - 257 - c + 2560
+     - 2(257 - c + 2560)
      - the cycle after the frame start's transfer; 256 - c pad beats (the
        flush starts in the cycle of the pad beat after the request), ten
        flush lines, then the entry of the held beat
-   * - the same, with the request in the cycle of the last pad beat
+   * - the same, with the request in the cycle of the last pad beat (in
+       ``cfar_x1`` also in the cycle after it)
      - 258 - c + 2560
+     - 2(257 - c + 2560) + 1
      - the cycle after the frame start's transfer; 256 - c pad beats, the
        flush start in a cycle of its own, ten flush lines, then the entry of
        the held beat
    * - flush request reaches the core while a flush runs whose own request
        ``ahb_hresetn`` has cleared
      - 2 + 2560
+     - 2 + 5120
      - the cycle after the running flush's last flush beat; the cycle in
        which the running flush ends, the flush start, then ten flush lines
 
@@ -299,17 +311,15 @@ ordinary flush (the second row): the ready is low from the next cycle, so the
 frame start transfers after the flush and starts a frame at column 0. This
 holds in stalled cycles too: a request that reaches the core while the output
 stalls the block holds the ready low from the next cycle, and the count
-starts with the first unstalled cycle. A request that reaches the core while
-a flush runs keeps the ready low until that flush ends, and the next flush
-then follows (the last row).
+starts with the first unstalled cycle.
 
 Registers
 ---------
 
 The registers are 32 bits wide, on word addresses. Only word transfers
 (``hsize`` = 2) are accepted; any other size gets an ERROR response and
-changes nothing. An unmapped address reads as zero and ignores writes, with an
-OKAY response.
+changes nothing. A word transfer to an unmapped address reads as zero and
+ignores writes, with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +356,8 @@ OKAY response.
      - PIXELS
      - RO
      - pixels taken from ``s_axis`` into frames (pad, flush and discarded
-       beats are not counted), from the last snapshot
+       beats are not counted), from the last snapshot. A held mid-line frame
+       start is counted when it enters after the pad.
    * - 0x018
      - DETECTIONS
      - RO
@@ -419,15 +430,21 @@ Commit
 
 Writing CTRL.COMMIT hands GUARD, RECIP, FLOOR and TABLE to the core. The core
 copies them once the request reaches it, and applies them at the next frame
-start that it takes. COMMIT_PENDING is set from the write until the applied
-configuration has reached every stage, which is at most 40 core cycles after
-that frame start, not counting stalled cycles, plus four ``hclk`` cycles for
-the acknowledge. Each stage
-switches to the new configuration with the frame-start beat, so decisions
-in flight finish with the configuration they started with, and every pixel of
-a frame sees one configuration.
+start that it takes. The applied configuration has reached every stage at
+most 40 core cycles after that frame start, not counting stalled cycles. Each
+stage switches to the new configuration with the frame-start beat, so
+decisions in flight finish with the configuration they started with, and
+every pixel of a frame sees one configuration.
+
+COMMIT_PENDING is set from the write until the core's acknowledge has made
+its four-phase round trip. The acknowledge rises and crosses to ``hclk``, the
+request falls and crosses to ``clk``, and the acknowledge's fall crosses back.
+COMMIT_PENDING reads 0 within seven ``hclk`` and four ``clk`` cycles after the
+configuration has reached every stage, which allows each synchronizer its
+extra cycle.
 
 - A COMMIT written while COMMIT_PENDING is set is ignored (OKAY).
+  COMMIT_PENDING as it stands in the write's last data-phase cycle decides.
 - The core takes one commit at a time. Once a frame start has taken a
   commit, that commit completes in every stage even if a fabric reset
   withdraws its request, and it is then not acknowledged. A new request is
@@ -436,10 +453,14 @@ a frame sees one configuration.
   taken when it enters after the pad, so it applies a commit whose request
   reached the core before that.
 - A frame start taken before the request has reached the core starts with the
-  old configuration. A request reaches the core within three ``hclk`` and
-  three ``clk`` cycles of the write's end, so the host commits while the
+  old configuration. Every request of a CTRL write (ENABLE, COMMIT, SNAPSHOT
+  and FLUSH) reaches the core within three ``hclk`` and three ``clk`` cycles
+  of the write's end, in stalled cycles too, so the host commits while the
   stream is stopped or ENABLE is low and waits 10 ns before it starts the
-  frame.
+  frame. A SNAPSHOT or FLUSH whose previous handshake is still closing waits
+  for it, and reaches the core within three ``hclk`` and seven ``clk``
+  cycles. The bound also holds for a write that clears ENABLE, so it bounds
+  how long the core still sees ENABLE after the fabric has dropped it.
 - When one CTRL write sets ENABLE (from 0) and COMMIT together, the block
   raises ENABLE towards the core two ``hclk`` cycles after the commit request,
   so the request reaches the core first and the first frame start taken after
@@ -456,9 +477,13 @@ Writing CTRL.SNAPSHOT copies the four core counters, all from the same core
 cycle, into PIXELS, DETECTIONS, STALLS and SATURATED (three counters before
 release 1.2, which has no SATURATED). SNAPSHOT_BUSY is set from the write
 until the copy is in the registers, and SNAPSHOT_READY is set then and cleared
-by the next SNAPSHOT write. A SNAPSHOT written while SNAPSHOT_BUSY is set is
-ignored. Counting goes on during a snapshot. A snapshot requested while the
-core is in reset completes after it, with the counts since the reset.
+by the next SNAPSHOT write. With the core out of reset, SNAPSHOT_READY is set
+within seven ``hclk`` and eight ``clk`` cycles of the write's end, a
+handshake still closing from the previous snapshot included. A SNAPSHOT
+written while SNAPSHOT_BUSY is set is ignored, and SNAPSHOT_BUSY as it stands
+in the write's last data-phase cycle decides. Counting goes on during a
+snapshot. A snapshot requested while the core is in reset completes after it,
+with the counts since the reset.
 
 Enable
 ~~~~~~
@@ -475,10 +500,12 @@ Errors
 LINE_ERROR and FRAME_ERROR are sticky and set on every such event. Each error
 kind crosses from the core by a four-phase handshake, so events in
 consecutive cycles are recorded, and events during a handshake are recorded
-by a second one. A write of 1 clears a bit. When a clear and a new event meet
-in one cycle, the bit stays set. A reset of either domain alone never sets an
-error bit. An event that is still crossing when either reset starts may or
-may not be recorded.
+by a second one. An event's bit is set within twelve ``hclk`` and eight
+``clk`` cycles of the transfer of its beat, a second handshake included. A
+write of 1 clears a bit. When a clear and a new event meet in one cycle, the
+bit stays set. A reset of either domain alone never sets an error bit. An
+event that is still crossing when either reset starts may or may not be
+recorded.
 
 Resets
 ------
@@ -500,12 +527,15 @@ with the other.
        the core counters, the core configuration and the row and column
        counts are lost; the block then discards beats until a frame start.
        Fabric registers, CTRL.ENABLE and the error bits are unchanged, and a
-       pending commit, snapshot or flush completes after the release.
+       pending commit, snapshot or flush completes after the release. A
+       flush that the reset interrupts runs again from its start after the
+       release.
    * - ``ahb_hresetn`` alone
      - Clears CTRL (so ENABLE falls, and the core stops taking beats after
        the synchronizer, holding its state), STATUS, the snapshot registers
-       and any pending commit, snapshot or flush request (a flush that the core
-       has started runs to its end). A commit that the
+       and any pending commit, snapshot or flush request (a flush that the
+       core has started runs to its end once ENABLE is set again, and
+       FLUSH_BUSY reads 0 until FLUSH is written again). A commit that the
        core had already applied at a frame start stays applied; one it had
        not yet applied is dropped, so the host commits again after a fabric
        reset. GUARD, RECIP, FLOOR and TABLE keep their values.
@@ -526,8 +556,10 @@ Requests that meet
    * - GUARD, RECIP, FLOOR or TABLE write while COMMIT_PENDING
      - ERROR, value unchanged
    * - snapshot while the counters count
-     - all four counts from one core cycle (three before release 1.2); that
-       cycle's events are in them
+     - all four counts from one core cycle (three before release 1.2); a
+       snapshot holds every beat transferred before its own cycle (a held
+       mid-line frame start once it has entered) and every stalled cycle up
+       to and including its own
    * - a saturated interior beat held on ``m_axis`` under backpressure
      - counted once in SATURATED, in the cycle after it transfers, like its
        detection flags in DETECTIONS
@@ -538,10 +570,14 @@ Requests that meet
        after the flush
    * - FLUSH while a held mid-line frame start waits to enter (the request
        reaches the core from the frame start's transfer cycle to that of its
-       last pad beat)
+       last pad beat, in ``cfar_x1`` to the cycle after it)
      - the pad completes the line, the flush follows, and the held beat then
        enters as the new frame start; FRAME_ERROR is set; the ready follows
        Input ready after a mid-line frame start or a flush
+   * - flush request reaches the core while a flush runs whose own request
+       a fabric reset has cleared
+     - the next flush starts in the cycle after that flush ends, and
+       ``s_axis_tready`` stays low between them
    * - commit request reaches the core while a held mid-line frame start
        is being padded
      - the held beat applies the commit when it enters after the pad
@@ -596,9 +632,10 @@ each stream, even column in the low half. The table gives what differs.
 - After backpressure, a beat held in the second output entry is presented
   in the cycle after the beat ahead of it transfers, so two beats can then
   follow in consecutive cycles.
-- Latency is counted as in Order and latency and is at most 40 cycles. The
-  decisions for columns 500 and 501 leave within 35 cycles of the last beat
-  of their line, and the last right-edge beat within 40.
+- Latency is counted as in Order and latency and is at most 40 cycles.
+  Every decision released by a beat from the pins leaves 35 cycles after
+  that beat's transfer, and the right-edge beats follow one a cycle, the last
+  at 40.
 - PIXELS adds two for every beat taken into a frame, DETECTIONS counts the
   flags of both pixels of a transferred beat, and SATURATED counts every
   saturated interior pixel of a transferred beat (up to two a beat), as in
@@ -639,7 +676,9 @@ and port widths, registers (ID, SATURATED and VERSION read as in release
 1.4), formats, order, reset rules and latency bound of ``cfar``, and the same
 stream budgets in ps (320 ps on ``s_axis_*``, 250 ps on ``m_axis_*``). The
 block registers each ``s_axis`` beat at the pins and decodes it in the next
-cycle, so every decision leaves one cycle later than in ``cfar``.
+cycle, so the decisions released by beats from the pins leave one cycle later
+than in ``cfar``. Pad, flush and held beats enter in the cycles of ``cfar``,
+so the decisions that they release leave as in ``cfar``.
 
 .. list-table::
    :header-rows: 1
@@ -670,5 +709,8 @@ cycle, so every decision leaves one cycle later than in ``cfar``.
   one that reaches it in the decode cycle applies at the following frame
   start. The host's rule under Commit is unchanged.
 - A snapshot still holds every pixel transferred into a frame up to its own
-  cycle, a beat that waits for its decode included, and every stalled cycle
-  up to and including its own.
+  cycle, a beat that waits for its decode included, except a held mid-line
+  frame start, which is counted when it enters after the pad. It holds every
+  stalled cycle up to and including its own.
+- A beat's framing errors are found in its decode cycle, and the bound under
+  Errors counts from that cycle.

@@ -148,11 +148,18 @@ None of these is a sign-off check.
 - The release 1.4 mends' directed runs run on the RTL of release 1.4 and
   `cfar_x1`, and on the grade's RTL and final netlist without timing, in the
   project's simulator only; the release 1.4 runs keep the decode bench's
-  625 ps clock. The interface gives no `s_axis_tready` counts for a flush in
-  `cfar_x1`, so `x1-flush-stall` holds the one-lane flush only to its lower
-  bound of 2(P + 2560) - 1 cycles (it measured 1 + 2(P + 2560)). In
-  `cfar_x1` the waiting request's ready term is masked by the one-lane turn
-  and no run can see it (runs, Release 1.4).
+  625 ps clock. The interface gives the `s_axis_tready` counts of
+  `cfar_x1`, but `x1-flush-stall` holds the one-lane flush only to a lower
+  bound of 2(P + 2560) - 1 cycles (it measured 1 + 2(P + 2560), the count
+  with a one-cycle flush start), and no one-lane run counts the ready after a
+  mid-line frame start, a meet or a second flush. In `cfar_x1` the waiting
+  request's ready term is masked by the one-lane turn and no run can see it
+  (runs, Release 1.4).
+- The interface's bounds on the crossings (COMMIT_PENDING after the
+  acknowledge's round trip, SNAPSHOT_READY, an error bit with a second
+  handshake, a SNAPSHOT or FLUSH behind a closing handshake) are derived from
+  the RTL with every synchronizer taking its extra cycle. No bench holds the
+  design to them, and no simulation gives a synchronizer that extra cycle.
 - With no OVERLAP layer in the technology LEF, the abstract cannot mark the
   L, and the SoC team keeps the notch clear by hand. A via at `m_axis_tdata[5]` stands 0.079 um (M3) and 0.084 um (M4) from
   the notch, outside the clearances but nearer than any shape of release 1.0.
