@@ -439,9 +439,9 @@ every pixel of a frame sees one configuration.
 COMMIT_PENDING is set from the write until the core's acknowledge has made
 its four-phase round trip. The acknowledge rises and crosses to ``hclk``, the
 request falls and crosses to ``clk``, and the acknowledge's fall crosses back.
-COMMIT_PENDING reads 0 within seven ``hclk`` and four ``clk`` cycles after the
-configuration has reached every stage, which allows each synchronizer its
-extra cycle.
+COMMIT_PENDING reads 0 at most 40 core cycles after the frame start that took
+the commit, not counting stalled cycles, plus seven ``hclk`` and four ``clk``
+cycles, stalled or not. That allows each synchronizer its extra cycle.
 
 - A COMMIT written while COMMIT_PENDING is set is ignored (OKAY).
   COMMIT_PENDING as it stands in the write's last data-phase cycle decides.
