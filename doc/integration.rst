@@ -11,10 +11,10 @@ other two macros.
 Release 1.4
 -----------
 
-Release 1.4 mends three faults of release 1.3 that are seen at the ports. It
-was made as a functional ECO on release 1.3's final layout, and ``cfar_x1``
-and ``cfar_1600`` take the same RTL change (see their sections). At the
-ports:
+Release 1.4 mends three faults of release 1.3 that are seen at the ports,
+and one of x1-v1.0 in ``cfar_x1``. It was made as a functional ECO on
+release 1.3's final layout, and ``cfar_x1`` and ``cfar_1600`` take the same
+RTL change (see their sections). At the ports:
 
 - A flush request that reaches the core while the output stalls the block
   now holds ``s_axis_tready`` low from the next cycle, through the stall,
@@ -24,13 +24,18 @@ ports:
 - A flush request that reaches the core while a flush runs whose own
   request ``ahb_hresetn`` has cleared now keeps the ready low until the
   running flush ends, and the next flush follows at once. The ready stays
-  low for 2 + 2560 cycles after the running flush's last flush beat. Release
-  1.3 raised the ready for two cycles between the flushes, and the frame was
-  lost.
+  low for 2 + 2560 counted cycles after the running flush's last flush beat,
+  or 1 + 2560 when the cycle after that beat is stalled or has ENABLE low.
+  Release 1.3 raised the ready for two cycles between the flushes, and the
+  frame was lost.
 - ``ahb_hreadyout`` is high from the moment ``ahb_hresetn`` is asserted, as
   the interface requires (Transfers). Release 1.3 kept it low until the next
   ``hclk`` edge when the reset fell in a write's wait state or in a refused
   read's first ERROR cycle.
+- In ``cfar_x1`` only an unstalled cycle counts as the low-ready cycle that
+  follows a high-ready cycle; in x1-v1.0 a stalled cycle after one in which
+  no beat entered could stand in for it, so the stalled cycles read from the
+  ports came out one short.
 
 Both flush rules stand with the other ready rules in the interface, Input
 ready after a mid-line frame start or a flush. A source that follows
@@ -420,10 +425,7 @@ specifies the ports. In normal operation:
 - The block takes a beat on ``s_axis`` at most every other cycle.
   ``s_axis_tready`` is low in the first unstalled cycle after each cycle in
   which it was high, so a stream of one beat every two cycles runs at the
-  full rate of one pixel a cycle. In x1-v1.0 a stalled cycle could stand in
-  for that low cycle after a high-ready cycle in which no beat entered, so
-  the stalled cycles read from the ports came out one short. From release
-  1.4 on, only an unstalled cycle counts as that low cycle.
+  full rate of one pixel a cycle.
 - Decided beats are presented on ``m_axis`` at most every other cycle. The
   five right-edge beats (columns 502 to 511) leave one a cycle right after
   the beat of columns 500 and 501. After backpressure, a beat held in the

@@ -262,9 +262,11 @@ including the cycle in which the flush request reaches the core (0 at a line
 boundary and outside a frame). The rules are the same for ``cfar`` and
 ``cfar_1600``, counted from the cycle in which the beat transfers at the
 pins. In ``cfar_x1`` every pad, flush and held beat takes two unstalled
-cycles, as a beat from the pins does, and the flush start F takes one cycle,
-or two when a beat enters the core in the cycle in which the request reaches
-it.
+cycles, as a beat from the pins does; when ENABLE is low in the second, that
+cycle is not counted and the count is one less. The flush start F takes two
+cycles when a beat entered the core in the last unstalled cycle up to and
+including the one in which the request reaches it, and one cycle otherwise;
+an unstalled cycle with ENABLE low takes no beat.
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +303,12 @@ it.
        the held beat
    * - flush request reaches the core while a flush runs whose own request
        ``ahb_hresetn`` has cleared
-     - 2 + 2560
+     - 2 + 2560, or 1 + 2560 when the cycle after the last flush beat is
+       stalled or has ENABLE low
      - 2 + 5120
      - the cycle after the running flush's last flush beat; the cycle in
-       which the running flush ends, the flush start, then ten flush lines
+       which the running flush ends, stalled or not (in ``cfar_x1`` the last
+       flush beat's second cycle), the flush start, then ten flush lines
 
 A request that reaches the core before the frame start transfers is an
 ordinary flush (the second row): the ready is low from the next cycle, so the

@@ -66,10 +66,9 @@ start of the next flush in ``flush_done`` is what closes its gap. The term
 stays, since the patch set is shared.
 
 The interface now gives the ready's count for a request that reaches the
-core while a flush runs (2 + 2560 after the running flush's last flush
-beat), and says that a request that reaches the core in a stalled cycle
-holds the ready low from the next cycle (interface, Input ready after a
-mid-line frame start or a flush).
+core while a flush runs, and says that a request that reaches the core in a
+stalled cycle holds the ready low from the next cycle (interface, Input ready
+after a mid-line frame start or a flush).
 
 Bus reset to hreadyout
 ----------------------
